@@ -43,7 +43,8 @@ device-units: $(DEVICE_BUILD)/primitives.v
 	    read_slang --keep-hierarchy -DSYNTHESIS $(DEVICE_BUILD)/primitives.v $(SYNTH_INPUTS) --top rbm_top; \
 	    synth_ecp5 -nowidelut -noflatten -top rbm_top; \
 	    tee -o $(DEVICE_BUILD)/units.txt stat"
-	python3 tools/unit_shares.py $(DEVICE_BUILD)/units.txt
+	python3 tools/unit_shares.py $(DEVICE_BUILD)/units.txt \
+	  --baseline runs/2026-12-22-high-water-baseline/engines.txt
 
 # Packing with the pin plan
 device-pack: device-synth
