@@ -188,6 +188,16 @@ rules apply beyond those tables.
   write them again while it is busy. When busy clears, ``CONN_STATE0`` to
   ``CONN_STATE3`` hold the record as it was just before the command, and bit 1
   shows whether that write was refused.
+* ``CONN_COMMAND`` written with 3 is a read-and-clear. ``CONN_STATE0`` to
+  ``CONN_STATE4`` hold the record as it was just before the command, as for a
+  read, and the record is left with ``H = O``. ``CONN_STATE4`` bits 14:0 show
+  ``H``.
+* A write of ``HIGH_WATER_CLEAR`` with bit 0 set starts the high-water clear
+  of every connection, unless one is running, in which case the write is
+  ignored. ``STATUS`` bit 1 reads 1 from the first access after the write
+  until the last record of every engine has been cleared. Once a read shows it
+  clear, every later command sees every record cleared or changed since. The
+  clear runs beside traffic and beside connection commands.
 * A configuration write of ``W = 0`` with ``enable = 0`` releases a
   connection. The limit, expected sequence number and outstanding count
   remain, so the sender's credit stays consistent.
@@ -399,6 +409,45 @@ Where requests meet
      - The read takes one slot of the engine pipeline and returns the record
        after every operation issued before it and before every operation issued
        after it, as one consistent record.
+   * - A read-and-clear and a grant on one connection
+     - The engine's arbiter orders them, and the outcome follows that order at
+       every spacing. A grant ordered before the command is counted in the
+       value read and in the new ``H``. A grant ordered after it is counted in
+       the new ``H`` only. From ``O = 5`` and ``H = 7``, grant then
+       read-and-clear reads 7 and leaves ``O = H = 6``, and read-and-clear then
+       grant reads 7 and also leaves ``O = H = 6``. From ``O = H = 5``, grant
+       then read-and-clear reads 6 and leaves ``H = 6``, and read-and-clear then
+       grant reads 5 and leaves ``H = 6``. Back-to-back grants raise ``H`` by
+       one each.
+   * - A read-and-clear and a credit return on one connection
+     - A return ordered before the command lowers ``O`` first, so the command
+       reads ``H`` unchanged and leaves ``H = O - 1``. A return ordered after it
+       leaves ``H`` at the old ``O``, above the new ``O``.
+   * - A read-and-clear and a configuration write on one connection
+     - Never in the pipeline together, because the register file runs one
+       connection command at a time. Neither a write nor a read changes ``O``
+       or ``H``.
+   * - A step of the high-water clear and any other request on one connection
+     - The step is the engine's source of the lowest priority and obeys the
+       same order as a read-and-clear, without a result. It never takes the
+       empty slot behind a configuration write, so a step right after a write
+       to its record sees the new record and changes neither the record's
+       committed credit nor ``WINDOW_SUM``.
+   * - A read-and-clear or a high-water clear during the rebuild after a core
+       reset
+     - A read-and-clear written during the rebuild stays busy until the block
+       is ready, as every connection command does, and then reads the rebuilt
+       record (``H = 0``, or what the operations ordered before it made of it).
+       A high-water clear written during the rebuild shows busy at once and
+       starts its walk when the rebuild ends.
+   * - A core reset during a high-water clear
+     - The clear ends, ``STATUS`` bit 1 reads 0 from the reset on, and every
+       record is rebuilt with ``O = H = 0``. A read-and-clear in flight is lost
+       with the register file's state, like any other command.
+   * - A read-and-clear while the high-water clear runs
+     - Both set ``H = O``. The read-and-clear reads ``H`` as the operations
+       ordered before it left it, which is ``O`` at the step if the walk
+       passed the record first.
    * - A sweep, a pop and a credit return on one connection
      - A pop reads ``L`` and clears ``pending`` in one operation. A later sweep
        or limit move sets it again and queues the connection once more, so no

@@ -229,8 +229,9 @@ A connection record holds: ``enable``, ``port``, ``consumer`` (ring 0..3),
 window ``W`` (15 bits), outstanding ``O`` (15 bits), expected sequence ``E``
 (16 bits), limit ``L`` (16 bits), ``open``, ``message`` (low 12 bits of the
 open message number), ``next_index`` (low 12 bits of the next segment index)
-and ``pending``. That is 92 of the 108 bits of six 1K x 18 lanes; 16 stay
-spare. All sequence arithmetic is modulo 2^16.
+and ``pending``. That is 92 of the 108 bits of six 1K x 18 lanes. The other
+16 hold the high-water mark ``H`` (15 bits) and ``below``, set while ``O`` is
+below ``H``. All sequence arithmetic is modulo 2^16.
 
 After every operation that changes the record, ``L`` becomes ``E - O + W`` if
 that is ahead of ``L``, that is if ``(E - O + W - L) mod 2^16`` is between 1
@@ -280,6 +281,17 @@ configuration write is refused and counted if ``sum + max(0, W_new - C_old)``
 would pass 28,672, where ``C_old`` is read by the same command. A cut
 therefore counts at its old size until the credit returns that it absorbs have
 come back.
+
+A grant sets ``H = O + 1`` when ``below`` is clear, and sets ``below`` to
+whether ``O + 1`` is still below ``H``. A credit return sets ``below``. A
+read-and-clear command and a step of the high-water clear set ``H = O`` and
+clear ``below``. Everything else leaves both alone. The test is taken on the
+record after forwarding, never on the RAM word, because a clear or a grant one
+or two slots ahead changes ``O`` or ``H``. To keep a compare off the adder that
+makes ``O + 1``, the engine forms ``H - O`` in stage A beside its other
+differences and carries it through the stages with the record. ``below`` then
+comes from the record, and the grant that makes ``O`` reach ``H`` from below
+is told by ``H - O = 1``.
 
 The sweep visits one record of each engine every ``SWEEP_INTERVAL`` core
 cycles (default 48,828, so a full pass takes about one second) and sets
@@ -460,9 +472,10 @@ scan_done[p]                            out   scan of port p finished, held
                                               until port_down[p] falls
 abort_valid, abort_ready,               o/in  port-down completion descriptors
 abort (completion_t)
-register_valid, register_ready,         in/o  register command: read, or write
-register_write, register_connection,          of configuration
-register_config (connection_config_t)
+register_valid, register_ready,         in/o  register command: read, write of
+register_write, register_clear,               configuration, or read-and-clear
+register_connection,                          (``register_clear`` with
+register_config (connection_config_t)         ``register_write`` low)
 register_done, register_record          out   record before the command, and
 (connection_record_t),                        whether a write was refused
 register_refused
@@ -471,6 +484,9 @@ window_sum[16:0], ...                   in    current window sum, for the
 window_delta (signed 17 bits)           out   change of committed credit this
                                               cycle
 sweep_tick                              in    visit the next record
+clear_start                             in    one-cycle pulse: start the
+                                              high-water clear of every record
+clear_busy                              out   the high-water clear is running
 events (engine_events_t)                out   counter pulses
 ready                                   out   initialization finished
 ======================================  ====  ====================================
@@ -553,24 +569,27 @@ Counters are 32 bits and wrap.
 Address  Name                 Acc  Meaning
 =======  ===================  ===  =============================================
 0x000    ID                   RO   0x52424D01
-0x004    STATUS               RO   0 ready (initialized), 4 port 0 scan busy,
-                                   5 port 1 scan busy
+0x004    STATUS               RO   0 ready (initialized), 1 high-water clear
+                                   busy, 4 port 0 scan busy, 5 port 1 scan busy
 0x008    CONTROL              RW   0 sweep enable (reset 1)
 0x00C    SNAPSHOT             WO   any write latches both totals in one cycle
 0x010    FREE_TOTAL           RO   free buffers at the last snapshot
 0x014    INFLIGHT_TOTAL       RO   in-flight buffers at the last snapshot
 0x018    WINDOW_SUM           RO   sum of committed credit over connections
 0x01C    SWEEP_INTERVAL       RW   core cycles between sweep steps, reset 48,828
+0x020    HIGH_WATER_CLEAR     WO   0: write 1 to set H = O on every connection
 0x040    CONN_INDEX           RW   11:0 connection
 0x044    CONN_CONFIG          RW   0 enable, 1 port, 3:2 consumer, 30:16 window
 0x048    CONN_COMMAND         RW   write 1: write CONN_CONFIG to the record;
-                                   write 2: read the record. Read: 31 busy,
+                                   write 2: read the record; write 3: read the
+                                   record and set H = O. Read: 31 busy,
                                    1 last write refused
 0x04C    CONN_STATE0          RO   15:0 E, 31:16 L
 0x050    CONN_STATE1          RO   14:0 O, 30:16 W
 0x054    CONN_STATE2          RO   0 enable, 1 port, 3:2 consumer, 4 open,
                                    5 pending, 27:16 message
 0x058    CONN_STATE3          RO   11:0 next index
+0x05C    CONN_STATE4          RO   14:0 H (high-water mark)
 0x100    RETURN_MALFORMED     RO   counter
 0x104    RETURN_NOT_GRANTED   RO   counter
 0x108    RETURN_STALE         RO   counter

@@ -162,9 +162,8 @@ Status  Name              Entry
 Connection record
 -----------------
 
-Each engine keeps 1,024 records of 108 bits in six 1K x 18 lanes, of which 92
-bits are used and 16 stay spare for the later high-water counters. All
-sequence arithmetic is modulo 2^16.
+Each engine keeps 1,024 records of 108 bits in six 1K x 18 lanes, every bit
+used. All sequence arithmetic is modulo 2^16.
 
 ==============  =====  ======================================================
 Field           Bits   Meaning
@@ -180,7 +179,46 @@ Field           Bits   Meaning
 ``message``     12     Low bits of the open message number.
 ``next_index``  12     Low bits of the next segment index.
 ``pending``     1      A credit update is queued for the bound port.
+``H``           15     High-water mark, the largest ``O`` since the last
+                       clear.
+``below``       1      ``O`` is below ``H``. Kept with the record so that a
+                       grant knows at once whether it raises ``H``.
 ==============  =====  ======================================================
+
+High-water counters
+-------------------
+
+Every connection keeps its high-water mark ``H``, the largest value of ``O``
+since its counter was last cleared, so software can size windows from the
+occupancy that each connection really reached. ``H >= O`` holds at every
+record write, and a core reset rebuilds every record with ``O = H = 0``.
+
+A grant raises ``O`` by one and sets ``H`` to the new ``O`` when ``O`` equalled
+``H`` before it. Because ``O`` moves by one at a time and never passes ``H``,
+that equality is the whole test. A credit return lowers ``O`` and leaves ``H``.
+A configuration write, a plain record read, a pending-queue pop, the sweep and
+the abort scan leave both alone.
+
+You read ``H`` in three ways:
+
+* ``CONN_COMMAND`` written with 2 reads the record, and ``CONN_STATE4`` shows
+  its ``H``. The record is unchanged.
+* ``CONN_COMMAND`` written with 3 reads the record in the same way and, in the
+  same pipeline operation, writes ``H = O``. The value read is the largest
+  ``O`` since the last clear, counting every operation ordered before the
+  command, and a grant ordered after it is counted in the new ``H``. No peak
+  is lost between the read and the clear.
+* A write of ``HIGH_WATER_CLEAR`` with bit 0 set clears every connection. Each
+  engine walks its 1,024 records, one record an operation, and sets
+  ``H = O`` on each. The walk takes a pipeline slot only when no other source
+  of the engine asks for one, so it never slows traffic, and ``STATUS`` bit 1
+  is set until the last record is written. With the engines idle a walk takes
+  about 1,030 core cycles.
+
+Grants, returns and register commands on one connection are ordered by the
+engine's arbiter, so each command sees exactly the operations issued before
+it. The outcomes where these requests meet are listed in
+`interface.rst <interface.rst>`_.
 
 Ownership record
 ----------------
@@ -397,8 +435,9 @@ Reset alone  Effect
 ===========  ====================================================================
 core         Rebuilds every bank and clears every connection record
              (4,096 cycles plus the pipeline depth). Every older handle becomes
-             stale, every connection is disabled with ``W``, ``E`` and ``L`` at
-             zero, ring enables and indexes clear, and counters return to zero.
+             stale, every connection is disabled with ``W``, ``E``, ``L``,
+             ``O`` and ``H`` at zero, a running high-water clear ends, ring
+             enables and indexes clear, and counters return to zero.
              Emulators, trace, arbiter and the core side of every port restart.
              Every dual-clock FIFO is flushed on both sides, so frames in the
              frame buffers and commands in the memory FIFOs are lost. The SDRAM
