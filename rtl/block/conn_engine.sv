@@ -47,6 +47,7 @@ module conn_engine
   input  logic               register_valid,
   output logic               register_ready,
   input  logic               register_write,
+  input  logic               register_clear,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0]        register_connection,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -56,6 +57,9 @@ module conn_engine
   output logic               register_refused,
   input  logic [16:0]        window_sum,
   output logic signed [16:0] window_delta,
+
+  input  logic               clear_start,
+  output logic               clear_busy,
 
   input  logic               sweep_tick,
   output engine_events_t     events,
@@ -82,7 +86,8 @@ module conn_engine
     OP_SCAN    = 3'd3,
     OP_READ    = 3'd4,
     OP_WRITE   = 3'd5,
-    OP_SWEEP   = 3'd6
+    OP_SWEEP   = 3'd6,
+    OP_CLEAR   = 3'd7
   } operation_t;
 
   typedef struct packed {
@@ -96,6 +101,7 @@ module conn_engine
     logic [10:0]        length;
     logic               first;
     logic               last;
+    logic               clear;
     connection_config_t setting;
   } operation_fields_t;
 
@@ -155,6 +161,7 @@ module conn_engine
   logic               is_read;
   logic               is_write;
   logic               is_sweep;
+  logic               is_clear;
   logic [15:0]        sequence_next_b;
   logic [15:0]        probe_b;
   logic [15:0]        distance_b;
@@ -164,6 +171,7 @@ module conn_engine
   logic [11:0]        index_next_b;
   logic signed [18:0] slack_b;
   logic [15:0]        write_spread_b;
+  logic [14:0]        margin_b;
   logic               sum_over_b;
 
   logic               valid_c;
@@ -175,6 +183,7 @@ module conn_engine
   logic [15:0]        forward_spread;
   logic [15:0]        forward_headroom;
   logic [15:0]        forward_write_spread;
+  logic [14:0]        forward_margin;
   logic               pop_c;
   logic               pop_port_c;
   logic               enqueue_c;
@@ -210,6 +219,10 @@ module conn_engine
 
   logic     sweep_waiting;
   address_t sweep_address;
+
+  logic     walking;
+  address_t walk_address;
+  logic     walk_grant;
 
   logic     credit_full [PORTS];
 
@@ -363,11 +376,14 @@ module conn_engine
     end
   end
 
-  assign issue = |grant;
+  // Give the high-water clear a slot only when no other source asks, so it
+  // never delays traffic and keeps the empty slot behind a write.
+  assign walk_grant = walking && !initializing && !write_bubble && !(|request);
+  assign issue      = |grant || walk_grant;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) priority_mask <= '0;
-    else if (enable && issue) priority_mask <= mask_next;
+    else if (enable && |grant) priority_mask <= mask_next;
   end
 
   // leave an empty slot behind every register write
@@ -425,6 +441,7 @@ module conn_engine
     issued.length    = chosen.length;
     issued.first     = chosen.first;
     issued.last      = chosen.last;
+    issued.clear     = register_clear;
     issued.setting   = register_config;
 
     issued.address = {ADDRESS_WIDTH{grant[SOURCE_SEGMENT] || grant[SOURCE_SEGMENT + 1]}}
@@ -436,6 +453,7 @@ module conn_engine
     issued.address |= {ADDRESS_WIDTH{grant[SOURCE_RETURN]}} & return_connection[11:2];
     issued.address |= {ADDRESS_WIDTH{grant[SOURCE_REGISTER]}} & register_connection[11:2];
     issued.address |= {ADDRESS_WIDTH{grant[SOURCE_SWEEP]}} & sweep_address;
+    issued.address |= {ADDRESS_WIDTH{walk_grant}} & walk_address;
 
     if (grant[SOURCE_RETURN]) issued.operation = OP_RETURN;
     else if (grant[SOURCE_POP] || grant[SOURCE_POP + 1]) issued.operation = OP_POP;
@@ -443,6 +461,7 @@ module conn_engine
     else if (grant[SOURCE_REGISTER] && register_write) issued.operation = OP_WRITE;
     else if (grant[SOURCE_REGISTER]) issued.operation = OP_READ;
     else if (grant[SOURCE_SWEEP]) issued.operation = OP_SWEEP;
+    else if (walk_grant) issued.operation = OP_CLEAR;
     else issued.operation = OP_SEGMENT;
   end
 
@@ -514,6 +533,9 @@ module conn_engine
   logic signed [18:0] sum_slack;
   logic               late_c;
   logic               late_d;
+  logic [14:0]        margin_stored;
+  logic [14:0]        margin_a;
+  logic [14:0]        margin_d;
 
   assign probe_a   = operation_a.kind == SEG_SYNC ? operation_a.sequence_number + 1'b1
                                                 : operation_a.sequence_number;
@@ -533,6 +555,9 @@ module conn_engine
   assign differences_stored = differences_of(record_stored.expected, record_stored.limit,
                                              record_stored.window, record_stored.outstanding,
                                              probe_a, operation_a.setting.window);
+  // Stage B leaves H - O of the record in stage C in forward_margin, so only
+  // the RAM word needs a subtraction.
+  assign margin_stored      = record_stored.high_water - record_stored.outstanding;
   assign differences_c      = differences_of(record_c.expected, record_c.limit,
                                              record_c.window, record_c.outstanding,
                                              probe_a, operation_a.setting.window);
@@ -551,12 +576,15 @@ module conn_engine
     if (late_c) begin
       record_a      = record_c;
       differences_a = differences_c;
+      margin_a      = forward_margin;
     end else if (late_d) begin
       record_a      = record_d;
       differences_a = differences_d;
+      margin_a      = margin_d;
     end else begin
       record_a      = record_stored;
       differences_a = differences_stored;
+      margin_a      = margin_stored;
     end
   end
 
@@ -575,6 +603,7 @@ module conn_engine
       is_read         <= 1'b0;
       is_write        <= 1'b0;
       is_sweep        <= 1'b0;
+      is_clear        <= 1'b0;
       sequence_next_b <= '0;
       probe_b         <= '0;
       distance_b      <= '0;
@@ -584,6 +613,7 @@ module conn_engine
       index_next_b    <= '0;
       slack_b         <= '0;
       write_spread_b  <= '0;
+      margin_b        <= '0;
       sum_over_b      <= 1'b0;
     end else if (enable) begin
       valid_a     <= issue;
@@ -600,6 +630,7 @@ module conn_engine
       is_read         <= valid_a && operation_a.operation == OP_READ;
       is_write        <= valid_a && operation_a.operation == OP_WRITE;
       is_sweep        <= valid_a && operation_a.operation == OP_SWEEP;
+      is_clear        <= valid_a && operation_a.operation == OP_CLEAR;
       sequence_next_b <= operation_a.sequence_number + 1'b1;
       probe_b         <= probe_a;
       distance_b      <= differences_a.distance;
@@ -609,6 +640,7 @@ module conn_engine
       index_next_b    <= operation_a.index + 1'b1;
       slack_b         <= sum_slack;
       write_spread_b  <= differences_a.write_spread;
+      margin_b        <= margin_a;
       sum_over_b      <= window_sum > 17'(WINDOW_SUM_LIMIT);
     end
   end
@@ -839,6 +871,27 @@ module conn_engine
   assign set_pending   = moves || current_sync || sync_step || (is_sweep && current.enable);
   assign enqueue       = set_pending && !current.pending && !is_pop;
 
+  // follow the high-water mark
+  logic [14:0] margin;
+  logic        one_below;
+  logic        clears_mark;
+  logic [14:0] margin_step;
+  logic [14:0] margin_next;
+
+  // A grant raises H when the record says O = H. One that starts from
+  // H - O = 1 reaches H, so the carried H - O is tested against 1 on both
+  // register sets, which keeps the compare off the O + 1 adder.
+  assign margin      = forward_c ? forward_margin : margin_b;
+  assign one_below   = forward_c ? forward_margin == 15'd1 : margin_b == 15'd1;
+  assign clears_mark = is_clear || (is_read && operation_b.clear);
+  assign margin_step = is_return ? margin + 1'b1 : margin - 1'b1;
+
+  always_comb begin
+    if (clears_mark || (grant_buffer && !current.below)) margin_next = '0;
+    else if (grant_buffer || is_return) margin_next = margin_step;
+    else margin_next = margin;
+  end
+
   // build the new record
   always_comb begin
     next = current;
@@ -850,9 +903,19 @@ module conn_engine
       next.message     = operation_b.message;
       next.next_index  = index_next_b;
       next.open        = !operation_b.last;
+      next.below       = current.below && !one_below;
+      if (!current.below) next.high_water = next.outstanding;
     end
 
-    if (is_return) next.outstanding = current.outstanding - 1'b1;
+    if (is_return) begin
+      next.outstanding = current.outstanding - 1'b1;
+      next.below       = 1'b1;
+    end
+
+    if (clears_mark) begin
+      next.high_water = current.outstanding;
+      next.below      = 1'b0;
+    end
 
     if (advance || scan_hit) next.open = 1'b0;
 
@@ -933,6 +996,7 @@ module conn_engine
       forward_spread   <= '0;
       forward_headroom <= '0;
       forward_write_spread <= '0;
+      forward_margin   <= '0;
       pop_c            <= 1'b0;
       pop_port_c       <= 1'b0;
       enqueue_c        <= 1'b0;
@@ -956,6 +1020,7 @@ module conn_engine
       forward_spread   <= spread_next;
       forward_headroom <= headroom_next;
       forward_write_spread <= write_spread_next;
+      forward_margin   <= margin_next;
       pop_c       <= is_pop;
       pop_port_c  <= operation_b.port;
       enqueue_c   <= enqueue;
@@ -986,6 +1051,17 @@ module conn_engine
       $error("conn_engine: prepared distance %0d, room %0d, spread %0d or headroom %0d disagrees with the record",
              distance, room, spread, headroom);
   end
+
+  // check the carried high-water state, and H >= O on every record write
+  always_ff @(posedge gated_clk) begin
+    if (enable && valid_b && (margin != current.high_water - current.outstanding
+                              || current.below != (current.high_water != current.outstanding)))
+      $error("conn_engine: carried H - O %0d or below %0d disagrees with H %0d and O %0d",
+             margin, current.below, current.high_water, current.outstanding);
+    if (enable && valid_c && record_c.high_water < record_c.outstanding)
+      $error("conn_engine: record %0d written with H %0d below O %0d",
+             address_c, record_c.high_water, record_c.outstanding);
+  end
 `endif
 
   // stage C
@@ -1014,6 +1090,7 @@ module conn_engine
       room_d       <= '0;
       spread_d     <= '0;
       headroom_d   <= '0;
+      margin_d     <= '0;
       window_delta <= '0;
     end else if (enable) begin
       valid_d      <= valid_c;
@@ -1022,6 +1099,7 @@ module conn_engine
       room_d       <= differences_c.room;
       spread_d     <= differences_c.spread;
       headroom_d   <= differences_c.headroom;
+      margin_d     <= forward_margin;
       window_delta <= valid_c ? $signed(committed_new - committed_c) : '0;
     end
   end
@@ -1120,6 +1198,8 @@ module conn_engine
     if (!rst_n) begin
       sweep_waiting <= 1'b0;
       sweep_address <= '0;
+      walking       <= 1'b0;
+      walk_address  <= '0;
       for (int p = 0; p < PORTS; p++) begin
         scanning[p]       <= 1'b0;
         draining[p]       <= 1'b0;
@@ -1132,6 +1212,15 @@ module conn_engine
       if (grant[SOURCE_SWEEP]) sweep_address <= sweep_address + 1'b1;
       if (sweep_tick) sweep_waiting <= 1'b1;
       else if (grant[SOURCE_SWEEP]) sweep_waiting <= 1'b0;
+
+      // step the high-water clear
+      if (clear_start && !walking) begin
+        walking      <= 1'b1;
+        walk_address <= '0;
+      end else if (walk_grant) begin
+        walk_address <= walk_address + 1'b1;
+        if (walk_address == address_t'(RECORDS - 1)) walking <= 1'b0;
+      end
 
       for (int p = 0; p < PORTS; p++) begin
         port_down_seen[p] <= port_down[p];
@@ -1163,13 +1252,15 @@ module conn_engine
     assign scan_done[p] = scan_finished[p];
   end
 
+  assign clear_busy = walking || (valid_a && operation_a.operation == OP_CLEAR) || is_clear;
+
   // clock enable
 
   logic wake;
   logic busy;
 
   always_comb begin
-    wake = prefetch_valid || sweep_tick || (claim_valid && claim_ready)
+    wake = prefetch_valid || sweep_tick || clear_start || walking || (claim_valid && claim_ready)
         || (abort_valid && abort_ready);
     for (int p = 0; p < PORTS; p++) begin
       wake = wake || (credit_full[p] && credit_ready[p]) || port_down[p] != port_down_seen[p]

@@ -98,11 +98,14 @@ module rbm
   logic               register_valid         [ENGINES];
   logic               register_ready         [ENGINES];
   logic               register_write;
+  logic               register_clear;
   logic [11:0]        register_connection;
   connection_config_t register_config;
   logic               register_done          [ENGINES];
   connection_record_t register_record        [ENGINES];
   logic               register_refused       [ENGINES];
+  logic               clear_start;
+  logic               clear_busy             [ENGINES];
   logic [16:0]        window_sum;
   logic signed [16:0] window_delta           [ENGINES];
   engine_events_t     engine_events          [ENGINES];
@@ -349,11 +352,14 @@ module rbm
       .register_valid      (register_valid[k]),
       .register_ready      (register_ready[k]),
       .register_write      (register_write),
+      .register_clear      (register_clear),
       .register_connection (register_connection),
       .register_config     (register_config),
       .register_done       (register_done[k]),
       .register_record     (register_record[k]),
       .register_refused    (register_refused[k]),
+      .clear_start         (clear_start),
+      .clear_busy          (clear_busy[k]),
       .window_sum          (window_sum),
       .window_delta        (window_delta[k]),
       .sweep_tick          (sweep_tick),
@@ -568,11 +574,14 @@ module rbm
     .register_valid      (register_valid),
     .register_ready      (register_ready),
     .register_write      (register_write),
+    .register_clear      (register_clear),
     .register_connection (register_connection),
     .register_config     (register_config),
     .register_done       (register_done),
     .register_record     (register_record),
     .register_refused    (register_refused),
+    .clear_start         (clear_start),
+    .clear_busy          (clear_busy),
     .refused_valid       (refused_valid),
     .refused_connection  (refused_connection),
     .refused_window      (refused_window),

@@ -96,6 +96,8 @@ package rbm_pkg;
 
   // connection record fields as seen by register reads
   typedef struct packed {
+    logic [14:0] high_water;
+    logic        below;
     logic        enable;
     logic        port;
     logic [1:0]  consumer;

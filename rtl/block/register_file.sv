@@ -29,11 +29,14 @@ module register_file
   output logic               register_valid       [ENGINES],
   input  logic               register_ready       [ENGINES],
   output logic               register_write,
+  output logic               register_clear,
   output logic [11:0]        register_connection,
   output connection_config_t register_config,
   input  logic               register_done        [ENGINES],
   input  connection_record_t register_record      [ENGINES],
   input  logic               register_refused     [ENGINES],
+  output logic               clear_start,
+  input  logic               clear_busy           [ENGINES],
   output logic               refused_valid,
   output logic [11:0]        refused_connection,
   output logic [14:0]        refused_window,
@@ -226,8 +229,19 @@ module register_file
   logic               command_busy;
   logic               command_pending;
   logic               command_write;
+  logic               command_clear;
   logic               last_refused;
+  logic               clearing;
+  /* verilator lint_off UNUSEDSIGNAL */
   connection_record_t record;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // A clear shows busy from the cycle after its write, before the engines
+  // have taken the start pulse.
+  always_comb begin
+    clearing = clear_start;
+    for (int e = 0; e < ENGINES; e++) clearing = clearing || clear_busy[e];
+  end
 
   assign sweep_enable   = control_sweep;
   assign sweep_interval = interval;
@@ -265,13 +279,14 @@ module register_file
     end else begin
       case (offset)
         12'h000: read_value = BLOCK_ID;
-        12'h004: read_value = {26'd0, scan_busy[1], scan_busy[0], 3'd0, block_ready};
+        12'h004: read_value = {26'd0, scan_busy[1], scan_busy[0], 2'd0, clearing, block_ready};
         12'h008: read_value = {31'd0, control_sweep};
         12'h00C: read_value = '0;
         12'h010: read_value = {16'd0, free_total};
         12'h014: read_value = {16'd0, inflight_total};
         12'h018: read_value = {15'd0, window_sum};
         12'h01C: read_value = interval;
+        12'h020: read_value = '0;
         12'h040: read_value = {20'd0, connection_index};
         12'h044: read_value = {1'b0, connection_config.window, 12'd0,
                                connection_config.consumer, connection_config.port,
@@ -282,6 +297,7 @@ module register_file
         12'h054: read_value = {4'd0, record.message, 10'd0, record.pending, record.open,
                                record.consumer, record.port, record.enable};
         12'h058: read_value = {20'd0, record.next_index};
+        12'h05C: read_value = {17'd0, record.high_water};
         default: mapped = 1'b0;
       endcase
     end
@@ -302,6 +318,12 @@ module register_file
   // Control registers
 
   assign snapshot = write_access && offset == 12'h00C;
+
+  // start a high-water clear of every engine
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) clear_start <= 1'b0;
+    else clear_start <= write_access && offset == 12'h020 && apb_pwdata[0] && !clearing;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -344,6 +366,7 @@ module register_file
   assign command_engine = command_connection[1:0];
 
   assign register_write      = command_write;
+  assign register_clear      = command_clear;
   assign register_connection = command_connection;
   assign register_config     = command_config;
   assign refused_connection  = command_connection;
@@ -360,6 +383,7 @@ module register_file
       command_busy       <= 1'b0;
       command_pending    <= 1'b0;
       command_write      <= 1'b0;
+      command_clear      <= 1'b0;
       command_connection <= '0;
       command_config     <= '0;
       last_refused       <= 1'b0;
@@ -369,10 +393,11 @@ module register_file
       refused_valid <= 1'b0;
 
       if (write_access && offset == 12'h048 && !command_busy &&
-          (apb_pwdata == 32'd1 || apb_pwdata == 32'd2)) begin
+          apb_pwdata >= 32'd1 && apb_pwdata <= 32'd3) begin
         command_busy       <= 1'b1;
         command_pending    <= 1'b1;
         command_write      <= apb_pwdata == 32'd1;
+        command_clear      <= apb_pwdata == 32'd3;
         command_connection <= connection_index;
         command_config     <= connection_config;
       end
