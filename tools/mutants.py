@@ -4,6 +4,7 @@
 """Draw planted faults into tests/mutants.tsv, or run them.
 
   mutants.py draw --count N --seed S --files GLOB...   add N rows
+      [--changed-since COMMIT]                          only lines added since COMMIT
   mutants.py run [ID...]                               every row must be caught
 """
 
@@ -94,6 +95,21 @@ def apply_operator(line, name):
     raise SystemExit(f"mutants: unknown operator {name}")
 
 
+def added_lines(path, commit):
+    diff = subprocess.run(["git", "diff", "-U0", commit, "--", path], capture_output=True,
+                          text=True, check=True).stdout
+    numbers = set()
+    for match in re.finditer(r"^@@ -\S+ \+(\d+)(?:,(\d+))? @@", diff, re.MULTILINE):
+        start, count = int(match.group(1)), int(match.group(2) or "1")
+        numbers.update(range(start - 1, start - 1 + count))
+
+    # a line that was only moved or indented again is not new
+    removed = {line[1:].strip() for line in diff.splitlines()
+               if line.startswith("-") and not line.startswith("---")}
+    lines = open(path).read().splitlines()
+    return {number for number in numbers if lines[number].strip() not in removed}
+
+
 def draw(args):
     rows = load()
     generator = random.Random(args.seed)
@@ -106,6 +122,14 @@ def draw(args):
     while added < args.count:
         path = generator.choice(files)
         found, lines = candidates(path)
+        if args.changed_since:
+            new_lines = added_lines(path, args.changed_since)
+            found = [item for item in found if item[0] in new_lines]
+            if not any(candidates_left(rows, path, lines, found)):
+                files.remove(path)
+                if not files:
+                    raise SystemExit("mutants: no new candidate line left")
+                continue
         if not found:
             continue
         number, name, _ = generator.choice(found)
@@ -120,6 +144,11 @@ def draw(args):
         added += 1
     save(rows)
     return 0
+
+
+def candidates_left(rows, path, lines, found):
+    for number, _, _ in found:
+        yield not any(row["file"] == path and row["anchor"] == lines[number].strip() for row in rows)
 
 
 def copy_tree(destination):
@@ -195,6 +224,7 @@ def main():
     drawing.add_argument("--count", type=int, required=True)
     drawing.add_argument("--seed", type=int, required=True)
     drawing.add_argument("--files", nargs="+", required=True)
+    drawing.add_argument("--changed-since", help="draw only from lines added since this commit")
     running = commands.add_parser("run")
     running.add_argument("ids", nargs="*")
     args = parser.parse_args()
