@@ -2,7 +2,7 @@
 
 .PHONY: test lint ref-test unit top-smoke top-compare soak soak-release synth pack pins mutants hold-cases \
         release pnr timing bitstream crossings checks units ooc model rates coverage netlist-smoke \
-        four-state clean
+        four-state release-tools clean
 
 # Continuous integration set, about twenty minutes
 test: lint ref-test unit top-smoke top-compare soak synth pack pins mutants hold-cases
@@ -49,9 +49,25 @@ hold-cases:
 	$(MAKE) -f flow/crossings.mk hold-check hold-repair
 
 # Full-size runs, outside CI
-release: pnr timing bitstream crossings checks units ooc rates soak-release coverage netlist-smoke \
+release: release-tools pnr timing bitstream crossings checks units ooc rates soak-release coverage netlist-smoke \
          four-state model
 	@echo "release: every full-size stage passed"
+
+# name the missing tool and the package that brings it, before any stage runs
+RELEASE_TOOLS := make:make python3:python3 cc:gcc c++:g++ rumur:rumur yosys:- nextpnr-ecp5:- \
+                 ecppack:- verilator:- iverilog:-
+
+release-tools:
+	@missing=0; \
+	for entry in $(RELEASE_TOOLS); do \
+	  tool=$${entry%%:*}; package=$${entry#*:}; \
+	  if ! command -v $$tool > /dev/null; then \
+	    missing=$$((missing + 1)); \
+	    if [ "$$package" = - ]; then echo "release: $$tool not found (see the README's tool versions)"; \
+	    else echo "release: $$tool not found, install it with apt-get install $$package"; fi; \
+	  fi; \
+	done; \
+	test $$missing -eq 0 && echo "release: every tool found"
 
 pnr:
 	$(MAKE) -f flow/device.mk device-pnr

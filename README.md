@@ -69,6 +69,17 @@ if any of them fails; `-k` lets every stage finish and report.
 | four-state | `make four-state` | Icarus from reset, no unknown control output |
 | models | `make model` | the Murphi models (package `rumur`) |
 
+The release needs one Debian package more than CI, the Murphi model checker.
+Install what both use with
+
+    apt-get update && apt-get install -y make python3 gcc g++ rumur
+
+The FPGA and simulation tools come from the machine's own installation, not
+from Debian, at these versions: Yosys 0.69 with `read_slang` built in,
+nextpnr-ecp5 0.11.1, ecppack (Project Trellis 1.4), Verilator 5.046 and Icarus
+Verilog 13.0. `make release-tools`, the release's first stage, names every
+tool that is missing and the package that brings it.
+
 The other top-level scenarios run with `make -f flow/top.mk top-<name>`:
 `resets`, `port_down`, `credit`, `stale`, `trace` and `bridge` (the last two
 have a testbench build of their own, which takes about ten minutes to
