@@ -41,7 +41,8 @@ is accepted when the engine's pipeline is otherwise idle, and at most 8 cycles
 later when all eight other sources of the engine (the other port, credit
 returns, two pending-queue pops, two abort scans, a register command and the
 sweep) are ahead of it, or 9 when that command is a write, which leaves an
-empty slot behind it.
+empty slot behind it. A step of the high-water clear takes only a slot that
+no other source asks for, so it never adds to these figures.
 
 ==========  ======================================================================
 Response    Meaning
