@@ -2,10 +2,10 @@
 
 .PHONY: test lint ref-test unit top-smoke top-compare soak soak-release synth pack pins mutants hold-cases \
         release pnr timing bitstream crossings checks units ooc model rates coverage netlist-smoke \
-        four-state release-tools clean
+        four-state release-tools ram-order clean
 
 # Continuous integration set, about twenty minutes
-test: lint ref-test unit top-smoke top-compare soak synth pack pins mutants hold-cases
+test: lint ref-test unit top-smoke top-compare soak synth pack pins mutants hold-cases ram-order
 	@echo "test: every CI stage passed"
 
 # Keep apart the stages that share a build, so that the set can run in parallel
@@ -44,13 +44,17 @@ pins:
 mutants:
 	python3 tools/mutants.py run
 
+# the 36-bit RAM tiles against Yosys's own mapping, and faults planted in a copy
+ram-order:
+	$(MAKE) -f flow/ram_order.mk ram-order
+
 # the hold check and the hold repair on their small routed cases
 hold-cases:
 	$(MAKE) -f flow/crossings.mk hold-check hold-repair
 
 # Full-size runs, outside CI
 release: release-tools pnr timing bitstream crossings checks units ooc rates soak-release coverage netlist-smoke \
-         four-state model
+         four-state model ram-order
 	@echo "release: every full-size stage passed"
 
 # name the missing tool and the package that brings it, before any stage runs

@@ -53,6 +53,18 @@ a hash of the instance path, as an ASIC RAM powers up undefined. The FPGA
 version builds the RAM from DP16KD cells (no output register) in the narrowest
 aspect ratio that fits the depth.
 
+For a depth of 512 or less the FPGA version uses the 36-bit mode. The lower
+18 bits of each word are written on DIA and read on DOA, and the upper 18 bits
+on DIB and DOB. The byte enables in ADA[3:0] are held high and the write is
+gated by CEA and WEA. This is the order in which Yosys's ``synth_ecp5`` maps
+an inferred memory of the same shape. ``make ram-order`` checks it: it
+synthesizes the cell and an inferred memory for 512 x 36 and for every 36-bit
+shape in the design, traces every data, address and enable bit to its DP16KD
+pin and compares the two netlists. Yosys carries the write enable on the byte
+enables instead of CEA and WEA, so the write and read strobes are compared
+rather than the pins. Faults planted in a copy of the cell must each be
+caught.
+
 ``cell_ram_dual_clock #(WIDTH, DEPTH)``: simple dual-port RAM with a write
 clock, a read clock and an output register. The shell uses it where a read
 must leave the RAM from a register, as in the SDRAM subsystem's entry FIFO.

@@ -1,0 +1,4 @@
+# expect: clock
+# Read on the falling clock edge
+
+s/\.GSR          ("DISABLED")/.GSR          ("DISABLED"),\n        .CLKBMUX      ("INV")/

@@ -49,6 +49,7 @@ as `make -j3 test`, three stages at a time.
 | packing | `make pack` | nextpnr packing with the pin plan |
 | pins | `make pins` | every pin on a legal site in its planned bank, with its I/O standard and clock constraint |
 | planted faults | `make mutants` | each fault of `tests/mutants.tsv` is caught by a check |
+| RAM pin order | `make ram-order` | the 36-bit RAM tiles against Yosys's own mapping of the same memories, and seven planted faults that it must catch |
 | hold cases | `make hold-cases` | the hold check on a case that must miss hold, and the hold repair on a case whose RAM input misses hold until it is repaired |
 
 Full-size runs are outside CI. `make -k -j8 release` runs them all and fails
@@ -163,9 +164,16 @@ of an endpoint it cannot read, in 14.9 minutes.
 5. **The ECP5 block RAM is simulated with the project's own behavioural
    model** (`tests/unit/cells/dp16kd_common.vh`), because the installed
    library declares DP16KD without behaviour. In the 36-bit mode the RAM
-   cells take the lower half of the word from port A, as Yosys's own mapping
-   does, while nextpnr's lowering of PDPW16KD orders the halves the other
-   way. Which one the device follows was not checked on a board.
+   cells carry the lower half of each word on DIA and DOA and the upper half
+   on DIB and DOB. `make ram-order` shows that this matches, pin for pin, the
+   way `synth_ecp5` maps an inferred memory of the same shape, for 512 x 36
+   and for both 36-bit shapes in the design (512 x 32 and 32 x 64).
+   nextpnr's lowering of PDPW16KD reads the halves the other way round. The
+   design has no PDPW16KD and Yosys maps every inferred memory straight to
+   DP16KD, so that lowering is never used. The two tools still disagree
+   about the device, and which one it follows was not checked on a board.
+   All 15 tiles in the 36-bit mode (three in RAM cells, twelve inferred)
+   follow Yosys's order.
 6. **The protocol models are cut down to finish in five minutes.**
    `doc/models.rst` lists every cut.
 7. **Reclaim keeps one return in the banks at a time**, about 12.5 million
