@@ -25,6 +25,25 @@ constexpr int kPorts = 2;
 constexpr int kPrefetchDepth = 8;
 constexpr int kLatencyLimit = 64;
 constexpr int kEventBits = 11;
+constexpr int kRecords = 1024;
+
+// A record is written from stage C, three cycles after its operation is
+// granted, and the walk asks for slots from the cycle after clear_start.
+constexpr int kWriteDelay = 3;
+constexpr int kWalkStart = 1;
+constexpr int kSlotHistory = 8;
+
+// A segment waits at most one turn of each other source, and one cycle more
+// for the empty slot behind a write. The engine answers 3 cycles after it
+// takes a request, because the block's registers on the request and the
+// response make up the rest of the 5 cycles seen at the block's ports.
+constexpr uint64_t kResponseIdle = 3;
+constexpr uint64_t kArbiterWait = 8;
+constexpr uint64_t kNever = ~0ull;
+
+// high-water fields of the record, above the 92 bits of the first release
+constexpr int kBelowBit = 92;
+constexpr int kHighWaterLow = 93;
 
 // Arbiter sources, in the engine's order
 constexpr int kSourceSegment = 0;
@@ -34,6 +53,7 @@ constexpr int kSourceScan = 5;
 constexpr int kSourceRegister = 7;
 constexpr int kSourceSweep = 8;
 constexpr int kSources = 9;
+constexpr uint32_t kAllSources = (1u << kSources) - 1;
 
 // Bit fields of the packed types, counted from bit 0
 uint64_t get_bits(const uint32_t* words, int low, int width) {
@@ -98,6 +118,7 @@ ref::Connection unpack_record(const uint32_t* words) {
   c.message = static_cast<uint16_t>(get_bits(words, 13, 12));
   c.next_index = static_cast<uint16_t>(get_bits(words, 1, 12));
   c.pending = get_bits(words, 0, 1);
+  c.high_water = static_cast<uint16_t>(get_bits(words, kHighWaterLow, 15));
   return c;
 }
 
@@ -115,12 +136,24 @@ struct Expected {
   bool check_code;
   uint64_t cycle;
   bool granted;
+  uint64_t offered;
+  bool behind_write;
 };
 
 struct Command {
   bool write;
   int connection;
   ref::Config config;
+  bool clear = false;
+};
+
+// What the arbiter gave one cycle, matched to the record write behind it
+struct Slot {
+  uint32_t requested = 0;
+  bool bubble = false;
+  bool handshake = false;
+  bool step = false;
+  int address = -1;
 };
 
 class Bench {
@@ -176,9 +209,11 @@ class Bench {
     engine.return_valid = !returns_.empty();
     engine.return_connection = returns_.empty() ? 0 : returns_.front();
     engine.register_valid = !commands_.empty() && !command_busy_;
+    engine.register_clear = 0;
     if (!commands_.empty()) {
       const Command& c = commands_.front();
       engine.register_write = c.write;
+      engine.register_clear = c.clear;
       engine.register_connection = c.connection;
       engine.register_config = (c.config.enable ? 1u << 18 : 0) | (c.config.port ? 1u << 17 : 0) |
                                static_cast<uint32_t>(c.config.consumer) << 15 | c.config.window;
@@ -186,6 +221,7 @@ class Bench {
     engine.window_sum = window_sum_;
     engine.sweep_tick = sweep_pending_ > 0 && random_.chance(50);
     engine.abort_ready = random_.chance(abort_ready_percent_);
+    engine.clear_start = clear_start_;
     engine.clk = 0;
     engine.eval();
 
@@ -211,6 +247,17 @@ class Bench {
     tick_seen_ = engine.sweep_tick;
     abort_seen_ = -1;
 
+    // note this cycle's requests for the record write three cycles on
+    Slot& slot = slots_[cycle_ % kSlotHistory];
+    slot = Slot();
+    slot.requested = internal & kAllSources;
+    slot.bubble = write_granted_ != kNever && write_granted_ + 1 == cycle_;
+    slot_ = &slot;
+    // A request that the bench withdraws (segments held) starts again when offered anew.
+    for (int p = 0; p < kPorts; ++p)
+      if (!engine.segment_valid[p]) offered_at_[p] = kNever;
+      else if (offered_at_[p] == kNever) offered_at_[p] = cycle_;
+
     if (!engine.ready)
       checker_.equal("not_ready_blocks", cycle_,
                      engine.segment_ready[0] || engine.segment_ready[1] || engine.return_ready ||
@@ -231,6 +278,7 @@ class Bench {
     }
     checker_.truth("prefetch_level", cycle_, engine.prefetch_level <= kPrefetchDepth,
                    "level %d", engine.prefetch_level);
+    follow_walk();
 
     // outputs of this cycle
     for (int p = 0; p < kPorts; ++p) {
@@ -252,6 +300,7 @@ class Bench {
       abort_seen_ = abort.connection;
     }
     if (engine.register_done) check_done(unpack_record(engine.register_record), engine.register_refused);
+    check_record_write();
     check_events(engine.events);
     if (engine.window_delta) {
       int delta = static_cast<int>(engine.window_delta);
@@ -402,6 +451,30 @@ class Bench {
   uint64_t pops_ = 0;
   uint64_t aborts_ = 0;
 
+  // high-water walk as the arbiter rules give it, and the last operations seen
+  bool clear_start_ = false;
+  uint64_t start_cycle_ = kNever;
+  uint64_t walk_from_ = kNever;
+  int walk_next_ = kRecords;
+  uint64_t last_step_ = kNever;
+  std::vector<uint64_t> step_cycle_ = std::vector<uint64_t>(kRecords, kNever);
+  Slot slots_[kSlotHistory];
+  Slot* slot_ = nullptr;
+  uint64_t write_granted_ = kNever;
+  uint64_t offered_at_[kPorts] = {kNever, kNever};
+  uint64_t segment_cycle_[kPorts] = {kNever, kNever};
+  uint64_t return_cycle_ = kNever;
+  uint64_t command_cycle_ = kNever;
+  int command_connection_ = -1;
+  ref::Connection done_record_;
+  uint64_t writes_ = 0;
+  uint64_t clears_ = 0;
+  uint64_t longest_response_ = 0;
+  bool busy_seen_ = false;
+
+  bool walking() const { return walk_next_ < kRecords; }
+  void start_clear() { clear_start_ = true; }
+
  private:
   // Apply one model operation and note its effects
   void note_change(int c, const ref::Connection& before, uint32_t sum_before, uint32_t events) {
@@ -423,9 +496,16 @@ class Bench {
     for (int b = 0; b < kEventBits; ++b) counters[b] = model_.counter(kEventCounters[b]);
   }
 
+  void note_handshake(int c) {
+    slot_->handshake = true;
+    slot_->address = c / 4 % kRecords;
+  }
+
   void take_return() {
     int c = returns_.front();
     returns_.pop_front();
+    note_handshake(c);
+    return_cycle_ = cycle_;
     ref::Connection before = model_.connection(c);
     uint32_t sum = model_.window_sum();
     bool known = model_.credit_return(c);
@@ -439,6 +519,14 @@ class Bench {
     command_busy_ = true;
     command_before_ = model_.connection(command.connection);
     command_refused_ = false;
+    command_cycle_ = cycle_;
+    command_connection_ = command.connection;
+    note_handshake(command.connection);
+    if (command.write) write_granted_ = cycle_;
+    else if (command.clear) {
+      clears_++;
+      model_.read_and_clear(command.connection);
+    }
     if (command.write) {
       uint32_t sum = model_.window_sum();
       uint64_t counters[kEventBits];
@@ -454,6 +542,8 @@ class Bench {
     segments_[p].pop_front();
     waiting_[p] = true;
     int c = segment.connection;
+    note_handshake(c);
+    segment_cycle_[p] = cycle_;
     ref::Decision decision = model_.decide(p, segment);
 
     // a buffer is there if the queue holds more than the grants already decided
@@ -474,6 +564,9 @@ class Bench {
     Expected expected{};
     expected.cycle = cycle_;
     expected.granted = grant;
+    expected.offered = offered_at_[p];
+    expected.behind_write = write_granted_ != kNever && write_granted_ + 1 >= offered_at_[p];
+    offered_at_[p] = kNever;
     Response& r = expected.response;
     r.connection = c;
     r.ring = before.consumer;
@@ -509,6 +602,11 @@ class Bench {
     // back-to-back segments leave more responses due
     waiting_[p] = !expected_[p].empty();
     const Response& r = expected.response;
+    uint64_t took = cycle_ - expected.offered;
+    longest_response_ = std::max(longest_response_, took);
+    checker_.truth("response_bound", cycle_, took <= kResponseIdle + kArbiterWait + expected.behind_write,
+                   "port %d connection %d answered %llu cycles after its request%s", p, r.connection,
+                   static_cast<unsigned long long>(took), expected.behind_write ? ", behind a write" : "");
     if (expected.check_code)
       checker_.equal("response_code", cycle_, seen.code, r.code, "port %d connection %d", p, r.connection);
     else
@@ -580,10 +678,77 @@ class Bench {
     // pending depends on when the last pop went through, so it is left to the quiet checks
     ref::Connection expected = command_before_;
     expected.pending = seen.pending;
+    done_record_ = seen;
+    checker_.equal("register_high_water", cycle_, seen.high_water, expected.high_water,
+                   "H of connection %d before the command", command_connection_);
     bool same = seen == expected;
     checker_.truth("register_record", cycle_, same, "seen %s, model %s", ref::describe(seen).c_str(),
                    ref::describe(command_before_).c_str());
     checker_.equal("register_refused", cycle_, refused, command_refused_, "window sum %u", window_sum_);
+  }
+
+  // Apply each walk step to the model in the cycle it is granted, which is
+  // every cycle from kWalkStart on in which no other source asks and no
+  // write was granted the cycle before.
+  void follow_walk() {
+    Vconn_engine& engine = *engine_;
+    if (clear_start_) {
+      if (!walking()) {
+        walk_from_ = cycle_ + kWalkStart;
+        walk_next_ = 0;
+      }
+      start_cycle_ = cycle_;
+      clear_start_ = false;
+    }
+
+    // busy while the walk runs and a step is in stage A or B
+    bool running = walking() && cycle_ >= walk_from_;
+    bool busy = running || (last_step_ != kNever && cycle_ <= last_step_ + 2);
+    busy_seen_ = engine.clear_busy;
+    if (cycle_ != start_cycle_)
+      checker_.equal("clear_busy", cycle_, engine.clear_busy, busy, "walk at record %d", walk_next_);
+
+    if (!running || !engine.ready || slot_->requested || slot_->bubble) return;
+    model_.clear_high_water(connection(walk_next_));
+    slot_->step = true;
+    slot_->address = walk_next_;
+    step_cycle_[walk_next_] = cycle_;
+    last_step_ = cycle_;
+    walk_next_++;
+  }
+
+  // Check H >= O and the below bit on every record write, and match the
+  // write to the slot granted three cycles before.
+  void check_record_write() {
+    const auto& root = *engine_->rootp;
+    bool written = root.conn_engine__DOT__enable && root.conn_engine__DOT__valid_c;
+    int address = root.conn_engine__DOT__address_c;
+    if (written) {
+      const uint32_t* words = root.conn_engine__DOT__record_c.data();
+      ref::Connection record = unpack_record(words);
+      bool below = get_bits(words, kBelowBit, 1);
+      writes_++;
+      checker_.truth("high_water_above", cycle_, record.high_water >= record.outstanding,
+                     "record %d written with H %u below O %u", address, record.high_water, record.outstanding);
+      checker_.equal("below_bit", cycle_, below, record.outstanding < record.high_water,
+                     "record %d written with O %u and H %u", address, record.outstanding, record.high_water);
+    }
+    if (cycle_ < kWriteDelay) return;
+
+    const Slot& granted = slots_[(cycle_ - kWriteDelay) % kSlotHistory];
+    if (granted.bubble)
+      checker_.truth("write_bubble", cycle_, !written, "record %d written from the empty slot behind a write",
+                     address);
+    else if (granted.handshake)
+      checker_.truth("record_write_slot", cycle_, written && address == granted.address,
+                     "record %d granted %d cycles before, record %d written", granted.address, kWriteDelay,
+                     written ? address : -1);
+    else if (granted.step)
+      checker_.truth("walk_step", cycle_, written && address == granted.address,
+                     "walk step for record %d due %d cycles before, record %d written", granted.address,
+                     kWriteDelay, written ? address : -1);
+    else if (!granted.requested)
+      checker_.truth("idle_slot", cycle_, !written, "record %d written from a slot no source asked for", address);
   }
 
   void check_events(uint32_t events) {
@@ -666,6 +831,8 @@ void resume_feed(Bench& bench) {
   bench.hold_segments_ = false;
 }
 
+void read_and_clear(Bench& bench, int c) { bench.commands_.push_back({false, c, {}, true}); }
+
 Bench* start(unit::Checker& checker, uint64_t seed) {
   Bench* bench = new Bench(checker, seed);
   bench->reset();
@@ -685,11 +852,15 @@ void finish(Bench& bench) {
               static_cast<unsigned long long>(bench.granted_), static_cast<unsigned long long>(bench.retried_),
               static_cast<unsigned long long>(bench.dropped_), static_cast<unsigned long long>(bench.refused_),
               static_cast<unsigned long long>(bench.pops_), static_cast<unsigned long long>(bench.aborts_));
+  std::printf("  %llu record writes, %llu read-and-clears, longest response %llu cycles\n",
+              static_cast<unsigned long long>(bench.writes_), static_cast<unsigned long long>(bench.clears_),
+              static_cast<unsigned long long>(bench.longest_response_));
 }
 
-// Random streams at full rate on a set of connections
-void test_random(unit::Checker& checker, uint64_t seed, uint64_t cycles) {
-  checker.begin("random operation stream");
+// Random streams at full rate on a set of connections, once with
+// read-and-clears and walks of the high-water clear
+void test_random(unit::Checker& checker, uint64_t seed, uint64_t cycles, bool clears) {
+  checker.begin(clears ? "random operation stream with high-water clears" : "random operation stream");
   std::unique_ptr<Bench> bench(start(checker, seed));
   unit::Random& random = bench->random_;
   constexpr int kConnections = 48;
@@ -738,10 +909,13 @@ void test_random(unit::Checker& checker, uint64_t seed, uint64_t cycles) {
     // register reads and writes, some of them past the window-sum limit
     if (bench->commands_.empty() && random.chance(3)) {
       Sender& sender = senders[random.below(kConnections)];
-      if (random.chance(30)) bench->commands_.push_back({false, sender.connection, {}});
+      if (clears && random.chance(30)) read_and_clear(*bench, sender.connection);
+      else if (random.chance(30)) bench->commands_.push_back({false, sender.connection, {}});
       else bench->configure(sender.connection, random.chance(90), sender.port, random.below(4),
                             random.chance(10) ? 20000 + random.below(8672) : random.below(600));
     }
+
+    if (clears && !bench->walking() && !bench->busy_seen_ && random.chance(1)) bench->start_clear();
 
     // sweep ticks and back-pressure on the update ports
     if (random.chance(1)) bench->sweep_pending_++;
@@ -1178,6 +1352,319 @@ void test_round_robin(unit::Checker& checker, uint64_t seed) {
   checker.end();
 }
 
+// Wait until no source asks for a slot, so that the next operations issue in
+// the cycles they are offered.
+void idle(Bench& bench) {
+  bench.drain();
+  int quiet = 0;
+  for (int i = 0; i < 2000 && quiet < 16; ++i) {
+    bench.step();
+    quiet = bench.offered_ == 0 ? quiet + 1 : 0;
+  }
+  bench.checker_.truth("engine_idle", bench.cycle_, quiet >= 16, "sources still asking");
+}
+
+ref::Connection read_back(Bench& bench, int c) {
+  bench.commands_.push_back({false, c, {}});
+  while (!bench.commands_.empty() || bench.command_busy_) bench.step();
+  return bench.done_record_;
+}
+
+// Open a connection on port 0 and bring it to the given O and H. Port 0's
+// updates are held from the first return on, so that the connection stays
+// pending and no pop takes a slot between the operations of the case.
+Sender mark(Bench& bench, int slot, int high, int outstanding) {
+  Sender sender = open_connection(bench, slot, 0, 64);
+  traffic(bench, sender, high, 0);
+  bench.credit_ready_percent_[0] = 0;
+  for (int i = outstanding; i < high; ++i) bench.give_credit(sender.connection);
+  idle(bench);
+  const ref::Connection& record = bench.model_.connection(sender.connection);
+  bench.checker_.equal("high_water_setup", bench.cycle_, record.outstanding << 16 | record.high_water,
+                       static_cast<uint64_t>(outstanding) << 16 | high, "O and H of connection %d",
+                       sender.connection);
+  return sender;
+}
+
+// Start the walk and stop in the cycle in which its step for the record is due
+void walk_to(Bench& bench, int slot) {
+  bench.start_clear();
+  bench.step();
+  while (bench.walking() && bench.walk_next_ < slot) bench.step();
+}
+
+void finish_walk(Bench& bench) {
+  int i = 0;
+  for (; i < 20000 && (bench.walking() || bench.busy_seen_); ++i) bench.step();
+  bench.checker_.truth("walk_done", bench.cycle_, !bench.walking() && !bench.busy_seen_,
+                       "walk at record %d after %d cycles", bench.walk_next_, i);
+  bench.drain();
+}
+
+// Compare a read-and-clear's value and the record after it with the values
+// worked out from the order of the operations
+void expect_marks(Bench& bench, int c, int read, int outstanding, int high) {
+  bench.credit_ready_percent_[0] = 100;
+  if (read >= 0)
+    bench.checker_.equal("high_water_table", bench.cycle_, bench.done_record_.high_water, read,
+                         "H read by the read-and-clear of connection %d", c);
+  ref::Connection after = read_back(bench, c);
+  bench.checker_.equal("high_water_table", bench.cycle_, after.outstanding << 16 | after.high_water,
+                       static_cast<uint64_t>(outstanding) << 16 | high, "O and H of connection %d afterwards", c);
+}
+
+// Cycles between a clear and the other operation, in either order. Both
+// offered in one cycle issue one cycle apart, so spacings 0 to 6 of the
+// requests give 1 to 6 cycles between the operations in each order.
+struct Cover {
+  const char* name;
+  std::set<int> clear_first;
+  std::set<int> other_first;
+
+  void note(uint64_t clear, uint64_t other) {
+    if (clear < other) clear_first.insert(static_cast<int>(other - clear));
+    else other_first.insert(static_cast<int>(clear - other));
+  }
+
+  static std::string list(const std::set<int>& seen) {
+    std::string text;
+    for (int d : seen) text += " " + std::to_string(d);
+    return text;
+  }
+
+  void check(unit::Checker& checker, uint64_t cycle) const {
+    std::string missing;
+    for (int d = 1; d <= 6; ++d) {
+      if (!clear_first.count(d)) missing += " clear first by " + std::to_string(d);
+      if (!other_first.count(d)) missing += " clear second by " + std::to_string(d);
+    }
+    checker.truth("clear_spacing_cover", cycle, missing.empty(), "%s never with%s", name, missing.c_str());
+    std::printf("  %s, clear first by%s, clear second by%s cycles\n", name, list(clear_first).c_str(),
+                list(other_first).c_str());
+  }
+};
+
+// A read-and-clear and a walk step beside grants and returns on one
+// connection, from O < H and from O = H, at spacing 0..6
+void test_clear_spacing(unit::Checker& checker, uint64_t seed) {
+  checker.begin("read-and-clear and walk step beside grants and returns at spacing 0..6");
+  std::unique_ptr<Bench> bench(start(checker, seed));
+  unit::Random& random = bench->random_;
+  Cover command_grant{"read-and-clear and grant", {}, {}};
+  Cover command_return{"read-and-clear and return", {}, {}};
+  Cover step_grant{"walk step and grant", {}, {}};
+  Cover step_return{"walk step and return", {}, {}};
+  int slot = 16;
+
+  for (int spacing = 0; spacing <= 6; ++spacing) {
+    for (int high : {7, 5}) {
+      // read-and-clear and grant in both orders
+      for (bool clear_first : {true, false}) {
+        Sender sender = mark(*bench, slot++, high, 5);
+        if (clear_first) read_and_clear(*bench, sender.connection);
+        else bench->send(0, data_segment(sender, random));
+        bench->run(spacing);
+        if (clear_first) bench->send(0, data_segment(sender, random));
+        else read_and_clear(*bench, sender.connection);
+        bench->drain();
+        command_grant.note(bench->command_cycle_, bench->segment_cycle_[0]);
+        bool before = bench->command_cycle_ < bench->segment_cycle_[0];
+        expect_marks(*bench, sender.connection, before ? high : std::max(high, 6), 6, 6);
+      }
+
+      // walk step and grant in both orders
+      for (bool step_first : {true, false}) {
+        Sender sender = mark(*bench, slot++, high, 5);
+        int record = sender.connection / 4;
+        walk_to(*bench, step_first ? record : record - spacing);
+        if (step_first) bench->run(spacing);
+        bench->send(0, data_segment(sender, random));
+        finish_walk(*bench);
+        step_grant.note(bench->step_cycle_[record], bench->segment_cycle_[0]);
+        expect_marks(*bench, sender.connection, -1, 6, 6);
+      }
+    }
+
+    // read-and-clear and return in both orders, from O = 5 and H = 7
+    for (bool clear_first : {true, false}) {
+      Sender sender = mark(*bench, slot++, 7, 5);
+      if (clear_first) read_and_clear(*bench, sender.connection);
+      else bench->give_credit(sender.connection);
+      bench->run(spacing);
+      if (clear_first) bench->give_credit(sender.connection);
+      else read_and_clear(*bench, sender.connection);
+      bench->drain();
+      command_return.note(bench->command_cycle_, bench->return_cycle_);
+      bool before = bench->command_cycle_ < bench->return_cycle_;
+      expect_marks(*bench, sender.connection, 7, 4, before ? 5 : 4);
+    }
+
+    // walk step and return in both orders
+    for (bool step_first : {true, false}) {
+      Sender sender = mark(*bench, slot++, 7, 5);
+      int record = sender.connection / 4;
+      walk_to(*bench, step_first ? record : record - spacing);
+      if (step_first) bench->run(spacing);
+      bench->give_credit(sender.connection);
+      finish_walk(*bench);
+      step_return.note(bench->step_cycle_[record], bench->return_cycle_);
+      bool before = bench->step_cycle_[record] < bench->return_cycle_;
+      expect_marks(*bench, sender.connection, -1, 4, before ? 5 : 4);
+    }
+
+    // a read-and-clear ahead of four back-to-back grants
+    Sender sender = mark(*bench, slot++, 7, 5);
+    read_and_clear(*bench, sender.connection);
+    bench->run(spacing);
+    bench->back_to_back_ = true;
+    for (int i = 0; i < 4; ++i) bench->send(0, data_segment(sender, random));
+    bench->drain();
+    bench->back_to_back_ = false;
+    expect_marks(*bench, sender.connection, -1, 9, 9);
+  }
+
+  // back-to-back grants raise H by one each, with no clear
+  for (int high : {5, 7}) {
+    Sender sender = mark(*bench, slot++, high, 5);
+    bench->back_to_back_ = true;
+    for (int i = 0; i < 6; ++i) bench->send(0, data_segment(sender, random));
+    bench->drain();
+    bench->back_to_back_ = false;
+    expect_marks(*bench, sender.connection, -1, 11, 11);
+  }
+
+  command_grant.check(checker, bench->cycle_);
+  command_return.check(checker, bench->cycle_);
+  step_grant.check(checker, bench->cycle_);
+  step_return.check(checker, bench->cycle_);
+  finish(*bench);
+  checker.end();
+}
+
+// A configuration write with the walk's step for the same record due in the
+// empty slot behind it
+void test_write_walk(unit::Checker& checker, uint64_t seed) {
+  checker.begin("configuration write with the walk due behind it");
+  std::unique_ptr<Bench> bench(start(checker, seed));
+  struct Case {
+    int window;
+    int outstanding;
+    int written;
+  };
+  const Case cases[] = {{8, 0, 16}, {8, 3, 16}, {16, 0, 8}, {16, 2, 8}, {8, 1, 8}, {8, 0, 0}};
+  int slot = 40;
+  for (const Case& item : cases) {
+    Sender sender = open_connection(*bench, slot++, 0, item.window);
+    traffic(*bench, sender, item.outstanding, 0);
+    idle(*bench);
+    int record = sender.connection / 4;
+    walk_to(*bench, record);
+    bench->configure(sender.connection, item.written > 0, 0, 1, item.written);
+    finish_walk(*bench);
+    checker.equal("walk_after_write", bench->cycle_, bench->step_cycle_[record] - bench->command_cycle_, 2,
+                  "cycles from the write of W %d to %d to the step on connection %d", item.window, item.written,
+                  sender.connection);
+    checker.equal("walk_window_sum", bench->cycle_, bench->window_sum_, bench->model_.window_sum(),
+                  "WINDOW_SUM from window_delta after W %d to %d with O %d", item.window, item.written,
+                  item.outstanding);
+    read_back(*bench, sender.connection);
+  }
+  finish(*bench);
+  checker.end();
+}
+
+// A walk beside segments on both ports, returns, register commands and the
+// sweep. A step takes every slot that no other source asks for, outside the
+// empty slot behind a write, so the walk ends 3 cycles after the 1,024th
+// such slot since its start, once the last step has left stage B.
+void test_walk_traffic(unit::Checker& checker, uint64_t seed) {
+  checker.begin("high-water walk under traffic");
+  std::unique_ptr<Bench> bench(start(checker, seed));
+  unit::Random& random = bench->random_;
+  constexpr int kSenders = 64;
+  std::vector<Sender> senders(kSenders);
+  for (int i = 0; i < kSenders; ++i) {
+    senders[i].connection = Bench::connection(5 + 16 * i);
+    senders[i].port = i % 2;
+    bench->configure(senders[i].connection, true, senders[i].port, i % 4, 16 + (i * 7) % 48);
+  }
+  bench->drain(2000);
+
+  auto load = [&](bool commands) {
+    for (int p = 0; p < kPorts; ++p)
+      if (bench->segments_[p].empty() && random.chance(70))
+        bench->send(p, data_segment(senders[2 * random.below(kSenders / 2) + p], random));
+    if (!bench->outstanding_.empty() && random.chance(commands ? 20 : 30)) {
+      auto it = bench->outstanding_.begin();
+      std::advance(it, random.below(static_cast<uint32_t>(bench->outstanding_.size())));
+      bench->give_credit(it->first);
+    }
+    if (!commands) return;
+    if (bench->commands_.empty() && !bench->command_busy_ && random.chance(10)) {
+      Sender& sender = senders[random.below(kSenders)];
+      int choice = random.below(100);
+      if (choice < 40) bench->commands_.push_back({false, sender.connection, {}});
+      else if (choice < 70) read_and_clear(*bench, sender.connection);
+      else bench->configure(sender.connection, true, sender.port, random.below(4), 16 + random.below(48));
+    }
+    if (random.chance(2)) bench->sweep_pending_++;
+  };
+
+  // build H above O on most connections
+  for (int i = 0; i < 4000; ++i) {
+    load(false);
+    bench->step();
+  }
+  bench->drain();
+  int raised = 0;
+  for (const Sender& sender : senders) {
+    const ref::Connection& record = bench->model_.connection(sender.connection);
+    raised += record.high_water > record.outstanding;
+  }
+  std::printf("  %d of %d connections with H above O before the walk\n", raised, kSenders);
+  checker.truth("walk_work", bench->cycle_, raised >= kSenders / 2, "only %d connections with H above O", raised);
+
+  // walk under load, counting the slots left free
+  uint64_t granted = bench->granted_;
+  bench->start_clear();
+  uint64_t started = bench->cycle_;
+  uint64_t free_slots = 0;
+  uint64_t last_free = kNever;
+  uint64_t ended = kNever;
+  for (int i = 0; i < 20000 && ended == kNever; ++i) {
+    load(true);
+    bench->step();
+    const Slot& slot = bench->slots_[(bench->cycle_ - 1) % kSlotHistory];
+    if (bench->cycle_ - 1 >= started + kWalkStart && !slot.requested && !slot.bubble && free_slots < kRecords) {
+      free_slots++;
+      last_free = bench->cycle_ - 1;
+    }
+    if (bench->cycle_ - 1 > started && !bench->busy_seen_) ended = bench->cycle_ - 1;
+  }
+  checker.truth("walk_done", bench->cycle_, ended != kNever, "walk still busy at record %d", bench->walk_next_);
+  checker.equal("walk_bound", bench->cycle_, ended, last_free + kWriteDelay,
+                "first idle cycle against 3 cycles after the 1,024th free slot (%llu counted)",
+                static_cast<unsigned long long>(free_slots));
+  std::printf("  walk took %llu cycles beside %llu grants, %llu of them slots taken by other sources\n",
+              static_cast<unsigned long long>(ended - started), static_cast<unsigned long long>(bench->granted_ - granted),
+              static_cast<unsigned long long>(ended - started - free_slots));
+
+  // stop the load and compare every record of the engine, H included
+  bench->drain(4000);
+  idle(*bench);
+  int level = 0;
+  std::set<int> every;
+  for (int record = 0; record < kRecords; ++record) {
+    every.insert(Bench::connection(record));
+    const ref::Connection& model = bench->model_.connection(Bench::connection(record));
+    level += model.high_water == model.outstanding;
+  }
+  std::printf("  %d of %d records with H = O in the model after the walk\n", level, kRecords);
+  bench->compare_records(every);
+  finish(*bench);
+  checker.end();
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -1191,6 +1678,10 @@ int main(int argc, char** argv) {
   test_abort_scan(checker, seed);
   test_refusals(checker, seed);
   test_round_robin(checker, seed);
-  test_random(checker, seed, checker.cycles(100000, 1000000));
+  test_clear_spacing(checker, seed);
+  test_write_walk(checker, seed);
+  test_walk_traffic(checker, seed);
+  test_random(checker, seed, checker.cycles(100000, 1000000), false);
+  test_random(checker, seed + 1, checker.cycles(50000, 500000), true);
   return checker.finish();
 }
