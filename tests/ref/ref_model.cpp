@@ -42,17 +42,17 @@ bool Connection::operator==(const Connection& other) const {
          window == other.window && outstanding == other.outstanding &&
          expected == other.expected && limit == other.limit && open == other.open &&
          message == other.message && next_index == other.next_index &&
-         pending == other.pending;
+         pending == other.pending && high_water == other.high_water;
 }
 
 std::string describe(const Connection& record) {
   char text[200];
   std::snprintf(text, sizeof text,
                 "enable=%d port=%d consumer=%d W=%u O=%u E=%u L=%u open=%d message=%u "
-                "next=%u pending=%d",
+                "next=%u pending=%d H=%u",
                 record.enable, record.port, record.consumer, record.window, record.outstanding,
                 record.expected, record.limit, record.open, record.message, record.next_index,
-                record.pending);
+                record.pending, record.high_water);
   return text;
 }
 
@@ -72,9 +72,16 @@ void Model::apply_limit(Connection& record) {
   }
 }
 
-void Model::set_record(int index, const Connection& record) {
+bool Model::set_record(int index, const Connection& record) {
+  if (record.high_water < record.outstanding) {
+    char text[160];
+    std::snprintf(text, sizeof text, "record of connection %d written with H=%u below O=%u", index,
+                  record.high_water, record.outstanding);
+    return fail(text);
+  }
   window_sum_ = window_sum_ - connections_[index].committed() + record.committed();
   connections_[index] = record;
+  return true;
 }
 
 void Model::core_reset() {
@@ -182,10 +189,11 @@ Decision Model::decide(int port, const Segment& segment) const {
     next.next_index = (record.next_index + 1) & 0xFFF;
   }
 
-  // grant
+  // grant, raising H when O stood at it
   decision.kind = Kind::kAccept;
   next.expected = wrap(segment.sequence + 1u);
   next.outstanding = static_cast<uint16_t>((next.outstanding + 1) & 0x7FFF);
+  if (record.outstanding == record.high_water) next.high_water = next.outstanding;
   apply_limit(next);
   decision.after = next;
   return decision;
@@ -254,8 +262,7 @@ bool Model::config_write(int index, const Config& config) {
   next.consumer = config.consumer;
   next.window = config.window & 0x7FFF;
   apply_limit(next);
-  set_record(index, next);
-  return true;
+  return set_record(index, next);
 }
 
 bool Model::credit_return(int index) {
@@ -268,8 +275,23 @@ bool Model::credit_return(int index) {
   }
   next.outstanding--;
   apply_limit(next);
+  return set_record(index, next);
+}
+
+uint16_t Model::read_and_clear(int index) {
+  uint16_t before = connections_[index].high_water;
+  clear_high_water(index);
+  return before;
+}
+
+void Model::clear_high_water(int index) {
+  Connection next = connections_[index];
+  next.high_water = next.outstanding;
   set_record(index, next);
-  return true;
+}
+
+void Model::clear_high_water_all() {
+  for (int index = 0; index < kConnections; ++index) clear_high_water(index);
 }
 
 void Model::credit_pop(int index) {

@@ -100,6 +100,7 @@ struct Connection {
   uint16_t message = 0;
   uint16_t next_index = 0;
   bool pending = false;
+  uint16_t high_water = 0;  // largest outstanding since the last clear
 
   uint32_t committed() const;
   bool operator==(const Connection& other) const;
@@ -123,7 +124,7 @@ struct Decision {
   bool gap = false;
   bool abort_open = false;  // an open message ends with a message-aborted entry
   Connection before;
-  Connection after;  // for kAccept, the record after a grant
+  Connection after;  // for kAccept, the record after a grant, high-water mark raised
 };
 
 struct Buffer {
@@ -155,6 +156,11 @@ class Model {
   bool port_abort(int index, int port);
   uint32_t window_sum() const { return window_sum_; }
 
+  // high-water marks
+  uint16_t read_and_clear(int index);
+  void clear_high_water(int index);
+  void clear_high_water_all();
+
   // buffers
   const Buffer& buffer(int id) const { return buffers_[id]; }
   bool offer(int bank, uint32_t handle);
@@ -174,8 +180,11 @@ class Model {
   // last error text, set by any call that returns false
   const std::string& error() const { return error_; }
 
+ protected:
+  // refuses a record whose high-water mark is below its outstanding count
+  bool set_record(int index, const Connection& record);
+
  private:
-  void set_record(int index, const Connection& record);
   static void apply_limit(Connection& record);
   bool fail(const std::string& text);
 
