@@ -227,9 +227,12 @@ unit-break: $(UNIT_TESTS)
 # to fail. The mutated line is given by MUTANT_LINE and MUTANT_FROM/TO.
 MUTANT_OUT := $(UNIT_OUT)/mutant
 
+# Quote the edit for the shell, so that a pattern may hold a quote (1'b0).
+MUTANT_EDIT = '$(subst ','\'',$(MUTANT_LINE)s/$(MUTANT_FROM)/$(MUTANT_TO)/)'
+
 unit-mutant:
 	mkdir -p $(MUTANT_OUT)
-	sed '$(MUTANT_LINE)s/$(MUTANT_FROM)/$(MUTANT_TO)/' $(BLOCK_DIR)/conn_engine.sv > $(MUTANT_OUT)/conn_engine.sv
+	sed $(MUTANT_EDIT) $(BLOCK_DIR)/conn_engine.sv > $(MUTANT_OUT)/conn_engine.sv
 	! cmp -s $(BLOCK_DIR)/conn_engine.sv $(MUTANT_OUT)/conn_engine.sv
 	$(VERILATOR_BUILD) -Wno-fatal -CFLAGS "-I$(UNIT_ROOT)/tests/ref -DENGINE_INDEX=0" --Mdir $(MUTANT_OUT)/obj \
 	  --top-module conn_engine -GINDEX=0 -o $(MUTANT_OUT)/engine_test -y $(BLOCK_DIR) -y $(GENERIC_DIR) \
