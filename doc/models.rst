@@ -49,8 +49,12 @@ credit-3            duplicate and stale returns       497,912     20 s
 credit-4            core resets                       112,208     4 s
 credit-5            port down and abort scan          347,248     10 s
 pipeline-bank       bank pipelines and allocator      237,289     6 s
-pipeline-engine     engine pipeline                   307,276     40 s
+pipeline-engine     engine pipeline                   906,924     185 s
 ==================  ================================  ==========  ========
+
+The engine run comes closest to the limit. Most of its time goes to the
+liveness check, which runs on one thread after the search, and in three runs
+on the shared machine it took between 170 and 211 s.
 
 Message model
 -------------
@@ -165,6 +169,13 @@ The decide stage takes its record from, in this order:
 The engine decide stage forwards the pending-queue link of the head in the
 same way, from the link write stage and the link write in flight.
 
+The engine carries ``H - O`` beside the record, as the RTL does. It is
+formed from the RAM word when the read is issued, or taken from the write in
+flight when that write collides with the read. The decide stage takes it from
+the write stage when that holds the same connection, and leaves the value
+that its own operation makes for the operation behind. ``below`` comes with
+the forwarded record.
+
 Bank run
 ~~~~~~~~
 
@@ -185,10 +196,21 @@ Two connections, both bound to port 0, so that the pending queue can hold both.
 Every cycle one operation may be issued: an in-order data segment, a gap
 (one segment lost), a late duplicate or a sync for connection 0, an in-order
 segment for connection 1, a credit return for either, a pop of the pending
-queue, a retry of a held segment, or a window write for connection 0 (cut to
-1 or raise to 2). The port has one segment outstanding, so a segment waits
-until the previous one has decided. The allocator and the bank are atomic.
-The record carries ``E``, ``L``, ``O``, ``W`` and ``pending``.
+queue, a retry of a held segment, a window write for connection 0 (cut to
+1 or raise to 2), a read-and-clear of connection 0, or a step of the
+high-water clear on connection 0. The port has one segment outstanding, so a
+segment waits until the previous one has decided. The allocator and the bank
+are atomic. The record carries ``E``, ``L``, ``O``, ``W`` and ``pending``, and
+for connection 0 also ``H`` and ``below``.
+
+A read-and-clear is issued only when no register command is in the decide
+stage, because the register file sends one command at a time. A step is
+issued in any cycle except the one behind a window write, which the RTL keeps
+empty. Both set ``H = O`` and clear ``below``. A grant on connection 0 takes
+its test from ``below`` and the carried ``H - O``, never from a compare after
+``O + 1``. With ``O`` at most 2, a return can leave ``O`` below ``H`` and a
+clear can then lower ``H`` right ahead of a grant, which is the smallest case
+in which a clear and a grant meet on one record.
 
 Properties
 ~~~~~~~~~~
@@ -217,6 +239,14 @@ O = granted buffers + credit returns waiting        engine
 Credit conservation and C >= W as above             engine
 L never moves back                                  engine
 Every credit comes back (liveness)                  engine
+``H >= O``, ``H`` equal to the largest ``O`` since  engine, at every record
+the last clear in issue order, and ``below`` equal  write of connection 0
+to ``O < H``
+A read-and-clear returns the largest ``O`` since    engine
+the last clear, counting every operation issued
+before it
+The carried ``H - O`` and ``below`` agree with the  engine, decide stage
+reference record                                    input check
 ==================================================  ========================
 
 Decisions
@@ -308,7 +338,18 @@ FORWARD_RECORD_WRITE       engine  stale record, then "outstanding counts       
 FORWARD_RECORD_FLIGHT      engine  "read data of a colliding write used"        4, 4    model_engine_record_forwarding.txt
 FORWARD_LINK_WRITE         engine  "pop read no link"                           11, 11  model_engine_queue_forwarding.txt
 FORWARD_LINK_FLIGHT        engine  "link read of a colliding write used"        11, 14  model_engine_queue_forwarding.txt
+FORWARD_HIGH_WATER         engine  stale H - O or below bit, then "high-water   7, 9    model_high_water_forwarding.txt,
+                                   mark below the outstanding count"                    model_high_water_walk.txt
 =========================  ======  ===========================================  ======  ===================================
+
+With ``FORWARD_HIGH_WATER`` off, the grant takes ``below`` and ``H - O`` from
+the RAM word instead of the forwarded record. In the 9-cycle trace a credit
+return leaves ``O = 0`` and ``H = 1``, a read-and-clear sets ``H = 0``, and a
+grant right behind it still reads ``below`` set from the RAM word, so it
+leaves ``H = 0`` with ``O = 1``. The walk case is the same trace found with
+the read-and-clear left out, where a step of the clear takes its place. In the
+7-cycle trace the input check stops at a pop behind a credit return, which
+reads ``below`` before the return's write.
 
 With every rule and forwarding path in place, every run passes.
 
@@ -326,6 +367,12 @@ rule
 port never comes back up                credit-5  liveness "every credit comes back"
 claim does not count in flight          bank      "free plus in flight equals pool"
 pending connection not queued           engine    "queue holds exactly the pending connections"
+clear leaves ``H`` unchanged            engine    "high-water mark is not the peak"
+credit return leaves ``below`` clear    engine    "below bit disagrees with H and O"
+credit return leaves the carried        engine    "decide stage took a stale H - O or below bit", and
+``H - O`` unchanged                               with the input check off "below bit disagrees with H and O"
+read-and-clear result taken from the    engine    "read-and-clear returned a wrong peak"
+RAM word
 ======================================  ========  =======================================================
 
 Test case format
@@ -356,6 +403,8 @@ engine     sync         port, connection, sequence (the last one sent)
 engine     credit       connection (a credit return)
 engine     prefetch     id, generation (a buffer from the allocator)
 engine     transmit     port (a credit update taken)
+engine     read_clear   connection (``CONN_COMMAND`` 3)
+engine     clear_start  none (the high-water clear of every record)
 bank       claim        index, connection
 bank       return       index, generation
 bank       take         count (offers taken on consecutive cycles, default 1)
@@ -365,7 +414,9 @@ top        core_reset   none
 =========  ===========  =======================================================
 
 Expected values use the record fields (``expected``, ``limit``,
-``outstanding``, ``window``, ``enable``, ``open``, ``pending``), the response
+``outstanding``, ``window``, ``enable``, ``open``, ``pending``,
+``high_water``, ``below``), the ``H`` that the last read-and-clear returned
+(``read_high_water``), the response
 (``response`` with ``grant``, ``retry`` or ``drop``, and ``abort_previous``),
 the engine counters (``late``, ``gap``, ``orphan``), the credit output
 (``credit_limit``, or ``credit_connections`` and ``credit_limits`` for a list
@@ -393,6 +444,21 @@ What is left out
   the message fields (``open``, ``message``, ``next_index``), which pass
   through the same forwarding paths as the fields it keeps, and connection 1
   only sends in order.
+* Only connection 0 keeps a high-water mark (``MARKED``). With both, and
+  steps on both records, the search found about 2.5 million states in 100 s
+  and the liveness check had not finished at the 300 s limit. Connection 1
+  only sends in order and takes returns, and its record takes the same path
+  through the pipeline.
+* The high-water clear is a step on connection 0 that may come in any cycle
+  except the one behind a window write. The walk's order over the records,
+  its end, ``STATUS`` bit 1 and ``clear_start`` during a running walk are not
+  modelled, and neither is a core reset. With the walk's order and end in the
+  model as well, the search was still growing past 5.3 million states at the
+  limit.
+* The engine run lets any operation but a step follow a window write
+  directly, where the RTL leaves that slot empty, and lets a window write
+  follow a read-and-clear directly, where the register file waits for the
+  first command to finish. Both only add orders that the RTL never makes.
 * The bank run has no liveness property. Only the checker's own deadlock
   check (no successor other than the state itself) covers it.
 * Neither model checks the completion writer, reclaim, the SDRAM or the ring

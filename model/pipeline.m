@@ -10,6 +10,10 @@ const
   CLAIM_DEPTH: 2;
   CREDIT_DEPTH: 1;
 
+  -- Connections below this keep a high-water mark. The others leave H and
+  -- below undefined, which keeps the engine run within its time limit.
+  MARKED: 1;
+
   -- Run the engine pipeline with an atomic bank, instead of the banks with an
   -- atomic engine
   ENGINE_RUN: false;
@@ -24,6 +28,7 @@ const
   FORWARD_RECORD_FLIGHT: true;
   FORWARD_LINK_WRITE: true;
   FORWARD_LINK_FLIGHT: true;
+  FORWARD_HIGH_WATER: true;
 
   -- Compare every decide stage input with the reference. The failure runs
   -- switch it off to show which property catches the fault.
@@ -85,15 +90,22 @@ type
 
   Outstanding: 0..WINDOW_MAX;
 
+  -- H - O wraps like its 15-bit register, so a stale value shows as wrong
+  -- instead of leaving the range
+  Margin: 0..MODULUS-1;
+
   ConnectionRecord: record
     expected: Sequence;
     limit: Sequence;
     outstanding: Outstanding;
     window: Window;
     pending: boolean;
+    high_water: Outstanding;
+    below: boolean;
   end;
 
-  EngineOpKind: enum { DATA_OP, SYNC_OP, CREDIT_OP, TRANSMIT_OP, CONFIGURE_OP };
+  EngineOpKind: enum { DATA_OP, SYNC_OP, CREDIT_OP, TRANSMIT_OP, CONFIGURE_OP,
+                       READ_CLEAR_OP, CLEAR_STEP_OP };
 
   EngineOp: record
     kind: EngineOpKind;
@@ -105,6 +117,7 @@ type
   RecordWrite: record
     address: Connection;
     data: ConnectionRecord;
+    margin: Margin;
   end;
 
   LinkWrite: record
@@ -126,6 +139,11 @@ type
     decide: EngineOp;
     read_collided: boolean;
     link_collided: boolean;
+
+    -- H - O prepared with the read, and the RAM word's below bit for the
+    -- run without high-water forwarding
+    read_margin: Margin;
+    stored_below: boolean;
 
     write_valid: boolean;
     write: RecordWrite;
@@ -585,6 +603,8 @@ begin
 
   case CONFIGURE_OP:
     r.window := op.window;
+
+  case READ_CLEAR_OP, CLEAR_STEP_OP:
   endswitch;
 
   -- Limit rule
@@ -627,6 +647,46 @@ begin
   endalias;
 end;
 
+-- High-water mark as the engine keeps it. The grant's test uses the below
+-- bit and the carried H - O, never a compare after O + 1.
+function margin_of(r: ConnectionRecord): Margin;
+begin
+  return (r.high_water - r.outstanding + MODULUS) % MODULUS;
+end;
+
+procedure follow_high_water(var r: ConnectionRecord; kind: EngineOpKind; response: EngineResponse;
+                            below: boolean; margin: Margin; var margin_next: Margin);
+begin
+  margin_next := margin;
+  if kind = READ_CLEAR_OP | kind = CLEAR_STEP_OP then
+    r.high_water := r.outstanding;
+    r.below := false;
+    margin_next := 0;
+  elsif response = GRANT then
+    if !below then
+      r.high_water := r.outstanding;
+      margin_next := 0;
+    else
+      margin_next := (margin - 1 + MODULUS) % MODULUS;
+    endif;
+    r.below := below & margin != 1;
+  elsif kind = CREDIT_OP then
+    r.below := true;
+    margin_next := (margin + 1) % MODULUS;
+  endif;
+end;
+
+-- Reference high-water mark, the largest O since the last clear
+procedure follow_peak(var r: ConnectionRecord; kind: EngineOpKind);
+begin
+  if kind = READ_CLEAR_OP | kind = CLEAR_STEP_OP then
+    r.high_water := r.outstanding;
+  elsif r.outstanding > r.high_water then
+    r.high_water := r.outstanding;
+  endif;
+  r.below := r.outstanding < r.high_water;
+end;
+
 -- Reference pending queue
 
 procedure reference_transition(c: Connection; was: boolean; now: boolean);
@@ -656,12 +716,29 @@ var expected_response: EngineResponse;
 var was: boolean;
 var next_head: Connection;
 var c: Connection;
+var below: boolean;
+var margin: Margin;
+var margin_next: Margin;
 begin
   alias x: engine do
     if x.decide_valid then
       r := engine_forwarded();
       if x.decide.kind = TRANSMIT_OP & x.length > 1 then
         next_head := forwarded_link();
+      endif;
+
+      -- Take H - O with the record, and below from the record
+      if x.decide.connection < MARKED then
+        margin := x.read_margin;
+        below := r.below;
+        if FORWARD_HIGH_WATER & FORWARD_RECORD_WRITE & x.write_valid then
+          if x.write.address = x.decide.connection then
+            margin := x.write.margin;
+          endif;
+        endif;
+        if !FORWARD_HIGH_WATER then
+          below := x.stored_below;
+        endif;
       endif;
     endif;
     x.write_valid := false;
@@ -673,16 +750,35 @@ begin
     endif;
     c := x.decide.connection;
     assert !CHECK_DECIDE_INPUT | r = reference_record[c] "decide stage read a stale record";
+    if c < MARKED then
+      assert !CHECK_DECIDE_INPUT
+        | margin = margin_of(reference_record[c]) & below = reference_record[c].below
+        "decide stage took a stale H - O or below bit";
+    endif;
+
+    -- A read-and-clear returns H as every operation issued before it left it
+    if x.decide.kind = READ_CLEAR_OP then
+      assert r.high_water = reference_record[c].high_water "read-and-clear returned a wrong peak";
+    endif;
 
     -- Reference result
     expected_record := reference_record[c];
     apply_rules(expected_record, x.decide, x.prefetched, expected_response);
+    if c < MARKED then
+      follow_peak(expected_record, x.decide.kind);
+    endif;
     reference_transition(c, reference_record[c].pending, expected_record.pending);
     reference_record[c] := expected_record;
 
     -- Pipeline result
     was := r.pending;
     apply_rules(r, x.decide, x.prefetched, response);
+    if c < MARKED then
+      follow_high_water(r, x.decide.kind, response, below, margin, margin_next);
+      assert r.high_water >= r.outstanding "high-water mark below the outstanding count";
+      assert r.high_water = expected_record.high_water "high-water mark is not the peak";
+      assert r.below = (r.outstanding < r.high_water) "below bit disagrees with H and O";
+    endif;
     switch response
     case GRANT:
       assert x.prefetched "grant without a prefetched buffer";
@@ -723,6 +819,9 @@ begin
 
     x.write.address := c;
     x.write.data := r;
+    if c < MARKED then
+      x.write.margin := margin_next;
+    endif;
     x.write_valid := true;
   endalias;
 end;
@@ -922,6 +1021,13 @@ startstate "rebuild done"
       r.outstanding := 0;
       r.window := WINDOW_MAX;
       r.pending := false;
+      if c < MARKED then
+        r.high_water := 0;
+        r.below := false;
+      else
+        undefine r.high_water;
+        undefine r.below;
+      endif;
     endalias;
     reference_record[c] := engine.ram[c];
     sender[c].next := 0;
@@ -938,6 +1044,8 @@ startstate "rebuild done"
   undefine engine.decide;
   undefine engine.read_collided;
   undefine engine.link_collided;
+  undefine engine.read_margin;
+  undefine engine.stored_below;
   engine.write_valid := false;
   undefine engine.write;
   engine.link_write_valid := false;
@@ -1151,12 +1259,21 @@ invariant "outstanding counts granted buffers and credit returns"
 -- only sends in order and takes credit returns (choices 8 and 12), which
 -- keeps the run short and still puts a second record and a second queue
 -- entry in the pipeline.
-ruleset choice: 0..19 do
+-- Choice 20 is a read-and-clear of connection 0, which the register file
+-- sends only when no register command is ahead of it in the decide stage.
+-- Choice 21 is a step of the high-water clear on connection 0. A step takes
+-- a slot that no other source asks for, and never the empty slot behind a
+-- configuration write. The walk's order and its end are left out, so a step
+-- may come in any such slot.
+ruleset choice: 0..21 do
   rule "engine clock"
     ENGINE_RUN
     & !(choice >= 9 & choice <= 11) & choice != 15 & choice != 16
     & (choice != 17 | !engine.prefetched)
-    & (choice < 18 | granted[choice - 18] > 0)
+    & (choice < 18 | choice > 19 | granted[choice - 18] > 0)
+    & (choice != 20 | !(engine.decide_valid & (engine.decide.kind = CONFIGURE_OP
+                                               | engine.decide.kind = READ_CLEAR_OP)))
+    & (choice < 21 | !(engine.decide_valid & engine.decide.kind = CONFIGURE_OP))
   ==>
   var op: EngineOp;
   var valid: boolean;
@@ -1229,6 +1346,14 @@ ruleset choice: 0..19 do
       op.connection := (choice - 13) / 2;
       op.window := (choice - 13) % 2 + 1;
       valid := true;
+    elsif choice = 20 then
+      op.kind := READ_CLEAR_OP;
+      op.connection := 0;
+      valid := true;
+    elsif choice = 21 then
+      op.kind := CLEAR_STEP_OP;
+      op.connection := 0;
+      valid := true;
     endif;
 
     -- Issue the read of the record and the link
@@ -1237,10 +1362,25 @@ ruleset choice: 0..19 do
       engine.decide := op;
       engine.read_collided := record_write_valid & record_write.address = op.connection;
       engine.link_collided := link_write_valid & link_write.address = op.connection;
+
+      -- Prepare H - O from the RAM word, or from the write that collides
+      undefine engine.read_margin;
+      undefine engine.stored_below;
+      if op.connection < MARKED then
+        engine.read_margin := margin_of(engine.ram[op.connection]);
+        if FORWARD_HIGH_WATER & engine.read_collided then
+          engine.read_margin := record_write.margin;
+        endif;
+        if !FORWARD_HIGH_WATER then
+          engine.stored_below := engine.ram[op.connection].below;
+        endif;
+      endif;
     else
       undefine engine.decide;
       undefine engine.read_collided;
       undefine engine.link_collided;
+      undefine engine.read_margin;
+      undefine engine.stored_below;
     endif;
 
     -- Write at the clock edge
@@ -1254,7 +1394,7 @@ ruleset choice: 0..19 do
     -- Allocator and bank, both atomic here
     if choice = 17 then
       engine.prefetched := true;
-    elsif choice >= 18 then
+    elsif choice = 18 | choice = 19 then
       c := choice - 18;
       granted[c] := granted[c] - 1;
       credit_waiting[c] := credit_waiting[c] + 1;

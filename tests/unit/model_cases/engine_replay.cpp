@@ -1,6 +1,7 @@
 // Engine case replay
 
 #include <deque>
+#include <type_traits>
 
 #include "Vconn_engine.h"
 #include "replay.h"
@@ -34,6 +35,7 @@ void set_bits(uint32_t* words, int low, int width, uint64_t value) {
 
 // Record fields of connection_record_t: low bit and width
 const std::map<std::string, std::pair<int, int>> kRecordFields = {
+    {"high_water", {93, 15}}, {"below", {92, 1}},
     {"enable", {91, 1}},  {"port", {90, 1}},     {"consumer", {88, 2}}, {"window", {73, 15}},
     {"outstanding", {58, 15}}, {"expected", {42, 16}}, {"limit", {26, 16}}, {"open", {25, 1}},
     {"message", {13, 12}}, {"next_index", {1, 12}}, {"pending", {0, 1}}};
@@ -55,11 +57,16 @@ struct Segment {
   std::vector<ResponseCheck> checks;
 };
 
+enum class Kind { kWrite, kRead, kReadClear };
+
 struct Command {
-  bool write;
+  Kind kind;
   int connection;
   uint32_t config;
 };
+
+constexpr size_t kRecordWords = std::remove_reference_t<decltype(Vconn_engine::register_record)>::Words;
+constexpr uint64_t kNoValue = 0x10000;
 
 class EngineBench : public replay::Bench {
  public:
@@ -83,7 +90,11 @@ class EngineBench : public replay::Bench {
     if (line.operation == "configure") {
       uint32_t config = static_cast<uint32_t>(line.number_of("enable") << 18 | line.number_of("port") << 17 |
                                               line.number_of("consumer") << 15 | line.number_of("window"));
-      commands_.push_back({true, connection, config});
+      commands_.push_back({Kind::kWrite, connection, config});
+    } else if (line.operation == "read_clear") {
+      commands_.push_back({Kind::kReadClear, connection, 0});
+    } else if (line.operation == "clear_start") {
+      clear_start_ = true;
     } else if (line.operation == "data" || line.operation == "sync") {
       auto segment = std::make_shared<Segment>();
       segment->sync = line.operation == "sync";
@@ -144,6 +155,8 @@ class EngineBench : public replay::Bench {
           if (field == "pending") seen |= waiting_update(connection);
           compare(line, field, seen, expected, "connection " + std::to_string(connection));
         }
+      } else if (field == "read_high_water") {
+        compare(line, field, read_high_water_, expected);
       } else if (event != kEventBits.end()) {
         compare(line, field, events_[event->second], expected);
       } else if (field == "credit_limit") {
@@ -172,10 +185,12 @@ class EngineBench : public replay::Bench {
 
   bool accepted() const override {
     return segments_[0].empty() && segments_[1].empty() && commands_.empty() && returns_.empty() &&
-           supply_.empty() && transmits_[0] == 0 && transmits_[1] == 0;
+           supply_.empty() && transmits_[0] == 0 && transmits_[1] == 0 && !clear_start_;
   }
 
-  bool quiet() const override { return accepted() && answers_[0].empty() && answers_[1].empty() && !reads_; }
+  bool quiet() const override {
+    return accepted() && answers_[0].empty() && answers_[1].empty() && issued_.empty() && !engine_->clear_busy;
+  }
 
   void close() override {
     for (int p = 0; p < kPorts; ++p)
@@ -214,11 +229,13 @@ class EngineBench : public replay::Bench {
     engine.return_valid = !returns_.empty();
     engine.return_connection = returns_.empty() ? 0 : returns_.front();
     engine.register_valid = !commands_.empty();
-    engine.register_write = !commands_.empty() && commands_.front().write;
+    engine.register_write = !commands_.empty() && commands_.front().kind == Kind::kWrite;
+    engine.register_clear = !commands_.empty() && commands_.front().kind == Kind::kReadClear;
     engine.register_connection = commands_.empty() ? 0 : commands_.front().connection;
     engine.register_config = commands_.empty() ? 0 : commands_.front().config;
     engine.window_sum = window_sum_;
     engine.sweep_tick = 0;
+    engine.clear_start = clear_start_;
     engine.abort_ready = 1;
     engine.clk = 0;
     engine.eval();
@@ -238,9 +255,10 @@ class EngineBench : public replay::Bench {
     if (engine.return_valid && engine.return_ready) returns_.pop_front();
     if (engine.prefetch_valid && engine.prefetch_ready) supply_.pop_front();
     if (engine.register_valid && engine.register_ready) {
-      if (!commands_.front().write) reads_++;
+      issued_.push_back(commands_.front().kind);
       commands_.pop_front();
     }
+    clear_start_ = false;
 
     // check the responses and keep the results
     for (int p = 0; p < kPorts; ++p) {
@@ -253,10 +271,12 @@ class EngineBench : public replay::Bench {
                 waiting.expected, "segment " + std::to_string(answers_[p].front()->sequence));
       answers_[p].pop_front();
     }
-    if (engine.register_done && reads_) {
+    // Every command ends with register_done, in the order of issue
+    if (engine.register_done && !issued_.empty()) {
       const uint32_t* words = engine.register_record.data();
-      record_.assign(words, words + 3);
-      reads_--;
+      if (issued_.front() == Kind::kRead) record_.assign(words, words + kRecordWords);
+      if (issued_.front() == Kind::kReadClear) read_high_water_ = get_bits(words, 93, 15);
+      issued_.pop_front();
     }
     uint16_t events = engine.events;
     for (int bit = 0; bit < 11; ++bit)
@@ -291,9 +311,11 @@ class EngineBench : public replay::Bench {
       transmits_[p] = 0;
     }
     commands_.clear();
+    issued_.clear();
     returns_.clear();
     supply_.clear();
-    reads_ = 0;
+    clear_start_ = false;
+    read_high_water_ = kNoValue;
     window_sum_ = 0;
     sender_limit_ = 0;
   }
@@ -327,10 +349,10 @@ class EngineBench : public replay::Bench {
 
   // Read a record through the register port
   const std::vector<uint32_t>& read(int connection) {
-    commands_.push_back({false, connection, 0});
+    commands_.push_back({Kind::kRead, connection, 0});
     uint64_t begin = cycle_;
-    while ((!commands_.empty() || reads_) && cycle_ - begin < 200) step();
-    checker_.truth(name("register_read").c_str(), cycle_, commands_.empty() && !reads_,
+    while ((!commands_.empty() || !issued_.empty()) && cycle_ - begin < 200) step();
+    checker_.truth(name("register_read").c_str(), cycle_, commands_.empty() && issued_.empty(),
                    "no answer to a read of connection %d", connection);
     return record_;
   }
@@ -343,11 +365,13 @@ class EngineBench : public replay::Bench {
   std::deque<std::shared_ptr<Segment>> answers_[kPorts];
   std::shared_ptr<Segment> last_segment_;
   std::deque<Command> commands_;
+  std::deque<Kind> issued_;
   std::deque<int> returns_;
   std::deque<uint32_t> supply_;
+  bool clear_start_ = false;
   int transmits_[kPorts] = {};
-  int reads_ = 0;
-  std::vector<uint32_t> record_ = std::vector<uint32_t>(3, 0);
+  std::vector<uint32_t> record_ = std::vector<uint32_t>(kRecordWords, 0);
+  uint64_t read_high_water_ = kNoValue;
   std::vector<std::pair<uint64_t, uint64_t>> taken_;
   uint64_t events_[11] = {};
   int window_sum_ = 0;
