@@ -45,7 +45,7 @@ $(SOAK_BUILD)/soak_test: $(SOAK_RTL) $(SOAK_BENCH) tests/ref/ref_model.h $(SOAK_
 soak-build: $(SOAK_BUILD)/soak_test
 
 soak-ci: $(SOAK_BUILD)/soak_test
-	$< $(SOAK_CI_ARGS) | tee $(SOAK_BUILD)/ci.log | grep -v '^  FAIL' | grep -E '^(phase [0-9]|total|cycle|claim|soak|segment|counters|PASS|FAIL|[0-9]+ check)' ; \
+	$< $(SOAK_CI_ARGS) | tee $(SOAK_BUILD)/ci.log | grep -v '^  FAIL' | grep -E '^(phase [0-9]|total|cycle|claim|soak|segment|high-water|counters|PASS|FAIL|[0-9]+ check)' ; \
 	  grep -m20 '^  FAIL' $(SOAK_BUILD)/ci.log; tail -1 $(SOAK_BUILD)/ci.log | grep -qx PASS
 
 # Each seed writes its own log, and the summary takes the last total line of each.

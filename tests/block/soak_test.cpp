@@ -50,6 +50,7 @@ constexpr uint16_t kRegisterFreeTotal = 0x010;
 constexpr uint16_t kRegisterInflightTotal = 0x014;
 constexpr uint16_t kRegisterWindowSum = 0x018;
 constexpr uint16_t kRegisterSweepInterval = 0x01C;
+constexpr uint16_t kRegisterHighWaterClear = 0x020;
 constexpr uint16_t kRegisterConnIndex = 0x040;
 constexpr uint16_t kRegisterConnConfig = 0x044;
 constexpr uint16_t kRegisterConnCommand = 0x048;
@@ -60,6 +61,10 @@ constexpr uint16_t kRegisterCqConsumer = 0x20C;
 constexpr uint16_t kRegisterRrControl = 0x280;
 constexpr uint16_t kRegisterRrProducer = 0x288;
 constexpr uint32_t kBlockId = 0x52424D01;
+constexpr uint32_t kStatusReady = 1;
+constexpr uint32_t kStatusClearing = 2;
+constexpr int kStateWords = 5;
+constexpr int kEngineRecords = kConnections / kEngines;
 
 // response codes
 constexpr int kGrant = 0;
@@ -75,6 +80,11 @@ constexpr uint64_t kRetryWait = 8;
 constexpr uint64_t kBufferAge = 5;
 constexpr uint64_t kFailureLimit = 20;
 constexpr uint32_t kClaimsInFlight = 4;
+
+// A step leaves the engine's decide stage two cycles after its issue, and a
+// walk of the idle engines issues its first step two cycles after the write.
+constexpr uint64_t kClearSettle = 2;
+constexpr uint64_t kClearStart = 2;
 
 #ifdef SOAK_BLOCK_EVENTS
 constexpr bool kEvents = true;
@@ -132,6 +142,12 @@ enum Check {
   kCheckDrainTime,
   kCheckPrefetchQueue,
   kCheckRetryReached,
+  kCheckHighWaterRead,
+  kCheckHighWaterClear,
+  kCheckClearStatus,
+  kCheckClearStep,
+  kCheckClearIdle,
+  kCheckDesignAssertion,
   kCheckCount
 };
 
@@ -147,7 +163,9 @@ const char* const kCheckNames[kCheckCount] = {
     "snapshot_free",     "drain_pool",          "window_sum",         "counter",
     "record_traffic",    "record_drain",        "credit_back",        "sender_limit",
     "reset_quiet",       "rebuild_time",        "first_access",       "ready_output",
-    "status",            "drain_time",          "prefetch_queue",     "retry_reached"};
+    "status",            "drain_time",          "prefetch_queue",     "retry_reached",
+    "high_water_read",   "high_water_clear",    "clear_status",       "clear_step",
+    "clear_idle",        "design_assertion"};
 
 // A check named with --break has its outcome inverted, so that a run shows
 // the check able to fail.
@@ -274,6 +292,9 @@ struct Request {
   uint64_t accepted = 0;
   uint64_t retry_at = 0;
   bool opening = false;  // held at the port through a rebuild
+  bool held = false;     // kept back until a command or return of its connection
+  uint64_t release_at = ~0ull;
+  int awaits = -1;       // connection whose credit return lets it go
   Shape shape = Shape::kNormal;
   ref::Segment segment;
 };
@@ -288,6 +309,9 @@ enum class Down { kUp, kStopping, kDown, kAborted, kRising };
 
 struct PortState {
   Request request;
+  int collision = 0;  // hold the next segment beside a read (1), read-and-clear (2) or return (3)
+  int burst_connection = -1;  // the next few segments go to this connection
+  int burst_left = 0;
   std::deque<PortDescriptor> descriptors;
   Down down = Down::kUp;
   uint64_t down_cycle = 0;
@@ -299,7 +323,7 @@ struct PortState {
 struct Command;
 
 struct Operation {
-  enum Kind { kSegment, kReturn, kWrite, kRead } kind = kSegment;
+  enum Kind { kSegment, kReturn, kWrite, kRead, kReadClear, kStep } kind = kSegment;
   uint64_t issue = 0;
   int port = 0;
   int connection = 0;
@@ -317,14 +341,34 @@ struct Operation {
 // A connection command issued over APB
 struct Command {
   bool write = false;
+  bool clear = false;  // read-and-clear
   int connection = 0;
   ref::Config config;
   bool resolved = false;
   bool refused = false;
   ref::Connection record;
-  uint32_t state[4] = {};
+  uint32_t state[kStateWords] = {};
   bool traffic = true;
   bool scanning = false;
+};
+
+// The high-water clear as the driver expects it, from the write that starts
+// it until a STATUS read shows it finished
+struct Walk {
+  bool running = false;
+  bool idle = false;  // started with the block drained
+  uint64_t started = 0;
+  uint64_t next_poll = 0;
+  int steps[kEngines] = {};
+  uint64_t first_step[kEngines] = {};
+  uint64_t last_step[kEngines] = {};
+
+  int finished() const {
+    int count = 0;
+    for (int steps_taken : steps) count += steps_taken == kEngineRecords;
+    return count;
+  }
+  uint64_t last() const { return *std::max_element(std::begin(last_step), std::end(last_step)); }
 };
 
 struct ApbOperation {
@@ -375,6 +419,20 @@ struct Totals {
   uint64_t claim_races = 0;
   uint64_t lagging_refusals = 0;
   uint64_t connection_reads = 0;
+  uint64_t read_clears = 0;
+  uint64_t clears = 0;
+  uint64_t clears_ignored = 0;   // written while a clear runs
+  uint64_t clear_writes_zero = 0;  // written with bit 0 clear
+  uint64_t clears_reset = 0;     // cut short by a core reset
+  uint64_t clears_rebuild = 0;   // written during a rebuild
+  uint64_t read_clears_rebuild = 0;
+  uint64_t steps = 0;
+  uint64_t collisions = 0;  // commands written beside a segment of their connection
+  uint64_t command_after[4] = {};   // commands 0..3 cycles after a segment of their connection
+  uint64_t command_before[4] = {};  // and before one
+  uint64_t step_meets = 0;          // steps within 2 cycles of a segment of their connection
+  uint64_t return_holds = 0;        // segments held for a credit return of their connection
+  uint64_t return_after[4] = {};    // segments 0..3 cycles after a return of their connection
   uint64_t snapshots = 0;
   uint64_t checkpoints = 0;
   uint64_t completion_full = 0;  // cycles with a completion ring full
@@ -394,6 +452,11 @@ class Soak {
         held_(kBuffers, 0),
         last_claim_(kBuffers, 0) {
     context_->commandArgs(argc, argv);
+
+    // keep running past a failed assertion of the design, which is then
+    // reported as a check, so that the driver's own checks show too
+    context_->fatalOnError(false);
+    context_->errorLimit(1000000);
   }
 
   int run();
@@ -424,7 +487,9 @@ class Soak {
   // ports
   void drive_ports();
   void opening_segment(int port);
-  bool make_segment(int port, Request& request);
+  bool make_segment(int port, Request& request, int forced = -1);
+  int returning_connection(int port);
+  int burst(int port);
   void take_response(int port);
   void start_port_down(int port);
   void advance_port_down(int port);
@@ -450,10 +515,18 @@ class Soak {
   // registers
   void apb_push(ApbOperation operation, bool urgent = false);
   void apb_write(uint16_t address, uint32_t data, bool urgent = false,
-                 std::function<void()> after = nullptr);
-  void apb_read(uint16_t address, std::function<bool(uint32_t)> done, bool urgent = false);
+                 std::function<void()> after = nullptr, bool front = false);
+  void apb_read(uint16_t address, std::function<bool(uint32_t)> done, bool urgent = false,
+                bool front = false);
   void config_connection(int connection, const ref::Config& config, bool traffic);
-  void read_connection(int connection, bool drained);
+  void read_connection(int connection, bool drained, bool clear = false);
+  int busy_connection();
+  void hold(int port);
+  void start_clear(bool idle);
+  void poll_clear(bool first);
+  void take_status(uint32_t value, bool first);
+  void take_step(int engine, bool issued_other);
+  void count_spacing(int connection, bool segment);
   void check_record(const Command& command, bool drained);
   void random_config();
   void snapshot(bool drained);
@@ -496,6 +569,9 @@ class Soak {
   bool release_all_ = false;
   bool draining_ = false;
   uint64_t last_credit_ = 0;
+  uint64_t next_clear_ = 0;
+  uint64_t reset_cycle_ = ~0ull;
+  uint64_t design_errors_ = 0;
   std::chrono::steady_clock::time_point started_;
 
   // memory
@@ -570,6 +646,18 @@ class Soak {
   ApbOperation apb_current_;
   enum class ApbPhase { kIdle, kSetup, kAccess } apb_phase_ = ApbPhase::kIdle;
   std::vector<std::pair<uint64_t, std::shared_ptr<Command>>> deferred_;
+
+  // high-water clear
+  Walk walk_;
+  bool clear_queued_ = false;  // a HIGH_WATER_CLEAR write or STATUS read on its way
+  uint64_t write_issue_[kEngines] = {};
+
+  // issue cycles by connection, for the spacing counts of the summary
+  std::vector<uint64_t> segment_issue_ = std::vector<uint64_t>(kConnections, 0);
+  std::vector<uint64_t> command_issue_ = std::vector<uint64_t>(kConnections, 0);
+  std::vector<uint64_t> step_issue_ = std::vector<uint64_t>(kConnections, 0);
+  std::vector<uint64_t> return_issue_ = std::vector<uint64_t>(kConnections, 0);
+  std::vector<std::pair<uint64_t, int>> later_reads_;
 };
 
 // Cycle
@@ -582,11 +670,19 @@ void Soak::step() {
   sample();
   top_->clk = 1;
   top_->eval();
+  // the first failed assertion of the design fails the run, the rest are counted
+  uint64_t errors = context_->errorCount();
+  checks_.pass(kCheckDesignAssertion, errors == 0 || design_errors_ > 0,
+               "the design reported a failed assertion (see the %%Error line above)");
+  design_errors_ = errors;
   cycle_++;
 }
 
 void Soak::drive() {
   Vsoak_top& top = *top_;
+
+  // STATUS polls while a high-water clear runs
+  if (walk_.running && !clear_queued_ && cycle_ >= walk_.next_poll) poll_clear(false);
 
   // APB master
   if (apb_phase_ == ApbPhase::kSetup) {
@@ -796,6 +892,7 @@ void Soak::sample() {
       operation.connection = request.segment.connection;
       operation.segment = request.segment;
       operations_[engine].push_back(operation);
+      count_spacing(operation.connection, true);
     }
     if (top.tap_return_issue[engine]) {
       Operation operation;
@@ -805,10 +902,14 @@ void Soak::sample() {
       checks_.pass(kCheckDispatchEngine, operation.connection % kEngines == engine,
                    "credit return of connection %d in engine %d", operation.connection, engine);
       operations_[engine].push_back(operation);
+      return_issue_[operation.connection] = cycle_;
     }
     if (top.tap_register_issue[engine]) {
       Operation operation;
-      operation.kind = top.tap_register_write ? Operation::kWrite : Operation::kRead;
+      operation.kind = top.tap_register_write ? Operation::kWrite
+                       : top.tap_register_clear ? Operation::kReadClear
+                                                : Operation::kRead;
+      if (top.tap_register_write) write_issue_[engine] = cycle_;
       operation.issue = cycle_;
       operation.connection = top.tap_register_connection;
       uint32_t setting = top.tap_register_config;
@@ -819,10 +920,18 @@ void Soak::sample() {
       operation.command = command_;
       checks_.pass(kCheckDispatchEngine,
                    command_ && operation.connection % kEngines == engine &&
-                       command_->connection == operation.connection,
-                   "register command for connection %d in engine %d", operation.connection,
-                   engine);
+                       command_->connection == operation.connection &&
+                       command_->write == static_cast<bool>(top.tap_register_write) &&
+                       command_->clear == static_cast<bool>(top.tap_register_clear),
+                   "register command for connection %d in engine %d (write %d, clear %d)",
+                   operation.connection, engine, top.tap_register_write, top.tap_register_clear);
       operations_[engine].push_back(operation);
+      if (!top.tap_register_write) count_spacing(operation.connection, false);
+    }
+    if (top.tap_walk_step[engine]) {
+      bool issued_other = top.tap_segment_issue[engine][0] || top.tap_segment_issue[engine][1] ||
+                          top.tap_return_issue[engine] || top.tap_register_issue[engine];
+      take_step(engine, issued_other);
     }
     // a read may have left the queue already, a write waits for this
     if (top.tap_register_done[engine]) {
@@ -840,6 +949,16 @@ void Soak::sample() {
   for (int bank = 0; bank < kBanks; ++bank) {
     if (!top.tap_bank_credit[bank]) continue;
     int connection = top.tap_bank_credit_connection[bank];
+    for (PortState& state : ports_) {
+      Request& request = state.request;
+      if (request.held && request.awaits == connection) {
+        request.awaits = -1;
+        request.release_at = cycle_ + random_.below(5);
+        state.burst_connection = connection;
+        state.burst_left = static_cast<int>(random_.range(1, 3));
+        later_reads_.push_back({cycle_ + random_.range(20, 600), connection});
+      }
+    }
     if (checks_.pass(kCheckBankCredit, !owners_[bank].empty() && owners_[bank].front() == connection,
                      "bank %d credit for connection %d, owner %d", bank, connection,
                      owners_[bank].empty() ? -1 : owners_[bank].front()))
@@ -951,13 +1070,31 @@ void Soak::drive_ports() {
 
     // A retried segment goes again whether or not new traffic is allowed,
     // because the port holds it until it is answered.
-    if (!request.valid && !request.waiting && !reset_asserted_ && cycle_ >= request.retry_at) {
+    if (request.held) {
+      if (cycle_ >= request.release_at) {
+        request.held = false;
+        request.valid = state.down == Down::kUp;
+      }
+    } else if (!request.valid && !request.waiting && !reset_asserted_ &&
+               cycle_ >= request.retry_at) {
       bool up = state.down == Down::kUp;
       bool allowed = traffic_ && up && state.descriptors.size() < 12;
       if (request.retry_at) {
         request.valid = up;
-      } else if (allowed && make_segment(port, request)) {
-        request.valid = true;
+      } else if (allowed && state.collision == 3) {
+        int connection = returning_connection(port);
+        if (connection >= 0 && make_segment(port, request, connection)) {
+          state.collision = 0;
+          request.held = true;
+          request.awaits = connection;
+          request.release_at = cycle_ + 400;
+          totals_.return_holds++;
+        } else if (make_segment(port, request)) {
+          request.valid = true;
+        }
+      } else if (allowed && make_segment(port, request, burst(port))) {
+        request.valid = state.collision == 0;
+        if (state.collision) hold(port);
       }
     }
     top.segment_valid[port] = request.valid;
@@ -987,9 +1124,9 @@ void Soak::drive_ports() {
 
 // Segments follow the sender's view of its credit most of the time and break
 // the rules on purpose otherwise. The model decides every outcome.
-bool Soak::make_segment(int port, Request& request) {
+bool Soak::make_segment(int port, Request& request, int forced) {
   Shape shape = Shape::kNormal;
-  if (random_.chance(personality_.irregular)) {
+  if (forced < 0 && random_.chance(personality_.irregular)) {
     static const Shape shapes[] = {Shape::kGap,       Shape::kSync,   Shape::kLate,
                                    Shape::kOverrun,   Shape::kWrongPort, Shape::kOrphan,
                                    Shape::kDisabled,  Shape::kRandom};
@@ -998,7 +1135,7 @@ bool Soak::make_segment(int port, Request& request) {
 
   // find a connection bound to this port, or to the other one for a wrong-port segment
   int wanted_port = shape == Shape::kWrongPort ? 1 - port : port;
-  int connection = -1;
+  int connection = forced;
   for (int attempt = 0; attempt < 24 && connection < 0; ++attempt) {
     int candidate = static_cast<int>(random_.below(kConnections));
     const ref::Connection& record = model_.connection(candidate);
@@ -1293,6 +1430,8 @@ bool Soak::resolvable(int engine, const Operation& operation) const {
       return operation.answered;
     case Operation::kReturn:
     case Operation::kRead:
+    case Operation::kReadClear:
+    case Operation::kStep:
       return true;
     case Operation::kWrite:
       if (!operation.done) return false;
@@ -1314,6 +1453,7 @@ void Soak::apply(Operation& operation) {
       model_check(kCheckCreditReturn, model_.credit_return(operation.connection));
       break;
     case Operation::kRead:
+    case Operation::kReadClear:
       if (operation.command) {
         const ref::Connection& record = model_.connection(operation.connection);
         Down down = ports_[record.port].down;
@@ -1321,6 +1461,10 @@ void Soak::apply(Operation& operation) {
         operation.command->scanning = down == Down::kDown || down == Down::kAborted;
         operation.command->resolved = true;
       }
+      if (operation.kind == Operation::kReadClear) model_.read_and_clear(operation.connection);
+      break;
+    case Operation::kStep:
+      model_.clear_high_water(operation.connection);
       break;
     case Operation::kWrite:
       resolve_write(operation);
@@ -1703,7 +1847,8 @@ void Soak::apb_push(ApbOperation operation, bool urgent) {
   (urgent ? apb_urgent_ : apb_normal_).push_back(std::move(operation));
 }
 
-void Soak::apb_write(uint16_t address, uint32_t data, bool urgent, std::function<void()> after) {
+void Soak::apb_write(uint16_t address, uint32_t data, bool urgent, std::function<void()> after,
+                     bool front) {
   ApbOperation operation;
   operation.write = true;
   operation.address = address;
@@ -1714,10 +1859,12 @@ void Soak::apb_write(uint16_t address, uint32_t data, bool urgent, std::function
     if (after) after();
     return true;
   };
-  apb_push(std::move(operation), urgent);
+  if (front) apb_urgent_.push_front(std::move(operation));
+  else apb_push(std::move(operation), urgent);
 }
 
-void Soak::apb_read(uint16_t address, std::function<bool(uint32_t)> done, bool urgent) {
+void Soak::apb_read(uint16_t address, std::function<bool(uint32_t)> done, bool urgent,
+                    bool front) {
   ApbOperation operation;
   operation.address = address;
   operation.done = [this, done, address](uint32_t value) {
@@ -1725,7 +1872,8 @@ void Soak::apb_read(uint16_t address, std::function<bool(uint32_t)> done, bool u
                  address);
     return done(value);
   };
-  apb_push(std::move(operation), urgent);
+  if (front) apb_urgent_.push_front(std::move(operation));
+  else apb_push(std::move(operation), urgent);
 }
 
 void Soak::config_connection(int connection, const ref::Config& config, bool traffic) {
@@ -1750,23 +1898,212 @@ void Soak::config_connection(int connection, const ref::Config& config, bool tra
   });
 }
 
-void Soak::read_connection(int connection, bool drained) {
+void Soak::read_connection(int connection, bool drained, bool clear) {
   auto command = std::make_shared<Command>();
   command->connection = connection;
+  command->clear = clear;
   command->traffic = !drained;
-  totals_.connection_reads++;
+  (clear ? totals_.read_clears : totals_.connection_reads)++;
   apb_write(kRegisterConnIndex, static_cast<uint32_t>(connection));
-  apb_write(kRegisterConnCommand, 2, false, [this, command] { command_ = command; });
+  apb_write(kRegisterConnCommand, clear ? 3 : 2, false, [this, command] { command_ = command; });
   apb_read(kRegisterConnCommand, [](uint32_t value) { return (value >> 31) == 0; });
-  for (int word = 0; word < 4; ++word) {
+  for (int word = 0; word < kStateWords; ++word) {
     apb_read(kRegisterConnState0 + 4 * word, [this, command, word, drained](uint32_t value) {
       command->state[word] = value;
-      if (word < 3) return true;
+      if (word < kStateWords - 1) return true;
       if (command->resolved) check_record(*command, drained);
       else deferred_.push_back({cycle_ + 64, command});
       return true;
     });
   }
+}
+
+// A connection with a segment at a port, or any connection
+int Soak::busy_connection() {
+  const Request& request = ports_[random_.below(kPorts)].request;
+  if ((request.valid || request.waiting) && random_.chance(60)) return request.segment.connection;
+  return static_cast<int>(random_.below(kConnections));
+}
+
+// A connection of this port with credit whose buffer waits among the returns
+// read from memory, so its credit return reaches the engine soon
+int Soak::returning_connection(int port) {
+  int checked = 0;
+  for (uint32_t handle : dispatch_) {
+    if (++checked > 64) break;
+    const ref::Buffer& buffer = model_.buffer(handle & 0x7FFF);
+    if (buffer.state != ref::kGranted || buffer.generation != handle >> 16) continue;
+    int connection = buffer.owner;
+    const ref::Connection& record = model_.connection(connection);
+    const Sender& sender = senders_[connection];
+    bool credit = wrap(sender.limit - sender.next) != 0 && ahead(sender.limit, sender.next);
+    if (record.enable && record.port == port && credit) return connection;
+  }
+  return -1;
+}
+
+// A connection that takes a few segments in a row while it has credit, or -1
+int Soak::burst(int port) {
+  PortState& state = ports_[port];
+  if (state.burst_left == 0) return -1;
+  state.burst_left--;
+  const Sender& sender = senders_[state.burst_connection];
+  const ref::Connection& record = model_.connection(state.burst_connection);
+  bool credit = wrap(sender.limit - sender.next) != 0 && ahead(sender.limit, sender.next);
+  return record.enable && record.port == port && credit ? state.burst_connection : -1;
+}
+
+// Hold a new segment and let it go a few cycles around the write of a
+// command on its connection, so that the two enter the engine within a cycle
+// or two of each other in either order.
+void Soak::hold(int port) {
+  PortState& state = ports_[port];
+  Request& request = state.request;
+  bool clear = state.collision == 2;
+  state.collision = 0;
+  request.held = true;
+  request.release_at = ~0ull;
+  totals_.collisions++;
+  apb_read(kRegisterId, [this, port](uint32_t) {
+    Request& held = ports_[port].request;
+    if (held.held) held.release_at = cycle_ + random_.below(9);
+    return true;
+  });
+  read_connection(request.segment.connection, false, clear);
+}
+
+// Write HIGH_WATER_CLEAR and read STATUS as the very next access. A write
+// without bit 0 starts nothing.
+void Soak::start_clear(bool idle) {
+  bool starts = idle || random_.chance(90);
+  uint32_t value = (random_.bits() & ~1u) | (starts ? 1u : 0u);
+  clear_queued_ = true;
+  apb_write(kRegisterHighWaterClear, value, true, [this, starts, idle] {
+    if (starts) {
+      walk_ = Walk();
+      walk_.running = true;
+      walk_.idle = idle;
+      walk_.started = cycle_;
+      totals_.clears++;
+    } else {
+      totals_.clear_writes_zero++;
+    }
+    poll_clear(true);
+  });
+}
+
+void Soak::poll_clear(bool first) {
+  clear_queued_ = true;
+  apb_read(kRegisterStatus, [this, first](uint32_t value) {
+    clear_queued_ = false;
+    take_status(value, first);
+    return true;
+  }, true, first);
+}
+
+// STATUS bit 1 is set from the first access after the write until every
+// engine has issued its last step and that step has left the decide stage.
+void Soak::take_status(uint32_t value, bool first) {
+  bool clearing = value & kStatusClearing;
+  uint64_t sampled = cycle_ - 1;  // read data is taken in the setup cycle
+  if (!walk_.running) {
+    checks_.pass(kCheckClearStatus, !clearing, "STATUS 0x%x with no high-water clear running",
+                 value);
+    return;
+  }
+
+  int finished = walk_.finished();
+  bool busy = finished < kEngines || sampled <= walk_.last() + kClearSettle;
+  if (first) {
+    checks_.pass(kCheckClearStatus, clearing,
+                 "STATUS 0x%x at the first access after the HIGH_WATER_CLEAR write", value);
+  } else if (finished < kEngines) {
+    int engine = 0;
+    while (walk_.steps[engine] == kEngineRecords) ++engine;
+    checks_.pass(kCheckClearStatus, clearing,
+                 "STATUS 0x%x while engine %d has issued %d of its %d steps", value, engine,
+                 walk_.steps[engine], kEngineRecords);
+  } else {
+    checks_.pass(kCheckClearStatus, clearing == busy,
+                 "STATUS 0x%x %llu cycles after the last step of every engine", value,
+                 static_cast<unsigned long long>(sampled - walk_.last()));
+  }
+  if (!clearing && finished == kEngines) {
+    walk_.running = false;
+
+    // with nothing else to issue, each engine steps in consecutive cycles
+    if (walk_.idle) {
+      for (int index = 0; index < kEngines; ++index)
+        checks_.pass(kCheckClearIdle,
+                     walk_.first_step[index] == walk_.started + kClearStart &&
+                         walk_.last_step[index] - walk_.first_step[index] == kEngineRecords - 1,
+                     "engine %d of the idle block stepped from %llu to %llu cycles after the "
+                     "write",
+                     index,
+                     static_cast<unsigned long long>(walk_.first_step[index] - walk_.started),
+                     static_cast<unsigned long long>(walk_.last_step[index] - walk_.started));
+    }
+    return;
+  }
+
+  // Poll again. The idle block is polled every other cycle near its end, so
+  // that the fall of the busy bit is timed to the cycle.
+  int fewest = *std::min_element(std::begin(walk_.steps), std::end(walk_.steps));
+  if (!walk_.idle) walk_.next_poll = cycle_ + random_.range(1, 400);
+  else if (fewest >= kEngineRecords - 8) walk_.next_poll = cycle_;
+  else walk_.next_poll = cycle_ + random_.below(16);
+
+  // write the clear again now and then, which must be ignored
+  if (!walk_.idle && fewest < kEngineRecords / 2 && random_.chance(15)) {
+    totals_.clears_ignored++;
+    apb_write(kRegisterHighWaterClear, random_.bits() | 1u, true, nullptr, true);
+  }
+}
+
+// A step clears records in order, one a slot, in a slot that no other source
+// took and never in the empty slot behind a configuration write.
+void Soak::take_step(int engine, bool issued_other) {
+  int address = top_->tap_walk_address[engine];
+  int& steps = walk_.steps[engine];
+  bool expected = walk_.running && steps < kEngineRecords;
+  totals_.steps++;
+  char wanted[48];
+  if (expected) std::snprintf(wanted, sizeof wanted, "record %d", steps);
+  else std::snprintf(wanted, sizeof wanted, "no step %s",
+                     walk_.running ? "after record 1023" : "with no clear running");
+  checks_.pass(kCheckClearStep, expected && address == steps,
+               "engine %d stepped record %d, expected %s", engine, address, wanted);
+  checks_.pass(kCheckClearStep, !issued_other && write_issue_[engine] + 1 != cycle_,
+               "engine %d stepped record %d in a slot %s", engine, address,
+               issued_other ? "that another operation took" : "behind a configuration write");
+  if (expected) {
+    if (steps == 0) walk_.first_step[engine] = cycle_;
+    walk_.last_step[engine] = cycle_;
+    steps++;
+  }
+
+  Operation operation;
+  operation.kind = Operation::kStep;
+  operation.issue = cycle_;
+  operation.connection = address * kEngines + engine;
+  operations_[engine].push_back(operation);
+  uint64_t segment = segment_issue_[operation.connection];
+  if (segment && segment + 2 >= cycle_) totals_.step_meets++;
+  step_issue_[operation.connection] = cycle_;
+}
+
+// Count how closely reads and read-and-clears follow or precede a segment of
+// their connection, and steps a segment.
+void Soak::count_spacing(int connection, bool segment) {
+  uint64_t& own = segment ? segment_issue_[connection] : command_issue_[connection];
+  uint64_t other = segment ? command_issue_[connection] : segment_issue_[connection];
+  own = cycle_;
+  if (other && other + 3 >= cycle_)
+    (segment ? totals_.command_before : totals_.command_after)[cycle_ - other]++;
+  uint64_t returned = return_issue_[connection];
+  if (segment && returned && returned + 3 >= cycle_) totals_.return_after[cycle_ - returned]++;
+  uint64_t step = step_issue_[connection];
+  if (segment && step && step + 2 >= cycle_) totals_.step_meets++;
 }
 
 void Soak::check_record(const Command& command, bool drained) {
@@ -1795,11 +2132,20 @@ void Soak::check_record(const Command& command, bool drained) {
   seen.pending = command.state[2] >> 5 & 1;
   seen.message = static_cast<uint16_t>(command.state[2] >> 16 & 0xFFF);
   seen.next_index = static_cast<uint16_t>(command.state[3] & 0xFFF);
+  seen.high_water = static_cast<uint16_t>(command.state[4] & kWindowMax);
+
+  // the high-water mark on its own, then the rest of the record
+  ref::Connection expected = command.record;
+  checks_.pass(command.clear ? kCheckHighWaterClear : kCheckHighWaterRead,
+               seen.high_water == expected.high_water,
+               "connection %d %s shows H %u, model H %u (O %u)", connection,
+               command.clear ? "read-and-clear" : "read", seen.high_water, expected.high_water,
+               expected.outstanding);
+  seen.high_water = expected.high_water;
 
   // Pending follows the sweep under traffic, so it is compared only once
   // drained. The model closes a message of a port that is down when its
   // port-down entry is read, and the engine when it scans the record.
-  ref::Connection expected = command.record;
   if (!drained) seen.pending = expected.pending;
   if (!drained && command.scanning) seen.open = expected.open;
   checks_.pass(drained ? kCheckRecordDrain : kCheckRecordTraffic, seen == expected,
@@ -1948,12 +2294,17 @@ std::string Soak::unsettled() const {
       return text;
     }
     if (state.request.valid || state.request.waiting || state.request.retry_at ||
-        !state.descriptors.empty()) {
-      std::snprintf(text, sizeof text, "port %d request %d/%d, retry %d, %zu descriptors", port,
-                    state.request.valid, state.request.waiting, state.request.retry_at != 0,
-                    state.descriptors.size());
+        state.request.held || !state.descriptors.empty()) {
+      std::snprintf(text, sizeof text, "port %d request %d/%d, retry %d, held %d, %zu descriptors",
+                    port, state.request.valid, state.request.waiting, state.request.retry_at != 0,
+                    state.request.held, state.descriptors.size());
       return text;
     }
+  }
+  if (walk_.running || clear_queued_) {
+    std::snprintf(text, sizeof text, "high-water clear at steps %d, %d, %d and %d",
+                  walk_.steps[0], walk_.steps[1], walk_.steps[2], walk_.steps[3]);
+    return text;
   }
   for (int ring = 0; ring < kReturnRings; ++ring) {
     if (!pools_[ring].empty() || return_doorbell_[ring] != return_producer_[ring] ||
@@ -2069,11 +2420,14 @@ void Soak::core_reset(bool first) {
   refusals_expected_.clear();
   refusals_seen_.clear();
   limit_checks_.clear();
+  later_reads_.clear();
   deferred_.clear();
   apb_urgent_.clear();
   apb_normal_.clear();
   apb_phase_ = ApbPhase::kIdle;
   command_.reset();
+  walk_ = Walk();
+  clear_queued_ = false;
   config_pause_ = 0;
   writes_queued_ = 0;
   rings_on_ = false;
@@ -2109,9 +2463,25 @@ void Soak::core_reset(bool first) {
     return true;
   }, true);
   apb_read(kRegisterStatus, [this](uint32_t value) {
-    checks_.pass(kCheckStatus, (value & 1) == 0, "STATUS 0x%x while the tables rebuild", value);
+    checks_.pass(kCheckStatus, (value & kStatusReady) == 0, "STATUS 0x%x while the tables rebuild",
+                 value);
+    checks_.pass(kCheckClearStatus, (value & kStatusClearing) == 0,
+                 "STATUS 0x%x after a core reset, before any high-water clear", value);
     return true;
   }, true);
+
+  // A high-water clear written now starts when the engines are rebuilt, and
+  // a read-and-clear waits for the block to be ready. The read-and-clear
+  // holds the one connection command, so the opening segment's window is
+  // written after the rebuild, and that segment is then dropped.
+  if (random_.chance(30)) {
+    totals_.clears_rebuild++;
+    start_clear(false);
+  }
+  if (random_.chance(30)) {
+    totals_.read_clears_rebuild++;
+    read_connection(static_cast<int>(random_.below(kConnections)), false, true);
+  }
 
   // The prefetch queues are still empty when the tables are rebuilt, so a
   // segment that waits at a port from the release is usually answered RETRY.
@@ -2232,14 +2602,45 @@ void Soak::traffic_phase(uint64_t target) {
       next_config_ = cycle_ + random_.range(1, 2 * personality_.config_interval);
     }
     if (cycle_ >= next_probe_ && room) {
-      if (random_.chance(70)) read_connection(static_cast<int>(random_.below(kConnections)), false);
+      uint32_t draw = random_.below(100);
+      if (draw < 35) read_connection(busy_connection(), false);
+      else if (draw < 50) {
+        // half the read-and-clears are read again at once, to see the clear
+        int connection = busy_connection();
+        read_connection(connection, false, true);
+        if (random_.chance(50)) read_connection(connection, false);
+      }
+      else if (draw < 65) ports_[random_.below(kPorts)].collision = random_.chance(80) ? 2 : 1;
+      else if (draw < 80) ports_[random_.below(kPorts)].collision = 3;
       else snapshot(false);
       next_probe_ = cycle_ + random_.range(50, 3000);
     }
+    for (size_t i = 0; i < later_reads_.size();) {
+      if (later_reads_[i].first > cycle_ || !room) {
+        ++i;
+        continue;
+      }
+      read_connection(later_reads_[i].second, false);
+      later_reads_[i] = later_reads_.back();
+      later_reads_.pop_back();
+    }
+    if (cycle_ >= next_clear_ && !walk_.running && !clear_queued_ && block_ready_) {
+      start_clear(false);
+      next_clear_ = cycle_ + random_.range(2000, 60000);
+    }
 
-    // events of the phase
+    // events of the phase, half the core resets during a high-water clear
     if (totals_.segments >= reset_at) {
       reset_at = ~0ull;
+      reset_cycle_ = cycle_;
+      if (!walk_.running && !clear_queued_ && random_.chance(50)) {
+        start_clear(false);
+        reset_cycle_ = cycle_ + random_.range(20, 1500);
+      }
+    }
+    if (cycle_ >= reset_cycle_) {
+      reset_cycle_ = ~0ull;
+      if (walk_.running) totals_.clears_reset++;
       core_reset(false);
       setup();
     }
@@ -2314,6 +2715,23 @@ void Soak::checkpoint() {
            checks_.failures() >= kFailureLimit;
   }, 400000);
   checks_.pass(kCheckDrainTime, read, "connection reads did not finish");
+
+  // a high-water clear of the idle block, then a few records with H = 0
+  start_clear(true);
+  bool cleared = wait([&] {
+    return (!walk_.running && !clear_queued_) || checks_.failures() >= kFailureLimit;
+  }, 4 * kEngineRecords);
+  checks_.pass(kCheckClearIdle, cleared && !walk_.running,
+               "high-water clear of the idle block not finished after %d cycles, steps %d, %d, "
+               "%d and %d",
+               4 * kEngineRecords, walk_.steps[0], walk_.steps[1], walk_.steps[2], walk_.steps[3]);
+  for (int count = 0; count < 16; ++count)
+    read_connection(static_cast<int>(random_.below(kConnections)), true);
+  read = wait([&] {
+    return (apb_normal_.empty() && apb_phase_ == ApbPhase::kIdle && deferred_.empty()) ||
+           checks_.failures() >= kFailureLimit;
+  }, 20000);
+  checks_.pass(kCheckDrainTime, read, "connection reads after the high-water clear did not finish");
 }
 
 void Soak::report(const char* label) {
@@ -2384,6 +2802,38 @@ int Soak::run() {
               static_cast<unsigned long long>(totals_.garbage),
               static_cast<unsigned long long>(totals_.completion_full),
               static_cast<unsigned long long>(totals_.return_full));
+  std::printf("high-water: reads %llu, read-and-clears %llu (%llu written during a rebuild), "
+              "segments held beside a command %llu, clears %llu (%llu written during a rebuild, "
+              "%llu cut by a core reset), writes ignored while busy %llu, writes without bit 0 "
+              "%llu, steps %llu\n"
+              "high-water spacing: commands 1, 2, 3 cycles after a segment of their connection "
+              "%llu, %llu, %llu, before one %llu, %llu, %llu, steps within 2 cycles of one %llu, "
+              "segments held for a return %llu, segments 1, 2, 3 cycles after a return of "
+              "their connection %llu, %llu, %llu\n",
+              static_cast<unsigned long long>(totals_.connection_reads),
+              static_cast<unsigned long long>(totals_.read_clears),
+              static_cast<unsigned long long>(totals_.read_clears_rebuild),
+              static_cast<unsigned long long>(totals_.collisions),
+              static_cast<unsigned long long>(totals_.clears),
+              static_cast<unsigned long long>(totals_.clears_rebuild),
+              static_cast<unsigned long long>(totals_.clears_reset),
+              static_cast<unsigned long long>(totals_.clears_ignored),
+              static_cast<unsigned long long>(totals_.clear_writes_zero),
+              static_cast<unsigned long long>(totals_.steps),
+              static_cast<unsigned long long>(totals_.command_after[1]),
+              static_cast<unsigned long long>(totals_.command_after[2]),
+              static_cast<unsigned long long>(totals_.command_after[3]),
+              static_cast<unsigned long long>(totals_.command_before[1]),
+              static_cast<unsigned long long>(totals_.command_before[2]),
+              static_cast<unsigned long long>(totals_.command_before[3]),
+              static_cast<unsigned long long>(totals_.step_meets),
+              static_cast<unsigned long long>(totals_.return_holds),
+              static_cast<unsigned long long>(totals_.return_after[1]),
+              static_cast<unsigned long long>(totals_.return_after[2]),
+              static_cast<unsigned long long>(totals_.return_after[3]));
+  if (design_errors_)
+    std::printf("failed assertions of the design: %llu\n",
+                static_cast<unsigned long long>(design_errors_));
   std::printf("segment decisions:");
   for (int kind = 0; kind < 8; ++kind)
     std::printf(" %s %llu", ref::kind_name(static_cast<ref::Kind>(kind)),

@@ -80,6 +80,7 @@ module soak_top
   output logic [11:0]       tap_return_connection [ENGINES],
   output logic              tap_register_issue    [ENGINES],
   output logic              tap_register_write,
+  output logic              tap_register_clear,
   output logic [11:0]       tap_register_connection,
   output logic [18:0]       tap_register_config,
   output logic              tap_register_done     [ENGINES],
@@ -97,7 +98,9 @@ module soak_top
   output logic [11:0]       tap_bank_credit_connection [BANKS],
   output logic [12:0]       tap_free_count        [BANKS],
   output logic [12:0]       tap_inflight_count    [BANKS],
-  output logic              tap_bank_ready        [BANKS]
+  output logic              tap_bank_ready        [BANKS],
+  output logic              tap_walk_step         [ENGINES],
+  output logic [9:0]        tap_walk_address      [ENGINES]
 );
 
   segment_t          segment_packed    [PORTS];
@@ -165,6 +168,7 @@ module soak_top
     end
     tap_block_ready         = u_rbm.block_ready;
     tap_register_write      = u_rbm.register_write;
+    tap_register_clear      = u_rbm.register_clear;
     tap_register_connection = u_rbm.register_connection;
     tap_register_config     = u_rbm.register_config;
 
@@ -182,6 +186,13 @@ module soak_top
       tap_inflight_count[b]         = u_rbm.inflight_count[b];
       tap_bank_ready[b]             = u_rbm.bank_ready[b];
     end
+  end
+
+  // A step of the high-water clear enters the engine pipeline like any other
+  // operation, so its issue is read in the same cycle order.
+  for (genvar k = 0; k < ENGINES; k++) begin : g_walk
+    assign tap_walk_step[k]    = u_rbm.g_engine[k].u_engine.walk_grant;
+    assign tap_walk_address[k] = u_rbm.g_engine[k].u_engine.walk_address;
   end
 
 endmodule

@@ -471,6 +471,167 @@ void test_power_up_generation(Context& context) {
   EXPECT(model.offer(0, right));
 }
 
+// Raise O to a peak with grants, then bring it down with returns
+void fill(Model& model, int connection, int grants, int returns, uint16_t* sequence) {
+  for (int step = 0; step < grants; ++step)
+    deliver(model, 0, data(connection, (*sequence)++), nullptr);
+  for (int step = 0; step < returns; ++step) model.credit_return(connection);
+}
+
+void test_high_water_grant(Context& context) {
+  Model model;
+  model.core_reset();
+  open_connection(model, 80, 0, 16);
+  uint16_t sequence = 0;
+
+  // grants from O = H raise H, returns leave it
+  fill(model, 80, context.wrong ? 4 : 5, 2, &sequence);
+  EXPECT(model.connection(80).outstanding == 3);
+  EXPECT(model.connection(80).high_water == 5);
+
+  // grants below H leave it until O passes it
+  fill(model, 80, 2, 0, &sequence);
+  EXPECT(model.connection(80).high_water == 5);
+  fill(model, 80, 1, 0, &sequence);
+  EXPECT(model.connection(80).outstanding == 6 && model.connection(80).high_water == 6);
+
+  // a retry, a drop, a configuration write, a pop and the sweep leave it
+  model.credit_return(80);
+  Decision decision = model.decide(0, data(80, sequence));
+  model.commit(decision, data(80, sequence), false, 0);
+  deliver(model, 0, data(80, static_cast<uint16_t>(sequence + 100)), &decision);
+  EXPECT(decision.kind == Kind::kOverrun);
+  Config config;
+  config.enable = true;
+  config.window = 20;
+  EXPECT(model.config_write(80, config));
+  model.credit_pop(80);
+  model.sweep_all();
+  EXPECT(model.connection(80).outstanding == 5 && model.connection(80).high_water == 6);
+  EXPECT(model.connection(80).window == 20);
+}
+
+void test_read_and_clear(Context& context) {
+  // from O = 5 and H = 7, grant then read-and-clear
+  Model model;
+  model.core_reset();
+  open_connection(model, 81, 0, 16);
+  uint16_t sequence = 0;
+  fill(model, 81, 7, 2, &sequence);
+  uint32_t sum = model.window_sum();
+  fill(model, 81, 1, 0, &sequence);
+  EXPECT(model.read_and_clear(81) == 7);
+  EXPECT(model.connection(81).outstanding == 6 && model.connection(81).high_water == 6);
+  EXPECT(model.window_sum() == sum);
+
+  // read-and-clear then grant
+  Model other;
+  other.core_reset();
+  open_connection(other, 81, 0, 16);
+  sequence = 0;
+  fill(other, 81, 7, 2, &sequence);
+  EXPECT(other.read_and_clear(81) == 7);
+  fill(other, 81, 1, 0, &sequence);
+  EXPECT(other.connection(81).outstanding == 6 && other.connection(81).high_water == 6);
+
+  // from O = H = 5, grant then read-and-clear, then read-and-clear then grant
+  Model level;
+  level.core_reset();
+  open_connection(level, 82, 0, 16);
+  sequence = 0;
+  fill(level, 82, 5, 0, &sequence);
+  fill(level, 82, 1, 0, &sequence);
+  EXPECT(level.read_and_clear(82) == 6);
+  EXPECT(level.connection(82).high_water == 6);
+  fill(level, 82, 0, 1, &sequence);
+  EXPECT(level.read_and_clear(82) == 6);
+  uint16_t read = 0;
+  if (context.wrong) read = level.read_and_clear(82);
+  fill(level, 82, 1, 0, &sequence);
+  if (!context.wrong) read = level.read_and_clear(82);
+  EXPECT(read == 6);
+  EXPECT(level.connection(82).high_water == 6);
+
+  // a return before the command reads H unchanged and leaves H = O
+  fill(level, 82, 0, 2, &sequence);
+  EXPECT(level.read_and_clear(82) == 6);
+  EXPECT(level.connection(82).outstanding == 4 && level.connection(82).high_water == 4);
+
+  // a return after it leaves H at the old O
+  fill(level, 82, 0, 1, &sequence);
+  EXPECT(level.connection(82).outstanding == 3 && level.connection(82).high_water == 4);
+  EXPECT(level.read_and_clear(82) == 4);
+  EXPECT(level.read_and_clear(82) == 3);
+}
+
+void test_clear_high_water(Context& context) {
+  Model model;
+  model.core_reset();
+  open_connection(model, 83, 0, 16);
+  open_connection(model, 4095, 1, 16);
+  uint16_t sequence = 0;
+  fill(model, 83, 6, 4, &sequence);
+  for (uint16_t step = 0; step < 3; ++step) deliver(model, 1, data(4095, step), nullptr);
+  model.credit_return(4095);
+
+  // one step touches its own record only
+  Connection untouched = model.connection(4095);
+  model.clear_high_water(83);
+  EXPECT(model.connection(83).high_water == 2);
+  EXPECT(model.connection(4095) == untouched);
+
+  // the walk clears every record and changes nothing else
+  fill(model, 83, 3, 0, &sequence);
+  Connection expected = model.connection(83);
+  expected.high_water = expected.outstanding;
+  uint32_t sum = model.window_sum();
+  if (!context.wrong) model.clear_high_water_all();
+  EXPECT(model.connection(83) == expected);
+  EXPECT(model.connection(4095).high_water == 2);
+  EXPECT(model.window_sum() == sum);
+}
+
+void test_high_water_reset(Context& context) {
+  Model model;
+  model.core_reset();
+  open_connection(model, 84, 0, 16);
+  uint16_t sequence = 0;
+  fill(model, 84, 4, 1, &sequence);
+  if (!context.wrong) model.core_reset();
+  EXPECT(model.connection(84).high_water == 0 && model.connection(84).outstanding == 0);
+  EXPECT(model.read_and_clear(84) == 0);
+}
+
+void test_high_water_compare(Context& context) {
+  Connection left;
+  Connection right;
+  left.outstanding = right.outstanding = 3;
+  left.high_water = 4;
+  right.high_water = context.wrong ? 4 : 5;
+  EXPECT(!(left == right));
+  EXPECT(describe(left).find(" H=4") != std::string::npos);
+  EXPECT(describe(right).find(" H=5") != std::string::npos);
+}
+
+// reaches the record write that the public calls guard
+struct Probe : Model {
+  using Model::set_record;
+};
+
+void test_high_water_below(Context& context) {
+  Probe model;
+  model.core_reset();
+  Connection record;
+  record.outstanding = 3;
+  record.high_water = context.wrong ? 3 : 2;
+  EXPECT(!model.set_record(85, record));
+  EXPECT(model.error().find("below") != std::string::npos);
+  EXPECT(model.connection(85).outstanding == 0);
+  record.high_water = 3;
+  EXPECT(model.set_record(85, record));
+  EXPECT(model.connection(85) == record);
+}
+
 struct Test {
   const char* name;
   std::function<void(Context&)> body;
@@ -497,6 +658,12 @@ const std::vector<Test> kTests = {
     {"port_abort", test_port_abort},
     {"counters_reset", test_counters_reset},
     {"power_up_generation", test_power_up_generation},
+    {"high_water_grant", test_high_water_grant},
+    {"read_and_clear", test_read_and_clear},
+    {"clear_high_water", test_clear_high_water},
+    {"high_water_reset", test_high_water_reset},
+    {"high_water_compare", test_high_water_compare},
+    {"high_water_below", test_high_water_below},
 };
 
 }  // namespace
