@@ -24,7 +24,7 @@ unit:
 	$(MAKE) -f flow/memory_test.mk memory-test
 
 top-smoke:
-	$(MAKE) -f flow/top.mk top-smoke top-random-ram
+	$(MAKE) -f flow/top.mk top-smoke top-random-ram top-high_water top-high_water-negative
 
 top-compare:
 	$(MAKE) -f flow/top.mk top-compare

@@ -5,9 +5,9 @@ SHELL := /bin/bash
 include flow/sources.mk
 
 TOP_BUILD := build/top
-TOP_SCENARIOS := smoke resets port_down credit stale rate full_rate
+TOP_SCENARIOS := smoke resets port_down credit stale rate full_rate high_water
 TOP_LONG_SCENARIOS := trace bridge
-TOP_COVERED := smoke resets port_down credit stale trace bridge
+TOP_COVERED := smoke resets port_down credit stale trace bridge high_water
 
 TOP_PACKAGES := rtl/block/rbm_pkg.sv rtl/shell/port/gige_pkg.sv
 TOP_RTL = $(TOP_PACKAGES) \
@@ -110,6 +110,39 @@ top-trace: TOP_ARGS += +timeout_us=10000
 # The full-size window runs 12 ms so that every buffer is granted, and configuring and
 # reading back all 4,096 connections over the bridge takes another 9 ms
 top-full_rate: TOP_ARGS += +timeout_us=40000 +figures_file=full_rate_figures.txt
+
+# Each check of the high-water scenario given a wrong expected value, which must fail the run
+# with that check's own error. A run stops at its first error.
+define HIGH_WATER_FAULTS
+read_mark|CHECK ERROR: read of connection [0-9]+ returns H
+clear_mark|CHECK ERROR: read-and-clear of connection [0-9]+ returns H
+final_mark|CHECK ERROR: final read of connection [0-9]+ returns H
+record|CHECK ERROR: read of connection [0-9]+ returns O
+status_busy|CHECK ERROR: STATUS [0-9a-f]+ on the first read after the high-water clear
+status_time|CHECK ERROR: high-water clear still busy
+walk_steps|CHECK ERROR: engine 0 made 1024 high-water clear steps
+clear_register|CHECK ERROR: HIGH_WATER_CLEAR reads 00000000
+line_rate|CHECK ERROR: port 0 granted [0-9]+ segments/s beside the record commands, below 101%
+spacing|CHECK ERROR: clears and grants of one connection met [0-9]+ and [0-9]+ times at distance 1, fewer than 1000
+endef
+export HIGH_WATER_FAULTS
+
+.PHONY: top-high_water-negative
+top-high_water-negative: $(TOP_BUILD)/generic/tb_top
+	@cd $(TOP_BUILD); missed=0; \
+	while IFS='|' read -r fault message; do \
+	  log="high_water_negative_$$fault.log"; \
+	  echo "negative run: $$fault"; \
+	  ./generic/tb_top +scenario=high_water +high_water_fault=$$fault +check_limit=0 > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] && grep -qE "$$message" $$log; then \
+	    echo "caught $$fault: $$(grep -m1 -E "$$message" $$log | sed 's/.*CHECK ERROR: //')"; \
+	  else \
+	    echo "MISSED $$fault: exit $$status, no '$$message' in $$log"; missed=$$((missed + 1)); \
+	  fi; \
+	done <<< "$$HIGH_WATER_FAULTS"; \
+	if [ $$missed -ne 0 ]; then echo "FAIL: $$missed high-water checks not seen to fail"; exit 1; fi; \
+	echo "PASS: every high-water check failed on its wrong expected value"
 
 # smoke with every generic RAM starting from random contents, as an ASIC RAM would
 .PHONY: top-random-ram

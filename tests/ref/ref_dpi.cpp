@@ -238,6 +238,12 @@ int ref_port_abort(int port, int connection) {
   return model.port_abort(connection, port) ? 0 : fail(model.error());
 }
 
+// high-water marks, called at each command's place in its engine's arbiter order
+int ref_high_water(int connection) { return model.connection(connection).high_water; }
+int ref_read_and_clear(int connection) { return model.read_and_clear(connection); }
+void ref_clear_high_water(int connection) { model.clear_high_water(connection); }
+void ref_clear_high_water_all() { model.clear_high_water_all(); }
+
 int ref_record_port(int connection) { return model.connection(connection).port; }
 int ref_open(int connection) { return model.connection(connection).open; }
 

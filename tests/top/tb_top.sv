@@ -39,6 +39,10 @@ module tb_top;
                                               output int window, output int outstanding,
                                               output int expected, output int limit,
                                               output int open);
+  import "DPI-C" function int ref_high_water(int connection);
+  import "DPI-C" function int ref_read_and_clear(int connection);
+  import "DPI-C" function void ref_clear_high_water(int connection);
+  import "DPI-C" function void ref_clear_high_water_all();
 
 `include "top_pins.svh"
 `include "top_registers.svh"
@@ -65,10 +69,13 @@ module tb_top;
   logic              engine_register_valid [4];
   logic              engine_register_ready [4];
   logic              engine_register_write [4];
+  logic              engine_register_clear [4];
   logic [11:0]       engine_register_connection [4];
   connection_config_t engine_register_config [4];
   logic              engine_register_done [4];
   logic              engine_register_refused [4];
+  logic              engine_step_valid [4];
+  logic [9:0]        engine_step_address [4];
   logic              bank_return_valid [8];
   logic              bank_return_ready [8];
   handle_t           bank_return_handle [8];
@@ -114,20 +121,32 @@ module tb_top;
       engine_prefetch_valid[k] = dut.u_rbm.prefetch_valid[k];
       engine_prefetch_ready[k] = dut.u_rbm.prefetch_ready[k];
       engine_prefetch_handle[k] = dut.u_rbm.prefetch_handle[k];
-      engine_return_valid[k] = dut.u_rbm.credit_return_valid[k];
-      engine_return_ready[k] = dut.u_rbm.credit_return_ready[k];
-      engine_return_connection[k] = dut.u_rbm.credit_return_connection[k];
+      // Take credit returns behind the skid buffers, where the engine's arbiter takes them.
+      engine_return_valid[k] = dut.u_rbm.engine_return_valid[k];
+      engine_return_ready[k] = dut.u_rbm.engine_return_ready[k];
+      engine_return_connection[k] = dut.u_rbm.engine_return_connection[k];
       engine_abort_valid[k] = dut.u_rbm.abort_valid[k];
       engine_abort_ready[k] = dut.u_rbm.abort_ready[k];
       engine_abort[k] = dut.u_rbm.abort[k];
       engine_register_valid[k] = dut.u_rbm.register_valid[k];
       engine_register_ready[k] = dut.u_rbm.register_ready[k];
       engine_register_write[k] = dut.u_rbm.register_write;
+      engine_register_clear[k] = dut.u_rbm.register_clear;
       engine_register_connection[k] = dut.u_rbm.register_connection;
       engine_register_config[k] = dut.u_rbm.register_config;
       engine_register_done[k] = dut.u_rbm.register_done[k];
       engine_register_refused[k] = dut.u_rbm.register_refused[k];
     end
+
+    // steps of the high-water clear, taken at the engines' arbiters
+    engine_step_valid[0] = dut.u_rbm.g_engine[0].u_engine.walk_grant;
+    engine_step_valid[1] = dut.u_rbm.g_engine[1].u_engine.walk_grant;
+    engine_step_valid[2] = dut.u_rbm.g_engine[2].u_engine.walk_grant;
+    engine_step_valid[3] = dut.u_rbm.g_engine[3].u_engine.walk_grant;
+    engine_step_address[0] = dut.u_rbm.g_engine[0].u_engine.walk_address;
+    engine_step_address[1] = dut.u_rbm.g_engine[1].u_engine.walk_address;
+    engine_step_address[2] = dut.u_rbm.g_engine[2].u_engine.walk_address;
+    engine_step_address[3] = dut.u_rbm.g_engine[3].u_engine.walk_address;
 
     for (int b = 0; b < 8; b++) begin
       bank_return_valid[b] = dut.u_rbm.bank_return_valid[b];
@@ -205,6 +224,138 @@ module tb_top;
     if (result != 0) check_fail(ref_error());
   endfunction
 
+  // Operations of each engine in the order of its arbiter. A segment's response and a register
+  // command's result leave the pipeline the same number of cycles after their issue, so
+  // everything that issues behind a segment is handed to the model only once that segment has
+  // been answered. The high-water marks depend on exactly this order.
+  typedef enum byte {
+    ORDER_SEGMENT,
+    ORDER_RETURN,
+    ORDER_WRITE,
+    ORDER_READ,
+    ORDER_READ_CLEAR,
+    ORDER_STEP
+  } order_kind_t;
+
+  typedef struct {
+    order_kind_t        kind;
+    int                 port;
+    int                 connection;
+    connection_config_t setting;
+    longint             cycle;
+  } ordered_t;
+
+  ordered_t engine_order [4][$];
+
+  // the model's record at the last read or read-and-clear, for the checks of its registers
+  typedef struct {
+    bit  valid;
+    bit  clear;
+    int  connection;
+    int  expected;
+    int  limit;
+    int  outstanding;
+    int  window;
+    int  high_water;
+    real time_ns;
+  } command_record_t;
+
+  command_record_t command_record;
+
+  // high-water clear steps seen since the last walk_reset()
+  int high_water_clears = 0;
+  int walk_steps [4];
+  int walk_repeats [4];
+  bit walk_seen [4][1024];
+  bit steps_to_model = 1;
+
+  // issue distances between a grant and a clear of H (read-and-clear or step) on one connection
+  longint last_grant_issue [4096] = '{default: -100};
+  longint last_clear_issue [4096] = '{default: -100};
+  int     spacing_before [1:6];
+  int     spacing_after [1:6];
+
+  function automatic string spacing_text(int counts [1:6]);
+    string text = "";
+    for (int distance = 1; distance <= 6; distance++) text = {text, $sformatf(" %0d", counts[distance])};
+    return text;
+  endfunction
+
+  function automatic void walk_reset();
+    for (int k = 0; k < 4; k++) begin
+      walk_steps[k] = 0;
+      walk_repeats[k] = 0;
+      foreach (walk_seen[k][address]) walk_seen[k][address] = 0;
+    end
+  endfunction
+
+  function automatic void apply_ordered(ordered_t operation);
+    int enable, port, consumer, window, outstanding, expected, limit, open;
+    case (operation.kind)
+      ORDER_RETURN: model_call(ref_credit_return(operation.connection));
+      ORDER_WRITE:
+        void'(ref_config_write(operation.connection, operation.setting.enable,
+                               operation.setting.port, operation.setting.consumer,
+                               operation.setting.window));
+      ORDER_READ, ORDER_READ_CLEAR: begin
+        ref_connection(operation.connection, enable, port, consumer, window, outstanding,
+                       expected, limit, open);
+        command_record.valid = 1;
+        command_record.clear = operation.kind == ORDER_READ_CLEAR;
+        command_record.connection = operation.connection;
+        command_record.expected = expected;
+        command_record.limit = limit;
+        command_record.outstanding = outstanding;
+        command_record.window = window;
+        command_record.high_water = operation.kind == ORDER_READ_CLEAR
+                                    ? ref_read_and_clear(operation.connection)
+                                    : ref_high_water(operation.connection);
+        command_record.time_ns = $realtime;
+      end
+      ORDER_STEP: if (steps_to_model) ref_clear_high_water(operation.connection);
+      default: check_fail("segment handed to the model out of its order");
+    endcase
+    if (operation.kind inside {ORDER_READ_CLEAR, ORDER_STEP}) begin
+      longint distance = operation.cycle - last_grant_issue[operation.connection];
+      if (distance >= 1 && distance <= 6) spacing_before[distance]++;
+      last_clear_issue[operation.connection] = operation.cycle;
+    end
+  endfunction
+
+  // queue an operation at its issue, or hand it over when no segment is ahead of it
+  function automatic void order(int engine, ordered_t operation);
+    if (operation.kind != ORDER_SEGMENT && engine_order[engine].size() == 0)
+      apply_ordered(operation);
+    else
+      engine_order[engine].push_back(operation);
+  endfunction
+
+  // A segment of the engine was answered: it must be the oldest one, and what issued behind it
+  // goes to the model up to the next segment.
+  function automatic void answered(int engine, int port, bit granted);
+    ordered_t segment;
+    if (engine_order[engine].size() == 0 || engine_order[engine][0].kind != ORDER_SEGMENT ||
+        engine_order[engine][0].port != port) begin
+      check_fail($sformatf("engine %0d answered port %0d out of its issue order", engine, port));
+      return;
+    end
+    segment = engine_order[engine].pop_front();
+    if (granted) begin
+      longint distance = segment.cycle - last_clear_issue[segment.connection];
+      if (distance >= 1 && distance <= 6) spacing_after[distance]++;
+      last_grant_issue[segment.connection] = segment.cycle;
+    end
+    while (engine_order[engine].size() > 0 && engine_order[engine][0].kind != ORDER_SEGMENT)
+      apply_ordered(engine_order[engine].pop_front());
+  endfunction
+
+  function automatic bit register_queued(int engine);
+    foreach (engine_order[engine][i])
+      if (engine_order[engine][i].kind inside {ORDER_WRITE, ORDER_READ, ORDER_READ_CLEAR})
+        return 1;
+    return 0;
+  endfunction
+
   // Sample at the falling edge, where every core-clock handshake of the next rising edge is
   // settled, and hand the events to the model in a fixed order.
   always @(negedge core_clk) begin
@@ -219,6 +370,8 @@ module tb_top;
         $display("%t core reset seen, model rebuilt", $realtime);
         ref_reset();
         foreach (grants[i]) grants[i].valid = 0;
+        for (int k = 0; k < 4; k++) engine_order[k].delete();
+        command_record.valid = 0;
       end
       in_reset = 1;
     end else if (checks_on) begin
@@ -259,6 +412,7 @@ module tb_top;
                                             completion.connection, completion.length,
                                             completion.first, completion.last,
                                             completion.status, kind));
+            answered(k, p, response.code == RSP_GRANT);
             if (response.code == RSP_GRANT) begin
               grants_seen++;
               port_grants[p]++;
@@ -284,12 +438,15 @@ module tb_top;
             model_call(ref_segment_enter(p, segment.kind, segment.connection, segment.message,
                                          segment.index, segment.sequence_number, segment.length,
                                          segment.first, segment.last));
+            order(k, '{kind: ORDER_SEGMENT, port: p, connection: segment.connection,
+                       setting: '0, cycle: core_cycle});
           end
 
       // credit returns and credit updates
       for (int k = 0; k < 4; k++)
         if (engine_return_valid[k] && engine_return_ready[k])
-          model_call(ref_credit_return(engine_return_connection[k]));
+          order(k, '{kind: ORDER_RETURN, port: 0, connection: engine_return_connection[k],
+                     setting: '0, cycle: core_cycle});
       for (int b = 0; b < 8; b++)
         if (bank_credit_valid[b] && bank_credit_ready[b])
           model_call(ref_bank_credit(b, bank_credit_connection[b]));
@@ -302,19 +459,32 @@ module tb_top;
       // configuration commands
       for (int k = 0; k < 4; k++) begin
         if (engine_register_valid[k] && engine_register_ready[k]) begin
+          automatic order_kind_t command = engine_register_write[k] ? ORDER_WRITE
+                                         : engine_register_clear[k] ? ORDER_READ_CLEAR : ORDER_READ;
           register_write_pending[k] = engine_register_write[k];
-          if (engine_register_write[k])
-            void'(ref_config_write(engine_register_connection[k],
-                                   engine_register_config[k].enable,
-                                   engine_register_config[k].port,
-                                   engine_register_config[k].consumer,
-                                   engine_register_config[k].window));
+          order(k, '{kind: command, port: 0, connection: engine_register_connection[k],
+                     setting: engine_register_config[k], cycle: core_cycle});
         end
+        if (engine_register_done[k] && register_queued(k))
+          check_fail($sformatf("engine %0d register result ahead of a segment issued before the command", k));
         if (engine_register_done[k] && register_write_pending[k]) begin
           model_call(ref_config_done(engine_register_refused[k]));
           register_write_pending[k] = 0;
         end
       end
+
+      // high-water clear steps
+      for (int k = 0; k < 4; k++)
+        if (engine_step_valid[k]) begin
+          automatic int address = int'(engine_step_address[k]);
+          if (high_water_clears == 0)
+            check_fail($sformatf("engine %0d high-water clear step with no clear written", k));
+          walk_steps[k]++;
+          if (walk_seen[k][address]) walk_repeats[k]++;
+          walk_seen[k][address] = 1;
+          order(k, '{kind: ORDER_STEP, port: 0, connection: address * 4 + k, setting: '0,
+                     cycle: core_cycle});
+        end
 
       // port-down aborts
       for (int k = 0; k < 4; k++)
@@ -1094,6 +1264,7 @@ module tb_top;
   `include "scenario_bridge.svh"
 `endif
   `include "scenario_full_rate.svh"
+  `include "scenario_high_water.svh"
 
   string scenario_name = "smoke";
 
@@ -1113,6 +1284,7 @@ module tb_top;
       "bridge": scenario_bridge();
 `endif
       "full_rate": scenario_full_rate();
+      "high_water": scenario_high_water();
       default: begin
         $display("FAIL: scenario %s is not written", scenario_name);
         $fatal(1, "FAIL");

@@ -19,13 +19,25 @@
   localparam bit [15:0] REG_INFLIGHT_TOTAL = 16'h014;
   localparam bit [15:0] REG_WINDOW_SUM = 16'h018;
   localparam bit [15:0] REG_SWEEP_INTERVAL = 16'h01C;
+  localparam bit [15:0] REG_HIGH_WATER_CLEAR = 16'h020;
   localparam bit [15:0] REG_CONN_INDEX = 16'h040;
   localparam bit [15:0] REG_CONN_CONFIG = 16'h044;
   localparam bit [15:0] REG_CONN_COMMAND = 16'h048;
   localparam bit [15:0] REG_CONN_STATE0 = 16'h04C;
   localparam bit [15:0] REG_CONN_STATE1 = 16'h050;
   localparam bit [15:0] REG_CONN_STATE2 = 16'h054;
+  localparam bit [15:0] REG_CONN_STATE3 = 16'h058;
+  localparam bit [15:0] REG_CONN_STATE4 = 16'h05C;
   localparam bit [15:0] REG_COUNTERS = 16'h100;
+
+  // STATUS bits
+  localparam int STATUS_READY = 0;
+  localparam int STATUS_CLEAR_BUSY = 1;
+
+  // CONN_COMMAND values
+  localparam bit [31:0] COMMAND_WRITE = 32'd1;
+  localparam bit [31:0] COMMAND_READ = 32'd2;
+  localparam bit [31:0] COMMAND_READ_CLEAR = 32'd3;
   localparam bit [15:0] REG_RESET_CONTROL = 16'h1000;
   localparam bit [15:0] REG_MEMORY_STATUS = 16'h1010;
   localparam bit [15:0] REG_MEMORY_BUSY = 16'h1018;

@@ -42,7 +42,7 @@ as `make -j3 test`, three stages at a time.
 | lint | `make lint` | Verilator `-Wall` on every cell, the block with both cell sets, and the whole top |
 | reference model | `make ref-test` | the accounting and credit model's own tests, each also run on a wrong input; SDRAM, PHY and block RAM model self-tests |
 | unit tests | `make unit` | engine, bank, fabric and cells against the specification, the dual-clock RAM cell on two unrelated clocks and the dual-clock FIFO with and without its RAM output register (each with both cell sets), the twelve protocol-model counterexamples replayed, and the memory subsystem's crossings with each side reset alone, every mem reset driven through the shell's reset synchronizer, and one mem reset held for 150 us (`memory-test`) |
-| top smoke | `make top-smoke` | the top level through its pins: both ports, short frames, stalls, CRC errors, drifting clocks, every cycle checked against the reference model; then the same with every generic RAM starting from random contents (`top-random-ram`) |
+| top smoke | `make top-smoke` | the top level through its pins: both ports, short frames, stalls, CRC errors, drifting clocks, every cycle checked against the reference model; then the same with every generic RAM starting from random contents (`top-random-ram`); then high-water marks read, read and cleared and cleared as a whole over the USB bridge while both ports run at line rate, checked against the reference model (`top-high_water`), and each of its ten checks given a wrong expected value, which must fail (`top-high_water-negative`) |
 | comparison | `make top-compare` | the block's ports cycle by cycle with generic and with FPGA cells |
 | block soak | `make soak` | `rbm` alone on all 4,096 connections, 200,000 segments with bad returns, window writes, port-downs and core resets, every cycle against the reference model |
 | synthesis | `make synth` | `synth_ecp5 -nowidelut` of the whole top fits the device with no multiplier |
