@@ -113,8 +113,10 @@ Review of the plan
        engines' RAM by 17%.
      - medium
      - Records in six 1K x 18 lanes with 16 bits spare.
-     - ``make ooc`` (``engine-ooc`` RAM report). The comparison after the
-       counters are added is not done.
+     - ``make ooc`` (``engine-ooc`` RAM report) and ``make units``. With
+       ``H`` and the below bit the record fills all 108 bits of its six lanes,
+       and the engines keep 28 DP16KD before and after the counters
+       (``runs/2026-12-22-high-water``).
 
 Second review
 -------------
@@ -184,3 +186,76 @@ Second review
      - One pending queue per port, linked lists through one 1,024-entry link
        RAM.
      - ``unit-engine``: per-port credit update queues.
+
+Review of the high-water counters
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 27 27
+
+   * - #
+     - Failing case in the plan
+     - Severity
+     - Fix
+     - Covered by
+   * - 11
+     - Connection c has O = 5 and H = 7. A read-and-clear issues at t and a
+       segment for c at t+1. The segment forms its O = H test from the RAM
+       word, takes O = 5 and H = 5 from the clear by forwarding and grants
+       with the stale test, so O becomes 6 while H stays 5. Back-to-back
+       grants fail the same way.
+     - high
+     - The test is judged on the forwarded record. ``H - O`` and the below
+       bit travel with the record and are forwarded with it (row 15).
+     - ``unit-engine``: read-and-clear and walk step beside grants and
+       returns at spacing 0..6, and H >= O with the below bit checked on
+       every record write in every scenario. ``make model``
+       (``pipeline-engine``), whose counterexample without the forwarding is
+       ``unit-model-cases``: ``model_high_water_forwarding`` and
+       ``model_high_water_walk``.
+   * - 12
+     - W = 8, E = 0, L = 8, O = 0, WINDOW_SUM = 8. A write of W = 16 issues
+       at t and a walk step for c takes the empty slot at t+1. The step
+       forwards the stale room, reports +8 a second time, and WINDOW_SUM
+       reads 24 instead of 16 until a core reset.
+     - medium
+     - The walk is the arbiter source of the lowest priority and keeps the
+       empty slot behind a configuration write.
+     - ``unit-engine``: configuration write with the walk due behind it
+       (WINDOW_SUM against the reference model). ``soak``: check
+       ``clear_step`` on every step.
+   * - 13
+     - O = 5, H = 5. A grant at t makes O = H = 6 and a read-and-clear at t+4
+       returns 6 and leaves H = 6. A rule that a grant is never in both
+       values makes the reference model flag correct hardware.
+     - low
+     - A read-and-clear returns the largest O since the last clear, counting
+       every operation ordered before it, and leaves H equal to O at that
+       point.
+     - ``doc/interface.rst`` collision table. ``unit-engine``: read-and-clear
+       and walk step beside grants and returns at spacing 0..6. ``soak``:
+       checks ``high_water_read`` and ``high_water_clear``. ``top-high_water``.
+   * - 14
+     - The per-unit synthesis prints no flip-flops and no release 1.0 record
+       gives them, so the flip-flop part of the growth bar cannot be judged.
+     - low
+     - The per-unit report prints flip-flops, and the baseline is the
+       per-unit synthesis of release 1.0 (7b8eb4b).
+     - ``make units`` compares the engines with
+       ``runs/2026-12-22-high-water-baseline/engines.txt`` and fails at a
+       growth of a tenth.
+   * - 15
+     - An equal bit set by a clear and by a grant that raises H, and cleared
+       by a return, misses a grant from H - O = 1. With O = 5 and H = 6 a
+       grant leaves O = H = 6 with the bit clear, and the next grant keeps
+       H = 6 while O becomes 7.
+     - high
+     - The engine carries ``H - O`` beside the record and keeps a below bit
+       in it. A grant at ``H - O = 1`` clears the below bit, and a grant with
+       the below bit clear sets H to the new O. The margin compare is made in
+       the stage before the O + 1 adder.
+     - ``unit-engine``: back-to-back grants from O < H in the spacing
+       scenario, and the below bit checked on every record write.
+       ``make model`` (``pipeline-engine``), property "below bit disagrees
+       with H and O".
