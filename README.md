@@ -126,7 +126,7 @@ in `runs/` give commands and report excerpts.
 | Bitstream packs | met | `make bitstream`: `ecppack --compress` of the committed seed 1 |
 | Floorplan | given | `constraints/floorplan.py` (port regions), `doc/floorplan.rst` with the placement of the committed seed 1, `runs/2026-12-21-port-regions` |
 | Each unit a third faster than its clock out of context | partly | `make ooc`: engine 85.32 MHz against 80, bank 82.60, fabric 74.01, port 186.81 and 205.76 MHz receive, 203.96 and 212.63 transmit, emulator 89.96 and 93.79, bridge 142.45 and 147.28 (usb), trace 97.75 and 97.07, SDRAM subsystem 168.92 to 193.80 MHz over four seeds meet; the whole block (54.09 and 49.18 MHz, best 60.68) misses (known issue 3) |
-| Per-connection high-water counters | not built | they follow release 1.0; the engine records keep 16 spare bits |
+| Per-connection high-water counters, engines grown by less than a tenth, engine at 80 MHz alone | met, not yet in a release | `H` and the below bit in the records' spare bits, `CONN_STATE4`, read-and-clear and the clear of every connection; engines +7.3% LUT4, +8.1% CCU2C, +6.5% flip-flops, 0% DP16KD against release 1.0, engine alone 83.02 to 86.73 MHz; all four seeds of 025c99d (same RTL) met every clock and hold (`runs/2026-12-22-high-water`); `unit-engine`, `soak`, `top-high_water` and `make model` check them (known issue 2) |
 
 The CI set passed from a clean clone of commit 7b8eb4b with an empty HOME in
 16.3 minutes, three stages at a time, while the release run loaded the same
@@ -148,8 +148,16 @@ of an endpoint it cannot read, in 14.9 minutes.
    routing (`runs/2026-12-22-hold-repair`), by what each lacks plus 0.1 ns.
    Router1 does not give the same routing twice on one placement, so which
    inputs need the repair changes from run to run.
-2. **The per-connection high-water occupancy counters are not built.** They
-   follow release 1.0. The engine records keep 16 spare bits for them.
+2. **Release 1.1, with the high-water counters, is not yet complete.** The
+   status table above comes from release 1.0 of 7b8eb4b except where a row
+   names a later run. The counters, their tests and a place-and-route of
+   their RTL on all four seeds have landed (`runs/2026-12-22-high-water`),
+   but a `make release` from a clean checkout of one commit with them has
+   not finished, so the coverage, netlist smoke, four-state, rate and long
+   soak figures of that commit are not yet measured. The soak does not steer
+   a step of the clear next to a grant or return of its own record, and no
+   test resets the core in the middle of a walk at the engine level (the
+   soak and the top level do, at random).
 3. **The whole block misses its out-of-context target.** It reaches 54.09
    and 49.18 MHz against 67 on the release commit (best 60.68 MHz). Three
    rounds, each aimed at the worst path of the one before, moved the worst
