@@ -118,7 +118,7 @@ in `runs/` give commands and report excerpts.
 | Line coverage of the RTL at least 90% | met | `make coverage`: 1,754 of 1,838 lines, 95.4%, over smoke, resets, port_down, credit, stale, trace and bridge, every scenario passing |
 | Netlist smoke run, its checks each seen to fail | met | `make netlist-smoke`: 109 ring entries matched to what the senders sent; 14 of 14 planted faults caught |
 | No unknown control output after reset (four-state) | met | `make four-state`: 9,999 samples, none unknown |
-| Planted faults caught | met | `make mutants` in CI: 3 of 3 |
+| Planted faults caught | met | `make mutants` in CI: 6 of 6 on 1a2c60a (three rows drawn into the high-water logic) |
 | Every check of the unit tests and memory-test seen to fail | met | `make checks`: all 240 unit-test checks fail with their expected value flipped; 29 of 29 planted memory-subsystem faults caught |
 | Every clock met on the committed seed and one other, all four reported | met | `make pnr` and `make timing`: all four seeds routed by router1 in 6 to 7 minutes and met every clock; core 54.18, 57.18, 60.21 and 54.89 MHz, mem 137.68, 147.12, 138.22 and 140.90 MHz, receive 177.12 to 204.42 MHz, usb 125.06 to 128.55 MHz |
 | Hold | met under the assumed allowance | `tools/check_hold.py` on nextpnr's SDF with the assumed 0.4 ns allowance between tiles: after routing, seeds 1, 3 and 4 missed at 3, 1 and 3 block RAM inputs (worst -0.172 ns); the flow's repair lengthened each of those arcs, and every seed then meets hold at all 71,708 endpoints (worst slack 0.002, 0.028, 0.028 and 0.028 ns) with its clock figures unchanged; `make hold-cases` in CI (known issue 1) |
@@ -128,7 +128,7 @@ in `runs/` give commands and report excerpts.
 | Each unit a third faster than its clock out of context | partly | `make ooc`: engine 85.32 MHz against 80, bank 82.60, fabric 74.01, port 186.81 and 205.76 MHz receive, 203.96 and 212.63 transmit, emulator 89.96 and 93.79, bridge 142.45 and 147.28 (usb), trace 97.75 and 97.07, SDRAM subsystem 168.92 to 193.80 MHz over four seeds meet; the whole block (54.09 and 49.18 MHz, best 60.68) misses (known issue 3) |
 | Per-connection high-water counters, engines grown by less than a tenth, engine at 80 MHz alone | met, not yet in a release | `H` and the below bit in the records' spare bits, `CONN_STATE4`, read-and-clear and the clear of every connection; engines +7.3% LUT4, +8.1% CCU2C, +6.5% flip-flops, 0% DP16KD against release 1.0, engine alone 83.02 to 86.73 MHz; all four seeds of 025c99d (same RTL) met every clock and hold (`runs/2026-12-22-high-water`); `unit-engine`, `soak`, `top-high_water` and `make model` check them (known issue 2) |
 
-The CI set passed from a clean clone of commit 7b8eb4b with an empty HOME in
+The CI set, with the high-water scenario, its negative runs and the RAM order check, passed from a clean clone of commit 1a2c60a with an empty HOME in 11.4 minutes while a release run loaded the same machine. It had passed from a clean clone of commit 7b8eb4b with an empty HOME in
 16.3 minutes, three stages at a time, while the release run loaded the same
 machine, and again on 126d2f4, which changes only the hold repair's handling
 of an endpoint it cannot read, in 14.9 minutes.
