@@ -92,10 +92,12 @@ A stage reruns only when the content of its inputs changes. The build folder
 
 ## Status
 
-This is release 1.0, made from commit 7b8eb4b. `make -k -j8 release` was run
-from a clean clone of that commit with an empty build folder and an empty
-HOME, from 05:09 to 05:48 UTC, and every figure below comes from that run
-unless a row names another (`runs/2026-12-22-release-1.0-hold-repair`).
+This is release 1.1, made from commit 1a2c60a, which adds the
+per-connection high-water counters to release 1.0 (7b8eb4b).
+`make -k -j8 release` was run from a clean clone of that commit with an
+empty build folder and an empty HOME, from 16:13 to 16:37 UTC on 2026-12-22,
+and every figure below comes from that run unless a row names another
+(`runs/2026-12-22-release-1.1`).
 Every seed routes, and after the flow's hold repair every seed meets every
 clock, hold and every crossing check. Two points stay open:
 the whole block misses its out-of-context target (known issue 3),
@@ -106,27 +108,27 @@ in `runs/` give commands and report excerpts.
 |---|---|---|
 | Full size: 4,096 connections, 32,768 buffers, 8 banks, 4 engines, both ports | met | the RTL and every test run at full size |
 | No FPGA primitive in the block; generic and FPGA cells behave the same cycle for cycle | met | `make top-compare`, `make unit` (cells) |
-| Accounting: no ID granted twice, bad returns rejected and counted, free plus in flight equal to the pool, every credit back after traffic | met in simulation | `make soak-release`: 20,000,002 segments over four seeds, 16.3 million grants, 110 RETRY, 931,157 bad returns rejected and counted by reason (158,517 malformed, 737,813 not granted, 34,827 stale), no check failed; `make soak` in CI; the top-level scenarios |
+| Accounting: no ID granted twice, bad returns rejected and counted, free plus in flight equal to the pool, every credit back after traffic | met in simulation | `make soak-release`: 20,000,003 segments over four seeds with high-water reads, read-and-clears and clears, 16.3 million grants, 78 RETRY, 907,515 bad returns rejected and counted by reason (150,255 malformed, 725,861 not granted, 31,399 stale), no check failed; `make soak` in CI; the top-level scenarios |
 | Both ports at line rate, host reads at 60 MB/s | met in simulation | `make rates`: 1,487,937 and 1,488,240 segments/s at 64 bytes and 81,267 and 81,282 at 1,518 bytes on 64 connections; 1,487,948 and 1,488,244 at 64 bytes on all 4,096 connections with the window sum at 28,672 and all 32,768 buffers granted; host reads 57.9 to 58.8 MB/s; SDRAM busy 57.1% to 63.2% |
 | Port down ends the port's messages within 1 ms while the other port runs | met in simulation | `top-port_down`, run in the coverage stage |
 | Each domain reset alone, with an access in the first cycle after it; a mem reset keeps the SDRAM in its limits | met in simulation | `top-resets`, run in the coverage stage, with the SDRAM model flagging tRAS maximum and the refresh interval and judging that every mem reset closes its rows; `memory-test` in CI, which also holds one mem reset per seed for 150 us |
 | Trace capture, host bridge and MDIO at the top level | met in simulation | `top-trace` (every trigger select, every uploaded entry against a replay of the events) and `top-bridge`, run in the coverage stage |
 | The block does not depend on RAM contents at power-up | met in simulation | `top-random-ram` in CI: the smoke scenario with every generic RAM starting from random contents |
-| Protocol model-checked | met at the sizes in `doc/models.rst` | `make model`: seven runs, 112,208 to 957,784 states, each under a minute |
+| Protocol model-checked | met at the sizes in `doc/models.rst` | `make model`: seven runs, 112,208 to 957,784 states; `pipeline-engine`, with the high-water marks, 906,924 states in 104 s, the others under a minute |
 | Every pin on a legal site, bank and I/O standard | met | `make pins`, `make pack` |
-| Synthesis fits the device | met | 31,567 LUT4, 4,702 carry cells, 23,207 flip-flops, 143 DP16KD of 208, no multiplier |
-| Line coverage of the RTL at least 90% | met | `make coverage`: 1,754 of 1,838 lines, 95.4%, over smoke, resets, port_down, credit, stale, trace and bridge, every scenario passing |
+| Synthesis fits the device | met | 32,432 LUT4, 4,849 carry cells, 23,712 flip-flops, 143 DP16KD of 208, no multiplier |
+| Line coverage of the RTL at least 90% | met | `make coverage`: 1,782 of 1,866 lines, 95.5%, over smoke, resets, port_down, credit, stale, trace, bridge and high_water, every scenario passing |
 | Netlist smoke run, its checks each seen to fail | met | `make netlist-smoke`: 109 ring entries matched to what the senders sent; 14 of 14 planted faults caught |
 | No unknown control output after reset (four-state) | met | `make four-state`: 9,999 samples, none unknown |
 | Planted faults caught | met | `make mutants` in CI: 6 of 6 on 1a2c60a (three rows drawn into the high-water logic) |
-| Every check of the unit tests and memory-test seen to fail | met | `make checks`: all 240 unit-test checks fail with their expected value flipped; 29 of 29 planted memory-subsystem faults caught |
-| Every clock met on the committed seed and one other, all four reported | met | `make pnr` and `make timing`: all four seeds routed by router1 in 6 to 7 minutes and met every clock; core 54.18, 57.18, 60.21 and 54.89 MHz, mem 137.68, 147.12, 138.22 and 140.90 MHz, receive 177.12 to 204.42 MHz, usb 125.06 to 128.55 MHz |
-| Hold | met under the assumed allowance | `tools/check_hold.py` on nextpnr's SDF with the assumed 0.4 ns allowance between tiles: after routing, seeds 1, 3 and 4 missed at 3, 1 and 3 block RAM inputs (worst -0.172 ns); the flow's repair lengthened each of those arcs, and every seed then meets hold at all 71,708 endpoints (worst slack 0.002, 0.028, 0.028 and 0.028 ns) with its clock figures unchanged; `make hold-cases` in CI (known issue 1) |
+| Every check of the unit tests and memory-test seen to fail | met | `make checks`: all 265 unit-test checks fail with their expected value flipped; 29 of 29 planted memory-subsystem faults caught |
+| Every clock met on the committed seed and one other, all four reported | met | `make pnr` and `make timing`: all four seeds routed by router1 and met every clock; core 53.85, 56.87, 58.04 and 54.29 MHz, mem 146.24, 142.67, 144.01 and 128.65 MHz, receive 174.40 to 206.27 MHz, usb 124.16 to 143.49 MHz |
+| Hold | met under the assumed allowance | `tools/check_hold.py` on nextpnr's SDF with the assumed 0.4 ns allowance between tiles: after routing, seed 1 missed at 2 block RAM address inputs (worst -0.037 ns); the flow's repair lengthened both arcs, and every seed then meets hold at all 73,286 endpoints (worst slack 0.028 ns) with its clock figures unchanged; `make hold-cases` in CI (known issue 1) |
 | Every clock crossing listed, synchronized and bounded in the routed delays | met | the crossing check of every seed: 101 checks within their bounds, 40 listed instances found; `make crossings` sees it fail on planted faults |
 | Bitstream packs | met | `make bitstream`: `ecppack --compress` of the committed seed 1 |
 | Floorplan | given | `constraints/floorplan.py` (port regions), `doc/floorplan.rst` with the placement of the committed seed 1, `runs/2026-12-21-port-regions` |
-| Each unit a third faster than its clock out of context | partly | `make ooc`: engine 85.32 MHz against 80, bank 82.60, fabric 74.01, port 186.81 and 205.76 MHz receive, 203.96 and 212.63 transmit, emulator 89.96 and 93.79, bridge 142.45 and 147.28 (usb), trace 97.75 and 97.07, SDRAM subsystem 168.92 to 193.80 MHz over four seeds meet; the whole block (54.09 and 49.18 MHz, best 60.68) misses (known issue 3) |
-| Per-connection high-water counters, engines grown by less than a tenth, engine at 80 MHz alone | met, not yet in a release | `H` and the below bit in the records' spare bits, `CONN_STATE4`, read-and-clear and the clear of every connection; engines +7.3% LUT4, +8.1% CCU2C, +6.5% flip-flops, 0% DP16KD against release 1.0, engine alone 83.02 to 86.73 MHz; all four seeds of 025c99d (same RTL) met every clock and hold (`runs/2026-12-22-high-water`); `unit-engine`, `soak`, `top-high_water` and `make model` check them (known issue 2) |
+| Each unit a third faster than its clock out of context | partly | `make ooc`: engine 85.80 MHz against 80, bank 82.60, fabric 74.01, port 186.81 and 205.76 MHz receive, 203.96 and 212.63 transmit, emulator 89.96 and 93.79, bridge 142.45 and 147.28 (usb), trace 97.75 and 97.07, SDRAM subsystem 168.92 to 193.80 MHz over four seeds meet; the whole block (49.48 and 50.97 MHz, best 60.68 on an earlier commit) misses (known issue 3) |
+| Per-connection high-water counters, engines grown by less than a tenth, engine at 80 MHz alone | met | `H` and the below bit in the records' spare bits, `CONN_STATE4`, read-and-clear and the clear of every connection; `make units`: engines +7.3% LUT4, +8.1% CCU2C, +6.5% flip-flops, 0% DP16KD against release 1.0; engine alone 85.80 MHz (seed 1), 83.02 to 86.73 MHz on seeds 1 to 4 of the same RTL (`runs/2026-12-22-high-water`); checked by `unit-engine`, `soak`, `top-high_water` and `make model` (known issue 2) |
 
 The CI set, with the high-water scenario, its negative runs and the RAM order check, passed from a clean clone of commit 1a2c60a with an empty HOME in 11.4 minutes while a release run loaded the same machine. It had passed from a clean clone of commit 7b8eb4b with an empty HOME in
 16.3 minutes, three stages at a time, while the release run loaded the same
@@ -148,18 +150,15 @@ of an endpoint it cannot read, in 14.9 minutes.
    routing (`runs/2026-12-22-hold-repair`), by what each lacks plus 0.1 ns.
    Router1 does not give the same routing twice on one placement, so which
    inputs need the repair changes from run to run.
-2. **Release 1.1, with the high-water counters, is not yet complete.** The
-   status table above comes from release 1.0 of 7b8eb4b except where a row
-   names a later run. The counters, their tests and a place-and-route of
-   their RTL on all four seeds have landed (`runs/2026-12-22-high-water`),
-   but a `make release` from a clean checkout of one commit with them has
-   not finished, so the coverage, netlist smoke, four-state, rate and long
-   soak figures of that commit are not yet measured. The soak does not steer
-   a step of the clear next to a grant or return of its own record, and no
-   test resets the core in the middle of a walk at the engine level (the
-   soak and the top level do, at random).
-3. **The whole block misses its out-of-context target.** It reaches 54.09
-   and 49.18 MHz against 67 on the release commit (best 60.68 MHz). Three
+2. **Two high-water cases are reached only at random.** The soak does not
+   steer a step of the clear next to a grant or return of its own record,
+   and no engine-level test resets the core in the middle of a walk or
+   starts the clear during the rebuild. The soak and the top level do both
+   at random, and the pipeline model leaves out the walk's order and core
+   resets (`doc/models.rst`).
+3. **The whole block misses its out-of-context target.** It reaches 49.48
+   and 50.97 MHz against 67 on the release 1.1 commit (54.09 and 49.18 MHz
+   at release 1.0, best 60.68 MHz on an earlier commit). Three
    rounds, each aimed at the worst path of the one before, moved the worst
    path between the bank's record compare and the engines' response
    registers but did not close it (`runs/2026-12-21-block-ooc`). The engine
