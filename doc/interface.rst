@@ -228,7 +228,171 @@ The host sends commands as 32-bit words in the format of the
 responses come back in command order. Memory reads are split into commands of
 at most 64 words within one 2 KB page and paced to at most 60 MB/s. Memory
 writes are split the same way, and a chunk is issued only when all of its
-words have arrived. A usb reset drops the command in progress.
+words have arrived. The bridge keeps taking command words while it sends
+responses, so a long read never stalls the command stream for more than one
+64-word burst.
+
+The parser's time-out and discard work as follows, with ``T`` = 50,000 core
+cycles (1 ms):
+
+* A command is started when its first word is taken. While the parser waits
+  for a further word of it, a count runs in every cycle in which the command
+  FIFO holds no word and the FT601 shows ``RXF_N`` high. The count restarts
+  when the parser takes a word. When it reaches ``T`` the command is dropped,
+  ``BRIDGE_DROPPED`` rises by one and the parser starts to discard.
+* While it discards, the parser takes and drops every word. It stops once
+  ``T`` cycles have passed in a row with the command FIFO empty and ``RXF_N``
+  high, and takes the next word as a new command.
+* The parser also discards after every reset of its own: at power-up, after a
+  core reset and after a usb reset. A usb reset asserted while a command is in
+  progress drops that command and counts it in ``BRIDGE_DROPPED``. A
+  ``MEMORY_WRITE`` chunk already issued to the arbiter is finished with zeros,
+  and read words still owed are thrown away.
+* An undefined opcode drops its own word, counts it in ``BRIDGE_DROPPED`` and
+  is not followed by a discard.
+
+A host that sends nothing for more than 1 ms therefore always finds the parser
+ready for a new command, whatever it sent before. The host must leave that
+gap after a usb or core reset and after a command it could not finish.
+
+The bridge registers (0x1020 to 0x1030) are reset only at power-up, by the
+reset pin or loss of PLL lock, so they keep counting across core and usb
+resets:
+
+* ``BRIDGE_COMMANDS`` counts every command whose opcode is defined, when its
+  first word is taken, including commands dropped later.
+* ``BRIDGE_ERRORS`` counts each register access that ends with ``pslverr``
+  (a read then answers 0xBADACCE5, a write is ignored) and each
+  ``MEMORY_READ`` in which at least one word came back with ``read_error``
+  (those words read as zero).
+* ``BRIDGE_DROPPED`` counts undefined opcodes, commands dropped by the
+  time-out and commands cut by a usb reset.
+* ``BRIDGE_CORE_RESETS`` counts core resets started by ``RESET_CONTROL`` bit 0.
+  It is counted outside the core domain, so the core reset does not clear it.
+* ``BRIDGE_SCRATCH`` holds any value written to it.
+* Addresses from 0x1034 to 0x103F get ``pslverr``.
+
+A register can legitimately hold 0xBADACCE5, so a read that returns it is an
+error only if ``BRIDGE_ERRORS`` has moved.
+
+Host software interfaces
+------------------------
+
+The host programs in ``sw/`` reach the device through a transport, named on
+their command lines as ``kind:argument``:
+
+==========  ==================  ===============================================
+Transport   Argument            Carries
+==========  ==================  ===============================================
+``sim:``    socket path         a socket of ``rbm-sim``, in the message format
+                                below. Time is the simulator's.
+``dev:``    character device    the bridge's 32-bit words in order, little
+                                endian, in both directions (an FT601 driver's
+                                FIFO channel). Time is ``CLOCK_MONOTONIC``.
+``raw:``    interface name      whole Ethernet frames through an ``AF_PACKET``
+                                socket bound to EtherType 0x88B5. Time is
+                                ``CLOCK_MONOTONIC``.
+==========  ==================  ===============================================
+
+The bridge takes ``sim:`` and ``dev:``, a port takes ``sim:`` and ``raw:``.
+No board exists for this prototype, so ``dev:`` and ``raw:`` are built but have
+never been run.
+
+Every time that the library or ``rbm-send`` uses (time-outs, quiet times,
+delays and rates) is read from the transport. In ``rbm-sim`` that is simulated
+time, because the simulation runs thousands of times slower than the board and
+a host timer in wall time would expire far too early.
+
+A bridge transport is opened exclusively, because responses carry no tag and
+two clients would take each other's words. ``dev:`` takes an ``flock``
+exclusive lock on the device and fails if it is held. ``rbm-sim`` serves one
+client per socket and refuses a second.
+
+Simulator sockets
+~~~~~~~~~~~~~~~~~
+
+``rbm-sim`` runs the whole top level with generic cells, the SDRAM and MDIO
+models, a model of the FT601 and its host side, and a PHY model per port. It
+listens on three Unix-domain stream sockets in the folder given with
+``--sockets``: ``bridge``, ``port0`` and ``port1``. It runs free in simulated
+time and never waits for a client.
+
+Every message in either direction is a 16-byte header followed by a payload.
+Numbers are little endian.
+
+=====  =====  =================================================================
+Byte   Size   Field
+=====  =====  =================================================================
+0      4      kind
+4      4      payload length in bytes
+8      8      simulated time in picoseconds when the simulator sent the message
+              (zero from a client)
+=====  =====  =================================================================
+
+=====  ==============  ==========  ============================================
+Kind   Name            Direction   Payload
+=====  ==============  ==========  ============================================
+1      ``TIME``        to client   none. Sent on every socket each 1 us of
+                                   simulated time and when a ``WAIT`` falls due
+2      ``WORDS``       both        bridge words, 4 bytes each. To the simulator
+                                   they enter the FT601 model's host queue, from
+                                   it they are words the bridge wrote
+3      ``FRAME``       both        one Ethernet frame from destination address
+                                   to payload, without preamble and FCS, 60 to
+                                   1,514 bytes. To the simulator the PHY model
+                                   sends it to the port's receive pins, from it
+                                   it is a frame that the port sent with a good
+                                   FCS
+4      ``PHY``         to sim      ``action`` (4 bytes) and ``count`` (4 bytes).
+                                   Action 1 drops the next ``count`` frames from
+                                   the client, action 2 sends them with a wrong
+                                   FCS
+5      ``REFUSED``     to client   a reason in text. The simulator then closes
+                                   the connection
+6      ``WAIT``        to sim      a time in picoseconds (8 bytes). The
+                                   simulator sends ``TIME`` when it gets there
+=====  ==============  ==========  ============================================
+
+The FT601 model holds up to 1,024 words in each direction (an assumed depth)
+and drives ``RXF_N``, ``TXE_N`` and the data bus at 100 MHz as the 245-mode
+bus of the FT600Q-FT601Q IC Datasheet describes. Words move between its FIFOs
+and the socket without delay, so the host's own latency is not modelled. A
+frame that the port sends with a bad FCS is counted by the PHY model and not
+passed on.
+
+Control socket of rbm-consume
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While ``rbm-consume`` holds the bridge, other programs reach the device
+through its control socket (``--control``), in the same message format. A
+client sends ``WORDS`` holding a whole batch of commands, and gets back one
+``WORDS`` message holding exactly the responses of that batch, or
+``REFUSED`` with a reason if the batch cannot be parsed or the bridge failed.
+``rbm-consume`` sends the batch between two of its own, so no other command
+comes between its words. ``rbmctl --via PATH`` works this way.
+
+Recovery
+~~~~~~~~
+
+The library keeps a count of the response words it is owed. When a response
+word does not come within 10 ms of transport time while words are owed, or
+when a caller asks, the library resynchronizes:
+
+#. It stops sending and reads and throws away every word that arrives, until
+   2 ms of transport time have passed without a word. That is longer than the
+   parser's 1 ms quiet time, so the parser is ready for a new command.
+#. It sends a batch of three commands: a write of a random value ``R`` to
+   ``BRIDGE_SCRATCH``, a read of ``BRIDGE_SCRATCH`` and a read of
+   ``BRIDGE_DROPPED``.
+#. It throws away words until one equals ``R``. The next word is the dropped
+   count. If ``R`` does not come within 10 ms, it starts again from step 1, at
+   most three times, and then reports the bridge lost.
+#. It returns the dropped count, so the caller can check that it moved as
+   expected (by one for a command that the time-out dropped).
+
+Every call that was waiting for a response when the words were lost returns
+an error. Commands of an unfinished batch must be sent again by the caller if
+they are needed, because the library cannot know which of them ran.
 
 Status LEDs
 -----------

@@ -664,7 +664,8 @@ rx p    Acts as port down for port ``p``: frame buffer flushed, payload write
         of a granted frame padded and completed with status 3, abort scan.
 tx p    Transmit side of port ``p``. Credit updates stay pending in the
         engines and go out after release. Port ``1 - p`` is not affected.
-usb     Host bridge. The command in progress is dropped.
+usb     Host bridge. The command in progress is dropped and counted, and the
+        parser discards words until the FT601 has been empty for 1 ms.
 ======  ======================================================================
 
 The reset controller asserts core, mem, tx0, tx1, rx0, rx1 and usb resets
@@ -739,6 +740,29 @@ A register access that gets ``pslverr`` reads as 0xBADACCE5. Memory reads are
 split into commands of at most 64 words and paced so that host reads never
 take more than 60 MB/s of SDRAM bandwidth.
 
+Any other opcode, 0x00 and 0x06 to 0xFF, is undefined. Its word is dropped
+alone and counted in ``BRIDGE_DROPPED``, and the next word is taken as a new
+command.
+
+The protocol has no framing, so the parser guards itself in two ways:
+
+* **Time-out.** A command whose next word does not come is dropped after
+  ``TIMEOUT_CYCLES`` (50,000 core cycles, 1 ms). The count runs only in cycles
+  in which the parser waits for a word of a command it has started, the
+  command FIFO cannot give it, and the FT601 holds no word (``RXF_N`` high as
+  the bridge samples it). It restarts from zero whenever the parser takes a
+  word. Words that wait in the FT601 while the bridge writes a long read
+  response, or while the command FIFO is full, therefore never time out.
+* **Discard.** After a time-out, and when the parser leaves a reset (power-up,
+  a core reset or a usb reset), it takes and drops every word until
+  ``QUIET_CYCLES`` (50,000 core cycles, 1 ms) have passed in a row with the
+  command FIFO empty and the FT601 holding no word. Then it takes the next
+  word as a new command. Dropped words give no response and are not counted.
+
+A ``MEMORY_WRITE`` chunk is issued only once all of its words have arrived, so
+a time-out never leaves a chunk half written. Chunks issued before it stay
+written.
+
 Shell registers
 ~~~~~~~~~~~~~~~
 
@@ -754,6 +778,15 @@ Address  Name                    Acc  Meaning
 0x1014   MEMORY_LOST_WRITES      RO   write words unacknowledged at mem resets
 0x1018   MEMORY_BUSY_CYCLES      RO   mem cycles with a command or data beat
 0x101C   MEMORY_TOTAL_CYCLES     RO   mem cycles since the last write of 0x1018
+0x1020   BRIDGE_COMMANDS         RO   commands taken with a defined opcode
+0x1024   BRIDGE_ERRORS           RO   register accesses that got ``pslverr``, and
+                                      ``MEMORY_READ`` commands with at least
+                                      one word answered with ``read_error``
+0x1028   BRIDGE_DROPPED          RO   undefined opcodes, commands dropped by the
+                                      time-out, and commands cut by a usb reset
+0x102C   BRIDGE_CORE_RESETS      RO   core resets requested through
+                                      ``RESET_CONTROL`` since power-up
+0x1030   BRIDGE_SCRATCH          RW   any value, reset 0
 0x1100   PORT0_LINK              RO   0 up, 1 down, 2 abort done
 0x1104   PORT0_RX_FRAMES         RO   good frames published
 0x1108   PORT0_RX_CRC_ERRORS     RO   frames with a bad CRC

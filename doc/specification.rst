@@ -443,7 +443,10 @@ core         Rebuilds every bank and clears every connection record
              frame buffers and commands in the memory FIFOs are lost. The SDRAM
              keeps its contents and is not initialized again. The sticky memory
              fault clears. Senders must restart their connections from sequence
-             number 0, because the block's ``E`` and ``L`` are reset.
+             number 0, because the block's ``E`` and ``L`` are reset. The
+             bridge parser discards words until the FT601 has been empty for
+             1 ms, and ``BRIDGE_CORE_RESETS`` counts the reset. The bridge
+             registers and ``RESET_CONTROL`` keep their values.
 mem          Resets the command path of the SDRAM controller. The SDRAM stays
              initialized, because the controller ends the burst in progress,
              closes every bank, keeps CKE high and goes on refreshing for as
@@ -467,10 +470,12 @@ tx p         Flushes the credit frame FIFO of port ``p``. A frame in
              is not affected. Lost credit frames are harmless because limits
              are cumulative and the sweep resends them.
 usb          Flushes the bridge FIFOs. The command in progress on the core side
-             is dropped and read words still owed to it are discarded. A
-             ``MEMORY_WRITE`` chunk (64 words) already issued to the arbiter is
-             finished with zeros, so a write cut by the reset leaves zeros
-             behind it. The host must resend the command.
+             is dropped, counted in ``BRIDGE_DROPPED``, and read words still
+             owed to it are discarded. A ``MEMORY_WRITE`` chunk (64 words)
+             already issued to the arbiter is finished with zeros, so a write
+             cut by the reset leaves zeros behind it. After the release the
+             parser discards words until the FT601 has been empty for 1 ms.
+             The host must pause for that long and resend the command.
 ===========  ====================================================================
 
 The PHYs are reset only by the reset pin or loss of PLL lock, never by a
