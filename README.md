@@ -148,8 +148,9 @@ of an endpoint it cannot read, in 14.9 minutes.
    RAM input, placed in the next tile, misses the RAM's hold time by up to
    172 ps under that allowance. The flow therefore lengthens those arcs after
    routing (`runs/2026-12-22-hold-repair`), by what each lacks plus 0.1 ns.
-   Router1 does not give the same routing twice on one placement, so which
-   inputs need the repair changes from run to run.
+   Which inputs need the repair changes with the netlist and the placement.
+   Two clean checkouts of one commit give the same placement, routing, repair
+   and bitstream byte for byte (`runs/2026-12-22-routing-repeat`).
 2. **Two high-water cases are reached only at random.** The soak does not
    steer a step of the clear next to a grant or return of its own record,
    and no engine-level test resets the core in the middle of a walk or
