@@ -86,6 +86,13 @@ constexpr uint32_t kClaimsInFlight = 4;
 constexpr uint64_t kClearSettle = 2;
 constexpr uint64_t kClearStart = 2;
 
+// Steps are steered next to grants and returns of their own record, and the
+// meetings are counted by the cycles between the two issues, in each order.
+constexpr int kMeetingSpan = 6;
+enum Meeting { kStepGrant, kGrantStep, kStepReturn, kReturnStep, kMeetings };
+const char* const kMeetingNames[kMeetings] = {"step then grant", "grant then step", "step then return",
+                                              "return then step"};
+
 #ifdef SOAK_BLOCK_EVENTS
 constexpr bool kEvents = true;
 #else
@@ -147,6 +154,7 @@ enum Check {
   kCheckClearStatus,
   kCheckClearStep,
   kCheckClearIdle,
+  kCheckWalkMeeting,
   kCheckDesignAssertion,
   kCheckCount
 };
@@ -165,7 +173,7 @@ const char* const kCheckNames[kCheckCount] = {
     "reset_quiet",       "rebuild_time",        "first_access",       "ready_output",
     "status",            "drain_time",          "prefetch_queue",     "retry_reached",
     "high_water_read",   "high_water_clear",    "clear_status",       "clear_step",
-    "clear_idle",        "design_assertion"};
+    "clear_idle",        "walk_meeting",        "design_assertion"};
 
 // A check named with --break has its outcome inverted, so that a run shows
 // the check able to fail.
@@ -286,15 +294,24 @@ struct Sender {
 
 enum class Shape { kNormal, kGap, kSync, kLate, kOverrun, kWrongPort, kOrphan, kDisabled, kRandom };
 
+// An operation held back until the walk of an engine nears one of its records
+struct Steer {
+  int engine = -1;
+  int record = 0;
+  int lead = 0;  // records ahead of the walk at release, or cycles after the step if negative
+  uint64_t since = 0;
+};
+
 struct Request {
   bool valid = false;     // presented to the block
   bool waiting = false;   // accepted, response due
   uint64_t accepted = 0;
   uint64_t retry_at = 0;
   bool opening = false;  // held at the port through a rebuild
-  bool held = false;     // kept back until a command or return of its connection
+  bool held = false;     // kept back until a command, a return or the walk
   uint64_t release_at = ~0ull;
   int awaits = -1;       // connection whose credit return lets it go
+  Steer steer;           // kept back until the walk nears its record
   Shape shape = Shape::kNormal;
   ref::Segment segment;
 };
@@ -433,6 +450,9 @@ struct Totals {
   uint64_t step_meets = 0;          // steps within 2 cycles of a segment of their connection
   uint64_t return_holds = 0;        // segments held for a credit return of their connection
   uint64_t return_after[4] = {};    // segments 0..3 cycles after a return of their connection
+  uint64_t steered_segments = 0;    // segments held until the walk neared their record
+  uint64_t steered_returns = 0;     // returns held in memory until the walk neared their record
+  uint64_t meetings[kMeetings][kMeetingSpan + 1] = {};
   uint64_t snapshots = 0;
   uint64_t checkpoints = 0;
   uint64_t completion_full = 0;  // cycles with a completion ring full
@@ -522,6 +542,10 @@ class Soak {
   void read_connection(int connection, bool drained, bool clear = false);
   int busy_connection();
   void hold(int port);
+  bool steer_segment(int port, Request& request);
+  bool hold_return();
+  bool steer_due(const Steer& steer) const;
+  void count_meeting(const Operation& operation);
   void start_clear(bool idle);
   void poll_clear(bool first);
   void take_status(uint32_t value, bool first);
@@ -657,6 +681,14 @@ class Soak {
   std::vector<uint64_t> command_issue_ = std::vector<uint64_t>(kConnections, 0);
   std::vector<uint64_t> step_issue_ = std::vector<uint64_t>(kConnections, 0);
   std::vector<uint64_t> return_issue_ = std::vector<uint64_t>(kConnections, 0);
+
+  // walk steps, grants and returns by connection in model order, and the
+  // return word held back for the walk
+  std::vector<uint64_t> met_step_ = std::vector<uint64_t>(kConnections, 0);
+  std::vector<uint64_t> met_grant_ = std::vector<uint64_t>(kConnections, 0);
+  std::vector<uint64_t> met_return_ = std::vector<uint64_t>(kConnections, 0);
+  uint64_t steer_word_ = ~0ull;
+  Steer steer_return_;
   std::vector<std::pair<uint64_t, int>> later_reads_;
 };
 
@@ -1071,8 +1103,10 @@ void Soak::drive_ports() {
     // A retried segment goes again whether or not new traffic is allowed,
     // because the port holds it until it is answered.
     if (request.held) {
-      if (cycle_ >= request.release_at) {
+      bool due = request.steer.engine < 0 ? cycle_ >= request.release_at : steer_due(request.steer);
+      if (due) {
         request.held = false;
+        request.steer = Steer();
         request.valid = state.down == Down::kUp;
       }
     } else if (!request.valid && !request.waiting && !reset_asserted_ &&
@@ -1092,6 +1126,9 @@ void Soak::drive_ports() {
         } else if (make_segment(port, request)) {
           request.valid = true;
         }
+      } else if (allowed && state.collision == 0 && walk_.running && !walk_.idle &&
+                 random_.chance(40) && steer_segment(port, request)) {
+        totals_.steered_segments++;
       } else if (allowed && make_segment(port, request, burst(port))) {
         request.valid = state.collision == 0;
         if (state.collision) hold(port);
@@ -1451,6 +1488,7 @@ void Soak::apply(Operation& operation) {
       break;
     case Operation::kReturn:
       model_check(kCheckCreditReturn, model_.credit_return(operation.connection));
+      count_meeting(operation);
       break;
     case Operation::kRead:
     case Operation::kReadClear:
@@ -1465,6 +1503,7 @@ void Soak::apply(Operation& operation) {
       break;
     case Operation::kStep:
       model_.clear_high_water(operation.connection);
+      count_meeting(operation);
       break;
     case Operation::kWrite:
       resolve_write(operation);
@@ -1487,8 +1526,10 @@ void Soak::resolve_segment(Operation& operation) {
 
   Descriptor descriptor = decode(operation.completion);
   bool granted = accept && operation.code == kGrant;
-  if (granted)
+  if (granted) {
     model_check(kCheckDoubleGrant, model_.grant(descriptor.handle, connection));
+    count_meeting(operation);
+  }
   std::vector<ref::Entry> entries = model_.commit(decision, segment, granted, descriptor.handle);
 
   // the descriptor that the port will hand back
@@ -1590,7 +1631,7 @@ void Soak::drive_memory() {
   bool stalled = cycle_ < memory_stall_until_;
   top.memory_cmd_ready = !writing_ && !stalled && random_.chance(personality_.memory_ready);
   top.memory_write_ready = writing_ && random_.chance(personality_.write_ready);
-  bool deliver = !read_words_.empty() && read_words_.front().first <= cycle_;
+  bool deliver = !read_words_.empty() && read_words_.front().first <= cycle_ && !hold_return();
   top.memory_read_valid = deliver;
   top.memory_read_data = deliver ? read_words_.front().second : random_.bits();
   top.memory_read_error = 0;
@@ -1970,6 +2011,89 @@ void Soak::hold(int port) {
     return true;
   });
   read_connection(request.segment.connection, false, clear);
+}
+
+// Hold a new segment for a record a little ahead of the walk of its engine,
+// to be let go as the walk comes near
+bool Soak::steer_segment(int port, Request& request) {
+  for (int attempt = 0; attempt < 8; ++attempt) {
+    int engine = static_cast<int>(random_.below(kEngines));
+    int record = walk_.steps[engine] + static_cast<int>(random_.range(2, 24));
+    if (record >= kEngineRecords) continue;
+    int connection = record * kEngines + engine;
+    const ref::Connection& model = model_.connection(connection);
+    const Sender& sender = senders_[connection];
+    bool credit = wrap(sender.limit - sender.next) != 0 && ahead(sender.limit, sender.next);
+    if (!model.enable || model.port != port || !credit || !make_segment(port, request, connection))
+      continue;
+    request.held = true;
+    request.release_at = ~0ull;
+    request.steer = {engine, record, static_cast<int>(random_.range(0, 12)) - 4, cycle_};
+    return true;
+  }
+  return false;
+}
+
+// Keep the next return word in memory while the walk of its engine is still
+// short of its record. Words are read in ring order, so the words behind it
+// wait too, never for long.
+bool Soak::hold_return() {
+  Steer& held = steer_return_;
+  if (steer_word_ != words_delivered_) {
+    steer_word_ = words_delivered_;
+    held = Steer();
+    uint32_t handle = read_words_.front().second;
+    if (!walk_.running || walk_.idle || (handle & 0x8000)) return false;
+    const ref::Buffer& buffer = model_.buffer(handle & 0x7FFF);
+    if (buffer.state != ref::kGranted || buffer.generation != handle >> 16) return false;
+    int engine = buffer.owner % kEngines;
+    int record = buffer.owner / kEngines;
+    int distance = record - walk_.steps[engine];
+    if (distance < 2 || distance > 128) return false;
+    held = {engine, record, static_cast<int>(random_.range(0, 30)) - 2, cycle_};
+    totals_.steered_returns++;
+  }
+  if (held.engine < 0) return false;
+  if (!steer_due(held)) return true;
+  held = Steer();
+  return false;
+}
+
+// A steered operation goes once the walk of its engine is within lead records
+// of its record or, with a negative lead, that many cycles after the step on
+// the record. It goes anyway when the walk stops or stalls.
+bool Soak::steer_due(const Steer& steer) const {
+  int front = walk_.steps[steer.engine];
+  if (!walk_.running || cycle_ > steer.since + 2000 || front > steer.record + kMeetingSpan) return true;
+  if (steer.lead >= 0) return front + steer.lead >= steer.record;
+  return front > steer.record &&
+         cycle_ >= walk_.last_step[steer.engine] + static_cast<uint64_t>(-steer.lead - 1);
+}
+
+// Count the steps that meet a grant or a return of their record, in the
+// model's order, which is the order in which the engine issued them
+void Soak::count_meeting(const Operation& operation) {
+  int connection = operation.connection;
+  auto spacing = [&](uint64_t earlier) {
+    uint64_t cycles = operation.issue - earlier;
+    return earlier && cycles <= kMeetingSpan ? static_cast<int>(cycles) : -1;
+  };
+  int cycles = -1;
+  switch (operation.kind) {
+    case Operation::kStep:
+      if ((cycles = spacing(met_grant_[connection])) >= 0) totals_.meetings[kGrantStep][cycles]++;
+      if ((cycles = spacing(met_return_[connection])) >= 0) totals_.meetings[kReturnStep][cycles]++;
+      met_step_[connection] = operation.issue;
+      break;
+    case Operation::kReturn:
+      if ((cycles = spacing(met_step_[connection])) >= 0) totals_.meetings[kStepReturn][cycles]++;
+      met_return_[connection] = operation.issue;
+      break;
+    default:
+      if ((cycles = spacing(met_step_[connection])) >= 0) totals_.meetings[kStepGrant][cycles]++;
+      met_grant_[connection] = operation.issue;
+      break;
+  }
 }
 
 // Write HIGH_WATER_CLEAR and read STATUS as the very next access. A write
@@ -2415,6 +2539,8 @@ void Soak::core_reset(bool first) {
   read_words_.clear();
   writing_ = false;
   words_delivered_ = words_taken_ = 0;
+  steer_word_ = ~0ull;
+  steer_return_ = Steer();
   rejects_expected_.clear();
   rejects_seen_.clear();
   refusals_expected_.clear();
@@ -2785,6 +2911,23 @@ int Soak::run() {
   checks_.pass(kCheckRetryReached, totals_.retries > 0,
                "no RETRY for %llu segments that waited at a port through the rebuild",
                static_cast<unsigned long long>(totals_.openings));
+
+  // Every order and spacing from 1 to 6 cycles must have come up. A step
+  // issues only in a slot that no other operation takes, so 0 cannot occur.
+  std::printf("high-water meetings: %llu segments and %llu returns steered next to the walk\n",
+              static_cast<unsigned long long>(totals_.steered_segments),
+              static_cast<unsigned long long>(totals_.steered_returns));
+  for (int kind = 0; kind < kMeetings; ++kind) {
+    std::printf("high-water meetings, %s by 0 to %d cycles:", kMeetingNames[kind], kMeetingSpan);
+    for (int cycles = 0; cycles <= kMeetingSpan; ++cycles)
+      std::printf(" %llu", static_cast<unsigned long long>(totals_.meetings[kind][cycles]));
+    std::printf("\n");
+    checks_.pass(kCheckWalkMeeting, totals_.meetings[kind][0] == 0,
+                 "%s in one cycle", kMeetingNames[kind]);
+    for (int cycles = 1; cycles <= kMeetingSpan; ++cycles)
+      checks_.pass(kCheckWalkMeeting, totals_.meetings[kind][cycles] > 0, "no %s by %d cycles",
+                   kMeetingNames[kind], cycles);
+  }
   std::printf("segments waiting through a rebuild %llu (%llu answered RETRY), claim races %llu, "
               "refusals by the lagging sum %llu, connection reads %llu, snapshots %llu, checkpoints %llu, "
               "duplicates %llu, stale %llu, malformed %llu, garbage %llu written, cycles with a "

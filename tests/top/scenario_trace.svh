@@ -464,7 +464,7 @@
     bit refused;
     write_register(REG_CONN_INDEX, 32'(connection));
     write_register(REG_CONN_CONFIG, {1'b0, 15'(window), 12'd0, 2'd0, 1'b0, 1'b1});
-    write_register(REG_CONN_COMMAND, 32'd1);
+    write_register(REG_CONN_COMMAND, COMMAND_WRITE);
     wait_command(refused);
     if (!refused) check_fail($sformatf("window %0d on connection %0d was not refused", window, connection));
     else $display("%t window %0d on connection %0d refused", $realtime, window, connection);
@@ -1171,7 +1171,7 @@
     retried = 4007;
     write_register(REG_CONN_INDEX, 32'(retried));
     write_register(REG_CONN_CONFIG, {1'b0, 15'd8, 12'd0, 2'd0, 1'b0, 1'b1});
-    write_register(REG_CONN_COMMAND, 32'd1);
+    write_register(REG_CONN_COMMAND, COMMAND_WRITE);
     u_phy0.window[retried] = 8;
     configured_port[retried] = 0;
     u_phy0.send_next(retried, 0);

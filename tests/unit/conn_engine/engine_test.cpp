@@ -177,6 +177,58 @@ class Bench {
     checker_.truth("ready_time", cycle_, engine_->ready, "engine not ready %d cycles after reset", i);
   }
 
+  // Assert the reset between two cycles, as the block does at a core reset,
+  // and drop everything that the engine held. The reset stays low for the
+  // given cycles and the rebuild starts on its release.
+  void core_reset(int held) {
+    engine_->rst_n = 0;
+    engine_->eval();
+    forget();
+    model_.core_reset();
+    for (int i = 0; i < held; ++i) step();
+    engine_->rst_n = 1;
+  }
+
+  void forget() {
+    for (int p = 0; p < kPorts; ++p) {
+      segments_[p].clear();
+      expected_[p].clear();
+      waiting_[p] = false;
+      credit_seen_[p] = -1;
+      credit_held_[p] = false;
+      offered_at_[p] = kNever;
+      segment_cycle_[p] = kNever;
+      port_down_[p] = false;
+      scan_done_[p] = false;
+    }
+    returns_.clear();
+    outstanding_.clear();
+    commands_.clear();
+    command_busy_ = false;
+    claims_.clear();
+    deltas_.clear();
+    event_queue_.clear();
+    for (auto& total : event_totals_) total = 0;
+    event_totals_expected_port_abort_ = 0;
+    promised_.clear();
+    available_ = 0;
+    taken_ = grants_seen_;
+    window_sum_ = 0;
+    sweep_pending_ = 0;
+    last_limit_.clear();
+    queued_port_.clear();
+    clear_start_ = false;
+    start_cycle_ = kNever;
+    walk_from_ = kNever;
+    walk_next_ = kRecords;
+    last_step_ = kNever;
+    std::fill(step_cycle_.begin(), step_cycle_.end(), kNever);
+    for (Slot& slot : slots_) slot = Slot();
+    write_granted_ = kNever;
+    return_cycle_ = kNever;
+    command_cycle_ = kNever;
+  }
+
   // Connections of this engine
   static int connection(int slot) { return (slot % 1024) * 4 + kIndex; }
 
@@ -1665,6 +1717,169 @@ void test_walk_traffic(unit::Checker& checker, uint64_t seed) {
   checker.end();
 }
 
+// Bring a spread of records, the first and last among them, to H above O
+std::vector<Sender> raise_marks(Bench& bench) {
+  std::vector<Sender> senders;
+  for (int slot : {0, 1, 2, 200, 515, 516, 517, 518, 900, 1021, 1022, 1023}) {
+    Sender sender = open_connection(bench, slot, slot % 2, 32);
+    sender.next = bench.model_.connection(sender.connection).expected;
+    traffic(bench, sender, 6 + slot % 5, 0);
+    for (int i = 0; i < 2; ++i) bench.give_credit(sender.connection);
+    senders.push_back(sender);
+  }
+  bench.drain(2000);
+  idle(bench);
+  return senders;
+}
+
+// Records of the engine with H above O in the model
+int marks_above(const Bench& bench) {
+  int raised = 0;
+  for (int record = 0; record < kRecords; ++record) {
+    const ref::Connection& model = bench.model_.connection(Bench::connection(record));
+    raised += model.high_water > model.outstanding;
+  }
+  return raised;
+}
+
+// Step through the rebuild, checking clear_busy in every cycle
+int rebuild(Bench& bench, bool busy) {
+  int cycles = 0;
+  for (; cycles < 1200 && !bench.engine_->ready; ++cycles) {
+    bench.step();
+    bench.checker_.equal(busy ? "rebuild_clear_busy" : "reset_clear_busy", bench.cycle_,
+                         bench.engine_->clear_busy, busy, "%d cycles into the rebuild", cycles);
+  }
+  bench.checker_.truth("ready_time", bench.cycle_, bench.engine_->ready, "engine not ready %d cycles after reset",
+                       cycles);
+  return cycles;
+}
+
+// Read every record of the engine and expect the rebuilt O = H = 0
+void expect_rebuilt(Bench& bench) {
+  int marked = 0;
+  for (int record = 0; record < kRecords; ++record) {
+    ref::Connection seen = read_back(bench, Bench::connection(record));
+    marked += seen.outstanding || seen.high_water;
+    bench.checker_.equal("reset_record_zero", bench.cycle_, seen.outstanding << 16 | seen.high_water, 0,
+                         "O and H of record %d after the reset", record);
+  }
+  std::printf("  %d of %d records read back with O or H set after the reset\n", marked, kRecords);
+}
+
+// Run a whole clear on an idle engine and expect H = O on every record
+void clear_and_compare(Bench& bench) {
+  std::printf("  %d records with H above O before the new clear\n", marks_above(bench));
+  bench.start_clear();
+  bench.step();
+  finish_walk(bench);
+  int differ = 0;
+  for (int record = 0; record < kRecords; ++record) {
+    ref::Connection seen = read_back(bench, Bench::connection(record));
+    differ += seen.high_water != seen.outstanding;
+    bench.checker_.equal("walk_after_reset", bench.cycle_, seen.high_water, seen.outstanding,
+                         "H of record %d after the clear that followed the reset", record);
+  }
+  std::printf("  %d records with H other than O after the new clear\n", differ);
+}
+
+// A core reset at every stage of the walk, from the cycle after the start to
+// the last step still in stages A and B. The walk must stop with the reset,
+// busy must fall at once, and every record comes back with O = H = 0.
+void test_walk_reset(unit::Checker& checker, uint64_t seed) {
+  checker.begin("core reset in the middle of the high-water walk");
+  std::unique_ptr<Bench> bench(start(checker, seed));
+  struct Case {
+    int stepped;
+    int extra;
+  };
+  const Case cases[] = {{0, 0}, {1, 0}, {517, 0}, {1023, 0}, {1024, 0}, {1024, 1}};
+  for (const Case& item : cases) {
+    raise_marks(*bench);
+    int raised = marks_above(*bench);
+    checker.truth("reset_marks_raised", bench->cycle_, raised >= 8, "only %d records with H above O", raised);
+    walk_to(*bench, item.stepped);
+    bench->run(item.extra);
+    checker.truth("reset_walk_running", bench->cycle_, bench->engine_->clear_busy,
+                  "busy already clear after %d steps and %d cycles", item.stepped, item.extra);
+    std::printf("  reset after %d steps and %d cycles more, %d records with H above O before the walk\n",
+                item.stepped, item.extra, raised);
+    bench->core_reset(1 + item.stepped % 4);
+    checker.equal("reset_clear_busy", bench->cycle_, bench->engine_->clear_busy, 0, "busy after the reset");
+    rebuild(*bench, false);
+    for (int i = 0; i < 64; ++i) {
+      bench->step();
+      checker.equal("reset_clear_busy", bench->cycle_, bench->engine_->clear_busy, 0,
+                    "busy %d cycles after the rebuild with no clear written", i);
+    }
+    expect_rebuilt(*bench);
+
+    // marks raised after the reset, then a clear that must finish and be right
+    raise_marks(*bench);
+    clear_and_compare(*bench);
+  }
+  finish(*bench);
+  checker.end();
+}
+
+// A clear written while the records are rebuilt shows busy from the next
+// cycle and starts its walk in the first ready cycle, or the one after a
+// register command that waited through the rebuild.
+void test_clear_in_rebuild(unit::Checker& checker, uint64_t seed) {
+  checker.begin("high-water clear started during the rebuild after a reset");
+  std::unique_ptr<Bench> bench(start(checker, seed));
+  unit::Random& random = bench->random_;
+  struct Case {
+    int delay;
+    bool command;
+    bool traffic;
+  };
+  const Case cases[] = {{0, false, false}, {1, true, false},    {500, false, true},
+                        {1022, true, true}, {1023, false, false}, {1023, true, false}};
+  for (const Case& item : cases) {
+    std::vector<Sender> senders = raise_marks(*bench);
+    bench->core_reset(2);
+    bench->run(item.delay);
+    checker.truth("rebuild_started", bench->cycle_, !bench->engine_->ready, "engine ready %d cycles into the rebuild",
+                  item.delay);
+    bench->start_clear();
+    bench->step();
+    if (item.command) read_and_clear(*bench, senders.back().connection);
+    int waited = rebuild(*bench, true);
+    uint64_t ready = bench->cycle_;
+    std::printf("  clear written %d cycles into the rebuild, ready %d cycles later%s\n", item.delay, waited,
+                item.command ? ", behind a read-and-clear" : "");
+    while (!bench->commands_.empty() || bench->command_busy_) bench->step();
+    if (item.command)
+      checker.equal("rebuild_read_clear", bench->cycle_, bench->done_record_.high_water, 0,
+                    "H read by the read-and-clear that waited through the rebuild");
+
+    // traffic on the reopened connections beside the walk
+    if (item.traffic) {
+      bench->run(2);
+      for (Sender& sender : senders) {
+        sender = Sender{sender.connection, sender.port};
+        bench->configure(sender.connection, true, sender.port, 0, 32);
+      }
+      for (int i = 0; i < 600; ++i) {
+        Sender& sender = senders[random.below(static_cast<uint32_t>(senders.size()))];
+        if (bench->segments_[sender.port].empty() && random.chance(70))
+          bench->send(sender.port, data_segment(sender, random));
+        if (!bench->outstanding_.empty() && random.chance(25)) bench->give_credit(bench->outstanding_.begin()->first);
+        bench->step();
+      }
+    }
+    finish_walk(*bench);
+    checker.equal("rebuild_walk_start", bench->cycle_, bench->step_cycle_[0], ready + item.command,
+                  "cycle of the first step against the first ready cycle %llu",
+                  static_cast<unsigned long long>(ready));
+    if (!item.traffic) expect_rebuilt(*bench);
+    else bench->settle();
+  }
+  finish(*bench);
+  checker.end();
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -1681,6 +1896,8 @@ int main(int argc, char** argv) {
   test_clear_spacing(checker, seed);
   test_write_walk(checker, seed);
   test_walk_traffic(checker, seed);
+  test_walk_reset(checker, seed);
+  test_clear_in_rebuild(checker, seed);
   test_random(checker, seed, checker.cycles(100000, 1000000), false);
   test_random(checker, seed + 1, checker.cycles(50000, 500000), true);
   return checker.finish();
