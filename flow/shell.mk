@@ -34,7 +34,7 @@ shell-lint: $(SHELL_BUILD)/lint.vlt
 	@echo "lint: shell_registers"
 	verilator --lint-only -Wall rtl/shell/shell_registers.sv --top-module shell_registers
 	@echo "lint: reset_controller"
-	verilator --lint-only -Wall rtl/cells/generic/cell_sync.sv rtl/common/reset_sync.sv \
+	verilator --lint-only -Wall rtl/cells/generic/cell_sync.sv rtl/common/reset_sync.sv rtl/shell/io/generic/global_buffer.sv \
 	  rtl/shell/reset_controller.sv --top-module reset_controller
 	@echo "lint: trace_capture"
 	verilator --lint-only -Wall rtl/cells/generic/cell_sync.sv rtl/shell/trace_capture.sv \

@@ -53,7 +53,7 @@ module port_registers (
   logic        write_access;
 
   assign apb_pready   = 1'b1;
-  assign apb_pslverr  = 1'b0;
+  assign apb_pslverr  = apb_psel && apb_penable && apb_paddr > MDIO_DATA;
   assign write_access = apb_psel && apb_penable && apb_pwrite;
 
   assign mdio_read       = mdio_command[30];

@@ -1,0 +1,436 @@
+/* Sender unit tests */
+#include <stdio.h>
+#include <string.h>
+
+#include "frame.h"
+#include "sender.h"
+
+static int failures;
+static int checks;
+
+#define CHECK(condition)                                                                   \
+    do {                                                                                   \
+        checks++;                                                                          \
+        if (!(condition)) {                                                                \
+            failures++;                                                                    \
+            printf("  FAIL %s:%d: %s\n", __FILE__, __LINE__, #condition);                  \
+        }                                                                                  \
+    } while (0)
+
+/* a sender that never idles fails here rather than hanging the test */
+#define STEPS_MAXIMUM 100000
+
+static struct sender sender;
+
+static void default_settings(struct sender_settings *settings, unsigned connection)
+{
+    memset(settings, 0, sizeof *settings);
+    settings->first_connection = connection;
+    settings->last_connection = connection;
+    settings->stride = 1;
+    settings->segments_minimum = 1;
+    settings->segments_maximum = 3;
+    settings->length_minimum = 30;
+    settings->length_maximum = 40;
+    settings->sync_idle_ns = 1000;
+    settings->sync_repeat_ns = 50000;
+    settings->seed = 7;
+}
+
+static void give_limit(unsigned connection, uint16_t limit, int64_t now_ns)
+{
+    struct frame_credit credit = {.count = 1};
+
+    credit.pairs[0].connection = connection;
+    credit.pairs[0].limit = limit;
+    sender_take_credit(&sender, &credit, now_ns);
+}
+
+/* run steps at one time until the sender idles, and return the data segments sent */
+static unsigned send_all(int64_t now_ns, struct sender_step *last, unsigned *syncs)
+{
+    unsigned data = 0;
+    struct sender_step step;
+    int64_t wake;
+
+    *syncs = 0;
+    for (unsigned steps = 0;; steps++) {
+        if (steps >= STEPS_MAXIMUM) {
+            CHECK(steps < STEPS_MAXIMUM);
+            return data;
+        }
+        sender_step(&sender, now_ns, &step, &wake);
+        if (step.action == SENDER_IDLE)
+            return data;
+        if (step.action == SENDER_DATA)
+            data++;
+        else
+            (*syncs)++;
+        *last = step;
+    }
+}
+
+static void test_frames(void)
+{
+    struct frame_segment segment = {.type = FRAME_DATA, .connection = 0x123, .message = 0xBEEF,
+                                     .index = 2, .sequence = 0xFFFE, .length = 10, .last = 1};
+    struct frame_segment parsed;
+    uint8_t frame[FRAME_MAXIMUM];
+
+    printf("apps_send: frame build and parse\n");
+
+    /* a short payload pads to the minimum frame */
+    CHECK(frame_build_segment(&segment, frame, sizeof frame) == 60);
+    CHECK(frame[12] == 0x88 && frame[13] == 0xB5);
+    CHECK(frame[14] == 1 && frame[15] == 2);
+    CHECK(frame[16] == 0x01 && frame[17] == 0x23);
+    CHECK(frame[18] == 0xBE && frame[19] == 0xEF);
+    CHECK(frame[20] == 0x00 && frame[21] == 0x02);
+    CHECK(frame[22] == 0xFF && frame[23] == 0xFE);
+    CHECK(frame[24] == 0x00 && frame[25] == 10);
+    CHECK(frame[26] == 0 && frame[27] == 0 && frame[28] == 0 && frame[29] == 0);
+    CHECK(frame[59] == 0);
+
+    /* payload format */
+    CHECK(frame[30] == 0x01 && frame[31] == 0x23 && frame[32] == 0xBE && frame[33] == 0xEF);
+    CHECK(frame[34] == 0x00 && frame[35] == 0x02 && frame[36] == 0xFF && frame[37] == 0xFE);
+    CHECK(frame[38] == (uint8_t)(0xFFFE + 8) && frame[39] == (uint8_t)(0xFFFE + 9));
+    CHECK(frame_parse_segment(frame, 60, &parsed) == FRAME_OK);
+    CHECK(parsed.connection == 0x123 && parsed.message == 0xBEEF && parsed.index == 2);
+    CHECK(parsed.sequence == 0xFFFE && parsed.length == 10 && parsed.last && !parsed.first);
+
+    /* sizes at the limits */
+    segment.length = 30;
+    CHECK(frame_build_segment(&segment, frame, sizeof frame) == 60);
+    segment.length = 31;
+    CHECK(frame_build_segment(&segment, frame, sizeof frame) == 61);
+    CHECK(frame_parse_segment(frame, 61, &parsed) == FRAME_OK);
+    CHECK(frame_parse_segment(frame, 62, &parsed) == FRAME_SHORT);
+    segment.length = 1484;
+    CHECK(frame_build_segment(&segment, frame, sizeof frame) == 1514);
+    CHECK(frame[1513] == (uint8_t)(0xFFFE + 1483));
+    segment.length = 1485;
+    CHECK(frame_build_segment(&segment, frame, sizeof frame) == 0);
+    segment.length = 10;
+    segment.connection = 4096;
+    CHECK(frame_build_segment(&segment, frame, sizeof frame) == 0);
+
+    /* a sync has no payload and no flags */
+    segment.connection = 7;
+    segment.type = FRAME_SYNC;
+    segment.first = 1;
+    CHECK(frame_build_segment(&segment, frame, sizeof frame) == 60);
+    CHECK(frame[14] == 2 && frame[15] == 0 && frame[24] == 0 && frame[25] == 0);
+    CHECK(frame[30] == 0);
+    CHECK(frame_parse_segment(frame, 60, &parsed) == FRAME_OK && parsed.type == FRAME_SYNC);
+}
+
+static void build_credit(uint8_t *frame, unsigned count, const unsigned *connections,
+                         const uint16_t *limits)
+{
+    memset(frame, 0, 100);
+    frame[12] = 0x88;
+    frame[13] = 0xB5;
+    frame[14] = 3;
+    frame[15] = (uint8_t)count;
+    for (unsigned i = 0; i < count; i++) {
+        frame[30 + 4 * i] = (uint8_t)(connections[i] >> 8);
+        frame[31 + 4 * i] = (uint8_t)connections[i];
+        frame[32 + 4 * i] = (uint8_t)(limits[i] >> 8);
+        frame[33 + 4 * i] = (uint8_t)limits[i];
+    }
+}
+
+static void test_credit_frames(void)
+{
+    static const unsigned connections[3] = {5, 4095, 0x800};
+    static const uint16_t limits[3] = {8, 0xFFFF, 0x1234};
+    struct frame_credit credit;
+    uint8_t frame[100];
+
+    printf("apps_send: credit frame parse\n");
+    build_credit(frame, 3, connections, limits);
+    CHECK(frame_parse_credit(frame, 60, &credit) == FRAME_OK);
+    CHECK(credit.count == 3);
+    CHECK(credit.pairs[0].connection == 5 && credit.pairs[0].limit == 8);
+    CHECK(credit.pairs[1].connection == 4095 && credit.pairs[1].limit == 0xFFFF);
+    CHECK(credit.pairs[2].connection == 0x800 && credit.pairs[2].limit == 0x1234);
+
+    /* the checks on count, connection, type and length */
+    frame[15] = 0;
+    CHECK(frame_parse_credit(frame, 60, &credit) == FRAME_BAD_COUNT);
+    frame[15] = 17;
+    CHECK(frame_parse_credit(frame, 100, &credit) == FRAME_BAD_COUNT);
+    frame[15] = 8;
+    CHECK(frame_parse_credit(frame, 60, &credit) == FRAME_SHORT);
+    frame[15] = 3;
+    frame[30] = 0x10;
+    CHECK(frame_parse_credit(frame, 60, &credit) == FRAME_BAD_CONNECTION);
+    frame[30] = 0;
+    frame[14] = 1;
+    CHECK(frame_parse_credit(frame, 60, &credit) == FRAME_WRONG_TYPE);
+    frame[14] = 3;
+    frame[13] = 0xB6;
+    CHECK(frame_parse_credit(frame, 60, &credit) == FRAME_WRONG_ETHERTYPE);
+    frame[13] = 0xB5;
+    frame[20] = 1;
+    CHECK(frame_parse_credit(frame, 60, &credit) == FRAME_NONZERO_FIELD);
+    frame[20] = 0;
+    CHECK(frame_parse_credit(frame, 59, &credit) == FRAME_SHORT);
+}
+
+static void test_arithmetic(void)
+{
+    printf("apps_send: sequence arithmetic across the 2^16 wrap\n");
+    CHECK(sender_credit(8, 0) == 8);
+    CHECK(sender_credit(5, 65534) == 7);
+    CHECK(sender_credit(65534, 5) == 0);
+    CHECK(sender_credit(100, 100) == 0);
+    CHECK(sender_credit((uint16_t)(100 + 32767), 100) == 32767);
+    CHECK(sender_credit((uint16_t)(100 + 32768), 100) == 0);
+    CHECK(sender_is_ahead(3, 65530));
+    CHECK(!sender_is_ahead(65530, 3));
+    CHECK(!sender_is_ahead(9, 9));
+    CHECK(!sender_is_ahead((uint16_t)(9 + 32768), 9));
+}
+
+static void test_limit(void)
+{
+    struct sender_settings settings;
+    struct sender_step last;
+    const char *reason;
+    unsigned syncs;
+    unsigned sent;
+    uint16_t expected = 0;
+    int64_t now = 0;
+    int wrong = 0;
+
+    printf("apps_send: never past the limit, through the wrap\n");
+    default_settings(&settings, 9);
+    CHECK(sender_init(&sender, &settings, &reason) == 0);
+
+    /* nothing goes out before a limit is known */
+    CHECK(send_all(now, &last, &syncs) == 0);
+
+    /* take 4,200 limits of 16 each, which wraps the sequence space once */
+    for (unsigned round = 1; round <= 4200; round++) {
+        uint16_t limit = (uint16_t)(16 * round);
+
+        give_limit(9, limit, now);
+        sent = 0;
+        for (;;) {
+            struct sender_step step;
+            int64_t wake;
+
+            sender_step(&sender, now, &step, &wake);
+            if (step.action != SENDER_DATA || sent > 16)
+                break;
+            if (step.segment.sequence != expected ||
+                sender_credit(limit, step.segment.sequence) == 0)
+                wrong++;
+            expected++;
+            sent++;
+        }
+        if (sent != 16)
+            wrong++;
+    }
+    CHECK(wrong == 0);
+    CHECK(sender.connections[9].window == 16);
+    CHECK(sender.totals.segments == 16 * 4200);
+
+    /* message structure: index 0 is first, the last closes, numbers count up */
+    CHECK(sender.totals.messages > 0);
+}
+
+static void test_messages(void)
+{
+    struct sender_settings settings;
+    struct sender_step step;
+    const char *reason;
+    int64_t wake;
+    uint16_t message = 0;
+    uint16_t index = 0;
+    int open = 0;
+    int wrong = 0;
+
+    printf("apps_send: message numbers, segment indexes and flags\n");
+    default_settings(&settings, 3);
+    settings.messages_per_connection = 20;
+    settings.segments_minimum = 2;
+    settings.segments_maximum = 5;
+    CHECK(sender_init(&sender, &settings, &reason) == 0);
+    give_limit(3, 1000, 0);
+
+    for (unsigned steps = 0; steps < STEPS_MAXIMUM; steps++) {
+        sender_step(&sender, 0, &step, &wake);
+        if (step.action != SENDER_DATA)
+            break;
+        if (step.segment.first != (step.segment.index == 0))
+            wrong++;
+        if (!open && (!step.segment.first || step.segment.message != message))
+            wrong++;
+        if (open && (step.segment.message != message || step.segment.index != index))
+            wrong++;
+        if (step.segment.first && step.segment.last)
+            wrong++;
+        open = !step.segment.last;
+        index = (uint16_t)(step.segment.index + 1);
+        if (step.segment.last)
+            message++;
+        if (step.segment.length < 30 || step.segment.length > 40)
+            wrong++;
+    }
+    CHECK(wrong == 0);
+    CHECK(message == 20);
+    CHECK(!open);
+    CHECK(!sender_data_left(&sender));
+}
+
+static void test_sync(void)
+{
+    struct sender_settings settings;
+    struct sender_step last;
+    struct sender_step step;
+    const char *reason;
+    unsigned syncs;
+    int64_t wake;
+
+    printf("apps_send: sync when idle, repeated until the credit is back\n");
+    default_settings(&settings, 12);
+    settings.messages_total = 3;
+    settings.segments_minimum = 1;
+    settings.segments_maximum = 1;
+    CHECK(sender_init(&sender, &settings, &reason) == 0);
+    give_limit(12, 8, 0);
+    CHECK(send_all(0, &last, &syncs) == 3 && syncs == 0);
+    CHECK(last.segment.sequence == 2);
+
+    /* not before the idle time */
+    sender_step(&sender, 999, &step, &wake);
+    CHECK(step.action == SENDER_IDLE && wake == 1000);
+
+    /* a sync carries the last sequence number sent */
+    sender_step(&sender, 1000, &step, &wake);
+    CHECK(step.action == SENDER_SYNC && step.segment.sequence == 2 && step.segment.length == 0);
+    CHECK(wake == 51000);
+    sender_step(&sender, 50999, &step, &wake);
+    CHECK(step.action == SENDER_IDLE);
+    sender_step(&sender, 51000, &step, &wake);
+    CHECK(step.action == SENDER_SYNC && step.segment.sequence == 2);
+
+    /* a limit that moves puts the next repeat a whole period out */
+    give_limit(12, 10, 60000);
+    sender_step(&sender, 101000, &step, &wake);
+    CHECK(step.action == SENDER_IDLE && wake == 110000);
+    sender_step(&sender, 110000, &step, &wake);
+    CHECK(step.action == SENDER_SYNC);
+
+    /* once every credit is back the syncs stop */
+    give_limit(12, 11, 120000);
+    sender_step(&sender, 200000, &step, &wake);
+    CHECK(step.action == SENDER_IDLE && wake == INT64_MAX);
+    CHECK(sender_credit_back(&sender, &sender.connections[12]));
+    CHECK(sender.totals.syncs == 3);
+}
+
+static void test_restart(void)
+{
+    struct sender_settings settings;
+    struct sender_step last;
+    const char *reason;
+    unsigned syncs;
+
+    printf("apps_send: restart from sequence 0 after a core reset\n");
+    default_settings(&settings, 40);
+    CHECK(sender_init(&sender, &settings, &reason) == 0);
+    give_limit(40, 50, 0);
+
+    /* an older or repeated limit changes nothing */
+    give_limit(40, 45, 0);
+    CHECK(sender.connections[40].limit == 50 && sender.totals.limits_behind == 1);
+    CHECK(send_all(0, &last, &syncs) == 50);
+    give_limit(40, 50, 0);
+    CHECK(sender.connections[40].next == 50 && sender.totals.limits_unchanged == 1);
+    CHECK(sender.totals.restarts == 0);
+
+    /* a limit behind the next sequence number only follows a core reset */
+    give_limit(40, 20, 0);
+    CHECK(sender.totals.restarts == 1);
+    CHECK(sender.connections[40].next == 0 && sender.connections[40].limit == 20);
+    CHECK(send_all(10, &last, &syncs) == 20);
+    CHECK(last.segment.sequence == 19);
+
+    /* a signalled restart forgets the limit */
+    sender_restart(&sender);
+    CHECK(!sender.connections[40].limit_known && sender.connections[40].next == 0);
+    CHECK(send_all(20, &last, &syncs) == 0);
+}
+
+static void test_drop(void)
+{
+    struct sender_settings settings;
+    struct sender_step step;
+    const char *reason;
+    int64_t wake;
+    unsigned drops = 0;
+    int right = 0;
+
+    printf("apps_send: the PHY drops the last segment of one message\n");
+    default_settings(&settings, 0);
+    settings.last_connection = 3;
+    settings.messages_per_connection = 6;
+    settings.drop_enabled = 1;
+    settings.drop_connection = 2;
+    settings.drop_message = 4;
+    CHECK(sender_init(&sender, &settings, &reason) == 0);
+    for (unsigned c = 0; c < 4; c++)
+        give_limit(c, 1000, 0);
+    for (unsigned steps = 0; steps < STEPS_MAXIMUM; steps++) {
+        sender_step(&sender, 0, &step, &wake);
+        if (step.action == SENDER_IDLE)
+            break;
+        if (step.drop) {
+            drops++;
+            right = step.segment.connection == 2 && step.segment.message == 4 && step.segment.last;
+        }
+    }
+    CHECK(drops == 1 && right);
+}
+
+static void test_settings(void)
+{
+    struct sender_settings settings;
+    const char *reason;
+
+    printf("apps_send: settings that cannot work are refused\n");
+    default_settings(&settings, 0);
+    settings.last_connection = 4096;
+    CHECK(sender_init(&sender, &settings, &reason) != 0);
+    default_settings(&settings, 0);
+    settings.length_maximum = 1485;
+    CHECK(sender_init(&sender, &settings, &reason) != 0);
+    default_settings(&settings, 0);
+    settings.segments_minimum = 0;
+    CHECK(sender_init(&sender, &settings, &reason) != 0);
+    default_settings(&settings, 10);
+    settings.last_connection = 100;
+    settings.stride = 30;
+    CHECK(sender_init(&sender, &settings, &reason) == 0);
+    CHECK(sender.count == 4 && sender.list[3] == 100);
+}
+
+int main(void)
+{
+    test_frames();
+    test_credit_frames();
+    test_arithmetic();
+    test_limit();
+    test_messages();
+    test_sync();
+    test_restart();
+    test_drop();
+    test_settings();
+
+    printf("apps_send: %d checks, %d failed\n", checks, failures);
+    return failures == 0 ? 0 : 1;
+}

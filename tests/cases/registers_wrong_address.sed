@@ -1,0 +1,2 @@
+# Move TRACE_MATCH_VALUE from 0x1328 to 0x132C, which sw-registers must refuse
+s/^RBM_REGISTER(TRACE_MATCH_VALUE, *0x1328,/RBM_REGISTER(TRACE_MATCH_VALUE,      0x132C,/
