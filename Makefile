@@ -2,10 +2,11 @@
 
 .PHONY: test lint ref-test unit top-smoke top-compare soak soak-release synth pack pins mutants hold-cases \
         release pnr timing bitstream crossings checks units ooc model rates coverage netlist-smoke \
-        four-state release-tools ram-order clean
+        four-state release-tools ram-order handoff top-random-reset sw cosim cosim-long clean
 
 # Continuous integration set, about twenty minutes
-test: lint ref-test unit top-smoke top-compare soak synth pack pins mutants hold-cases ram-order
+test: lint ref-test unit top-smoke top-compare soak synth pack pins mutants hold-cases ram-order handoff \
+      top-random-reset sw cosim
 	@echo "test: every CI stage passed"
 
 # Keep apart the stages that share a build, so that the set can run in parallel
@@ -24,7 +25,8 @@ unit:
 	$(MAKE) -f flow/memory_test.mk memory-test
 
 top-smoke:
-	$(MAKE) -f flow/top.mk top-smoke top-random-ram top-high_water top-high_water-negative
+	$(MAKE) -f flow/top.mk top-smoke top-random-ram top-high_water top-high_water-negative \
+		top-bridge_recovery top-bridge_recovery-negative
 
 top-compare:
 	$(MAKE) -f flow/top.mk top-compare
@@ -52,9 +54,31 @@ ram-order:
 hold-cases:
 	$(MAKE) -f flow/crossings.mk hold-check hold-repair
 
+# the block's generic synthesis checks, hand-off tables and SDC, each with its planted faults
+handoff:
+	$(MAKE) -f flow/handoff.mk handoff
+
+# the host programs, the library's unit tests with each check flipped, and the register list
+# against the RTL decode
+sw:
+	$(MAKE) -f flow/sw.mk sw-build sw-test sw-registers
+
+# host programs against rbm-sim: the simulator's smoke, the full-size co-simulation and their
+# planted faults
+cosim:
+	$(MAKE) -f flow/cosim.mk rbm-sim-smoke rbm-sim-smoke-negative cosim-smoke cosim-negative
+
+# the recovery co-simulation with a run per planted fault, and the long run with the host-read rate
+cosim-long:
+	$(MAKE) -f flow/cosim.mk cosim-recovery cosim-recovery-negative cosim-release
+
+# the smoke scenario from random flip-flop values, in a testbench build of its own
+top-random-reset:
+	$(MAKE) -f flow/top.mk top-random-reset
+
 # Full-size runs, outside CI
 release: release-tools pnr timing bitstream crossings checks units ooc rates soak-release coverage netlist-smoke \
-         four-state model ram-order
+         four-state model ram-order handoff cosim-long
 	@echo "release: every full-size stage passed"
 
 # name the missing tool and the package that brings it, before any stage runs

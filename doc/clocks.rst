@@ -208,7 +208,11 @@ Instance                   From         To           Kind       What crosses    
 ``u_response_fifo``        core         usb          FIFO       response words, 32 bits     10 ns
                                                                 x 512
 ``u_link_reset``           usb reset    core         Reset      drop of the command in      17.8 ns
-                                                                progress
+                                                                progress, then the discard
+``u_rxf_sync``             usb          core         Level      ``RXF_N`` as the bus        17.8 ns
+                                                                samples it, for the
+                                                                time-out and the quiet
+                                                                time
 =========================  ===========  ===========  =========  ==========================  =========
 
 Reset controller (``rbm_top.u_resets``) and trace (``rbm_top.u_trace``):
@@ -351,6 +355,17 @@ only by the power reset (pin or lock), so a core reset does not release the
 other domains. The FT601 is held in reset by the reset pin, and each PHY by
 the power reset or a reset of all three of its port's domains, for
 500,000 core cycles (10 ms).
+
+The bridge registers (``BRIDGE_COMMANDS`` to ``BRIDGE_SCRATCH``) are cleared
+by the same power reset from ``u_system_reset``, so they keep their values
+through core and usb resets. They count events that the bridge registers in
+the core domain, and a core reset clears those flip-flops asynchronously,
+partway through a clock cycle. The counters and ``BRIDGE_SCRATCH`` therefore
+ignore events and writes while the reset controller requests a core reset.
+The request rises on the edge that starts the reset and falls two edges
+before the release, which covers every edge that could see an event
+flip-flop being cleared. This crossing is between two resets on one clock,
+so it needs no synchronizer and has no routed-delay bound.
 
 The SDRAM sequencer in the controller (initialization, refresh timer, bank
 state, burst progress and the SDRAM pins) is reset by the power reset alone,

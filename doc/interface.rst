@@ -237,9 +237,12 @@ cycles (1 ms):
 
 * A command is started when its first word is taken. While the parser waits
   for a further word of it, a count runs in every cycle in which the command
-  FIFO holds no word and the FT601 shows ``RXF_N`` high. The count restarts
-  when the parser takes a word. When it reaches ``T`` the command is dropped,
-  ``BRIDGE_DROPPED`` rises by one and the parser starts to discard.
+  FIFO cannot give that word and the FT601 shows ``RXF_N`` high. A
+  ``MEMORY_WRITE`` chunk waits until all of its words are in the FIFO, so its
+  count restarts whenever a word arrives, as every count does when the
+  parser takes a word. When the count reaches ``T`` the command is dropped,
+  ``BRIDGE_DROPPED`` rises by one and the parser starts to discard. A word
+  that arrives in the cycle of the drop is discarded with the rest.
 * While it discards, the parser takes and drops every word. It stops once
   ``T`` cycles have passed in a row with the command FIFO empty and ``RXF_N``
   high, and takes the next word as a new command.
@@ -247,20 +250,28 @@ cycles (1 ms):
   core reset and after a usb reset. A usb reset asserted while a command is in
   progress drops that command and counts it in ``BRIDGE_DROPPED``. A
   ``MEMORY_WRITE`` chunk already issued to the arbiter is finished with zeros,
-  and read words still owed are thrown away.
+  and read words still owed are thrown away. In this prototype the usb reset
+  comes only from the reset pin and from ``RESET_CONTROL``, whose write the
+  parser finishes before the reset starts, so no command is in progress then.
+  Words that follow that write in the host's stream are flushed with the
+  FIFOs and not counted.
 * An undefined opcode drops its own word, counts it in ``BRIDGE_DROPPED`` and
   is not followed by a discard.
 
-A host that sends nothing for more than 1 ms therefore always finds the parser
-ready for a new command, whatever it sent before. The host must leave that
-gap after a usb or core reset and after a command it could not finish.
+A host that sends nothing for more than 2 ms therefore always finds the parser
+ready for a new command, whatever it sent before, because a command it could
+not finish takes 1 ms to time out and the quiet time then starts again. After
+a usb or core reset a gap of more than 1 ms is enough.
 
 The bridge registers (0x1020 to 0x1030) are reset only at power-up, by the
 reset pin or loss of PLL lock, so they keep counting across core and usb
-resets:
+resets. A command cut by the reset pin is therefore not seen in them.
+Writes to the read-only ones are ignored without an error. They count as
+follows:
 
 * ``BRIDGE_COMMANDS`` counts every command whose opcode is defined, when its
-  first word is taken, including commands dropped later.
+  first word is taken, including commands dropped later. A read of
+  ``BRIDGE_COMMANDS`` counts itself.
 * ``BRIDGE_ERRORS`` counts each register access that ends with ``pslverr``
   (a read then answers 0xBADACCE5, a write is ignored) and each
   ``MEMORY_READ`` in which at least one word came back with ``read_error``

@@ -5,9 +5,9 @@ SHELL := /bin/bash
 include flow/sources.mk
 
 TOP_BUILD := build/top
-TOP_SCENARIOS := smoke resets port_down credit stale rate full_rate high_water
+TOP_SCENARIOS := smoke resets port_down credit stale rate full_rate high_water bridge_recovery
 TOP_LONG_SCENARIOS := trace bridge
-TOP_COVERED := smoke resets port_down credit stale trace bridge high_water
+TOP_COVERED := smoke resets port_down credit stale trace bridge high_water bridge_recovery
 
 TOP_PACKAGES := rtl/block/rbm_pkg.sv rtl/shell/port/gige_pkg.sv
 TOP_RTL = $(TOP_PACKAGES) \
@@ -127,28 +127,159 @@ spacing|CHECK ERROR: clears and grants of one connection met [0-9]+ and [0-9]+ t
 endef
 export HIGH_WATER_FAULTS
 
+# Run each line (name|message) of the fault list named $(5) in folder $(1) with command $(3),
+# logged as $(2)<name>.log. A run must exit non-zero and its log match the message under
+# grep option $(4). $(6) and $(7) are the closing lines for a miss and for a pass.
+define negative_runs
+@cd $(1); missed=0; \
+while IFS='|' read -r fault message; do \
+  log="$(2)$${fault//[^A-Za-z0-9]/_}.log"; \
+  echo "negative run: $$fault"; \
+  $(3) > $$log 2>&1; status=$$?; \
+  if [ $$status -ne 0 ] && grep -q $(4) "$$message" $$log; then \
+    echo "caught $$fault: $$(grep -m1 $(4) "$$message" $$log | sed 's/.*CHECK ERROR: //')"; \
+  else \
+    echo "MISSED $$fault: exit $$status, no '$$message' in $$log"; missed=$$((missed + 1)); \
+  fi; \
+done <<< "$$$(5)"; \
+if [ $$missed -ne 0 ]; then echo "$(strip $(6))"; exit 1; fi; \
+echo "$(strip $(7))"
+endef
+
 .PHONY: top-high_water-negative
 top-high_water-negative: $(TOP_BUILD)/generic/tb_top
-	@cd $(TOP_BUILD); missed=0; \
-	while IFS='|' read -r fault message; do \
-	  log="high_water_negative_$$fault.log"; \
-	  echo "negative run: $$fault"; \
-	  ./generic/tb_top +scenario=high_water +high_water_fault=$$fault +check_limit=0 > $$log 2>&1; \
-	  status=$$?; \
-	  if [ $$status -ne 0 ] && grep -qE "$$message" $$log; then \
-	    echo "caught $$fault: $$(grep -m1 -E "$$message" $$log | sed 's/.*CHECK ERROR: //')"; \
-	  else \
-	    echo "MISSED $$fault: exit $$status, no '$$message' in $$log"; missed=$$((missed + 1)); \
-	  fi; \
-	done <<< "$$HIGH_WATER_FAULTS"; \
-	if [ $$missed -ne 0 ]; then echo "FAIL: $$missed high-water checks not seen to fail"; exit 1; fi; \
-	echo "PASS: every high-water check failed on its wrong expected value"
+	$(call negative_runs,$(TOP_BUILD),high_water_negative_,./generic/tb_top +scenario=high_water \
+	  +high_water_fault=$$fault +check_limit=0,-E,HIGH_WATER_FAULTS, \
+	  FAIL: $$missed high-water checks not seen to fail, \
+	  PASS: every high-water check failed on its wrong expected value)
+
+# The recovery scenario waits out the bridge's 1 ms time-out and quiet time many times
+top-bridge_recovery: TOP_ARGS += +timeout_us=25000
+
+# Each check of the bridge recovery scenario given a wrong expected value, which must fail the
+# run with that check's own error. A run covers only the part of the scenario that the check's
+# name begins with, and stops at its first error.
+define BRIDGE_RECOVERY_FAULTS
+counters_scratch|CHECK ERROR: counters_scratch:
+counters_unlisted|CHECK ERROR: counters_unlisted:
+counters_undefined|CHECK ERROR: counters_undefined:
+counters_trace|CHECK ERROR: counters_trace:
+counters_counts|CHECK ERROR: counters_counts:
+early_register|CHECK ERROR: early_register:
+early_memory|CHECK ERROR: early_memory:
+early_counts|CHECK ERROR: early_counts:
+cut_register_scratch|CHECK ERROR: cut_register_scratch:
+cut_register_counts|CHECK ERROR: cut_register_counts:
+cut_memory_contents|CHECK ERROR: cut_memory_contents:
+cut_memory_counts|CHECK ERROR: cut_memory_counts:
+pause_long_waiting|CHECK ERROR: pause_long_waiting:
+pause_long_responses|CHECK ERROR: pause_long_responses:
+pause_short_waiting|CHECK ERROR: pause_short_waiting:
+pause_short_responses|CHECK ERROR: pause_short_responses:
+pause_counts|CHECK ERROR: pause_counts:
+usb_streaming|CHECK ERROR: usb_streaming:
+usb_scratch|CHECK ERROR: usb_scratch:
+usb_memory|CHECK ERROR: usb_memory:
+usb_started|CHECK ERROR: usb_started:
+usb_counts|CHECK ERROR: usb_counts:
+usb_unowed|CHECK ERROR: usb_unowed:
+usb_after|CHECK ERROR: usb_after:
+core_read_words|CHECK ERROR: core_read_words:
+core_memory_fault|CHECK ERROR: core_memory_fault:
+core_fault_cleared|CHECK ERROR: core_fault_cleared:
+core_scratch|CHECK ERROR: core_scratch:
+core_counts|CHECK ERROR: core_counts:
+pin_streaming|CHECK ERROR: pin_streaming:
+pin_commands_first|CHECK ERROR: pin_commands_first:
+pin_registers|CHECK ERROR: pin_registers:
+pin_commands|CHECK ERROR: pin_commands:
+pin_unowed|CHECK ERROR: pin_unowed:
+pin_after|CHECK ERROR: pin_after:
+endef
+export BRIDGE_RECOVERY_FAULTS
+
+.PHONY: top-bridge_recovery-negative
+top-bridge_recovery-negative: $(TOP_BUILD)/generic/tb_top
+	$(call negative_runs,$(TOP_BUILD),bridge_recovery_negative_,./generic/tb_top \
+	  +scenario=bridge_recovery +recovery_fault=$$fault +check_limit=0,-F,BRIDGE_RECOVERY_FAULTS, \
+	  FAIL: $$missed bridge recovery checks not seen to fail, \
+	  PASS: every bridge recovery check failed on its wrong expected value)
 
 # smoke with every generic RAM starting from random contents, as an ASIC RAM would
 .PHONY: top-random-ram
 top-random-ram: $(TOP_BUILD)/generic/tb_top
 	cd $(TOP_BUILD) && ./generic/tb_top +scenario=smoke +ram_init_seed=1 | tee random_ram.log; \
 		exit $${PIPESTATUS[0]}
+
+# Smoke with every flip-flop and variable starting from a random value, as silicon powers up.
+# The build has its own folder because --x-initial changes the compiled model.
+#
+# Verilator applies an asynchronous clear only on an edge of the reset, and the power-up
+# reset is low from time zero, so a synchronizer would keep its random value until its first
+# clock edge and release the flip-flops behind it early. --x-initial-edge runs every process
+# once at time zero, as a four-state simulator does on an edge from X, so that every clear
+# takes effect before the first clock. The checks inside the design's clocked processes run
+# in that pass too and judge random values, so errors stamped at time zero are counted but
+# do not fail a run. Any later error does, because the error limit keeps the run going.
+TOP_RANDOM_RESET_SEEDS := 1 2 3 4
+TOP_RANDOM_RESET_ARGS := +scenario=smoke +verilator+rand+reset+2 +verilator+error+limit+1000
+TOP_RANDOM_RESET_OPTIONS := --x-assign unique --x-initial unique --x-initial-edge
+
+# Pass a random power-up log $(1) with exit status $$status: PASS and no error after time zero
+define random_reset_passed
+[ $$status -eq 0 ] && grep -q "^PASS" $(1) && ! grep -v '^\[0\] %Error' $(1) | grep -q -E '%Error|%Fatal'
+endef
+
+$(TOP_BUILD)/random_reset/tb_top: $(TOP_RTL) $(TOP_BENCH) $(TOP_INCLUDES) $(TOP_MODEL) $(CELLS_GENERIC)
+	mkdir -p $(TOP_BUILD)/random_reset
+	$(TOP_VERILATOR) $(TOP_RANDOM_RESET_OPTIONS) \
+		-Mdir $(TOP_BUILD)/random_reset -o tb_top $(TOP_RTL) $(CELLS_GENERIC) $(TOP_BENCH) $(TOP_MODEL)
+
+.PHONY: top-random-reset
+top-random-reset: $(TOP_BUILD)/random_reset/tb_top
+	@cd $(TOP_BUILD); for seed in $(TOP_RANDOM_RESET_SEEDS); do \
+	  echo "random reset: smoke with seed $$seed"; \
+	  ./random_reset/tb_top $(TOP_RANDOM_RESET_ARGS) +verilator+seed+$$seed \
+	    > random_reset_$$seed.log 2>&1; status=$$?; \
+	  echo "$$(grep -c '^\[0\] %Error' random_reset_$$seed.log) errors at time zero, before the power-up clear"; \
+	  grep -m1 -E "^(PASS|FAIL)" random_reset_$$seed.log; \
+	  if ! $(call random_reset_passed,random_reset_$$seed.log); then \
+	    grep -v '^\[0\] %Error' random_reset_$$seed.log | grep -m3 -E '%Error|%Fatal|ERROR'; \
+	    echo "FAIL: smoke from random flip-flops, seed $$seed (see $(TOP_BUILD)/random_reset_$$seed.log)"; exit 1; \
+	  fi; \
+	done; \
+	echo "PASS: smoke passed from random flip-flop values on seeds $(TOP_RANDOM_RESET_SEEDS)"
+
+# The engine FIFO count left without reset must pass the default run, which starts every
+# flip-flop at zero, and fail from random values. Outside CI, because it is a second build.
+PLANTED_COUNT := $(TOP_BUILD)/random_reset_planted/conn_engine_fifo.sv
+
+$(PLANTED_COUNT): rtl/block/conn_engine_fifo.sv tests/cases/handoff_random_reset_count.sed
+	mkdir -p $(@D)
+	sed -f tests/cases/handoff_random_reset_count.sed $< > $@
+	! cmp -s $< $@
+
+$(TOP_BUILD)/random_reset_planted/tb_top: $(TOP_RTL) $(TOP_BENCH) $(TOP_INCLUDES) $(TOP_MODEL) $(CELLS_GENERIC) \
+		$(PLANTED_COUNT)
+	$(TOP_VERILATOR) $(TOP_RANDOM_RESET_OPTIONS) \
+		-Mdir $(TOP_BUILD)/random_reset_planted -o tb_top $(filter-out %/conn_engine_fifo.sv,$(TOP_RTL)) \
+		$(PLANTED_COUNT) $(CELLS_GENERIC) $(TOP_BENCH) $(TOP_MODEL)
+
+.PHONY: top-random-reset-negative
+top-random-reset-negative: $(TOP_BUILD)/random_reset_planted/tb_top
+	@cd $(TOP_BUILD); \
+	echo "random reset: planted count, flip-flops from zero"; \
+	./random_reset_planted/tb_top +scenario=smoke > random_reset_planted_zero.log 2>&1 \
+	  || { echo "FAIL: the planted count fails even from zero"; exit 1; }; \
+	grep -m1 "^PASS" random_reset_planted_zero.log; \
+	echo "random reset: planted count, flip-flops from random values"; \
+	./random_reset_planted/tb_top $(TOP_RANDOM_RESET_ARGS) +verilator+seed+1 \
+	  > random_reset_planted.log 2>&1; status=$$?; \
+	if $(call random_reset_passed,random_reset_planted.log); then \
+	  echo "FAIL: the planted count passed from random values"; exit 1; \
+	fi; \
+	grep -v '^\[0\] %Error' random_reset_planted.log | grep -m1 -E "CHECK ERROR|%Error|^FAIL"; \
+	echo "PASS: the random start caught the count without reset"
 
 # The smoke run with both cell sets must give the same block port trace, and the planted
 # RAM delay must give a different one. The runs may fail on design issues, so their own
@@ -295,15 +426,6 @@ export NETLIST_FAULTS
 .PHONY: top-netlist-negative
 
 top-netlist-negative: $(NETLIST_BUILD)_rtl/tb_netlist
-	@cd $(NETLIST_BUILD)_rtl; missed=0; \
-	while IFS='|' read -r fault message; do \
-	  log="negative_$${fault//[^A-Za-z0-9]/_}.log"; \
-	  ./tb_netlist "+fault=$$fault" > $$log 2>&1; status=$$?; \
-	  if [ $$status -ne 0 ] && grep -qF "$$message" $$log; then \
-	    echo "caught $$fault: $$(grep -m1 -F "$$message" $$log | sed 's/.*CHECK ERROR: //')"; \
-	  else \
-	    echo "MISSED $$fault: exit $$status, no '$$message' in $$log"; missed=$$((missed + 1)); \
-	  fi; \
-	done <<< "$$NETLIST_FAULTS"; \
-	if [ $$missed -ne 0 ]; then echo "FAIL: $$missed planted faults missed"; exit 1; fi; \
-	echo "PASS: every planted fault failed the netlist testbench with its check error"
+	$(call negative_runs,$(NETLIST_BUILD)_rtl,negative_,./tb_netlist "+fault=$$fault",-F,NETLIST_FAULTS, \
+	  FAIL: $$missed planted faults missed, \
+	  PASS: every planted fault failed the netlist testbench with its check error)

@@ -1,8 +1,10 @@
 // Host bridge
 
 module host_bridge #(
-  parameter int COMMAND_LOG2  = 9,
-  parameter int RESPONSE_LOG2 = 9
+  parameter int COMMAND_LOG2   = 9,
+  parameter int RESPONSE_LOG2  = 9,
+  parameter int TIMEOUT_CYCLES = 50_000,
+  parameter int QUIET_CYCLES   = 50_000
 ) (
   input  logic        usb_clk,
   input  logic        usb_rst_n,
@@ -20,6 +22,8 @@ module host_bridge #(
 
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        system_rst_n,
+  input  logic        core_reset_request,
 
   output logic        apb_psel,
   output logic        apb_penable,
@@ -29,6 +33,11 @@ module host_bridge #(
   input  logic [31:0] apb_prdata,
   input  logic        apb_pready,
   input  logic        apb_pslverr,
+
+  input  logic        register_psel,
+  output logic [31:0] register_prdata,
+  output logic        register_pready,
+  output logic        register_pslverr,
 
   output logic        memory_cmd_valid,
   input  logic        memory_cmd_ready,
@@ -277,6 +286,7 @@ module host_bridge #(
 
   // The usb reset reaches the core side as a drop of the command in progress
   logic link_rst_n;
+  logic cut;
   logic dropping;
 
   reset_sync u_link_reset (
@@ -285,7 +295,20 @@ module host_bridge #(
     .sync_rst_n  (link_rst_n)
   );
 
-  assign dropping = !link_rst_n;
+  // Hold the drop until the parser is back in IDLE, because a usb pulse is
+  // shorter than the zero fill of a 64-word chunk or an arbiter wait.
+  assign dropping = !link_rst_n || cut;
+
+  // Bring the FT601 flag as the bus samples it to the core clock. The chain
+  // clears to a waiting word, so no quiet time runs until it has the pin.
+  logic rxf_idle;
+
+  cell_sync u_rxf_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (rxf_sample),
+    .q     (rxf_idle)
+  );
 
   // Command decoder on the core clock
 
@@ -315,7 +338,8 @@ module host_bridge #(
   logic [31:0]    answer;
   logic [35:0]    entry;
   logic           presented;
-  logic           discard;
+  logic           reads_unwanted;
+  logic           read_failed;
   logic [RESPONSE_LOG2:0] outstanding;
   logic [9:0]     tokens;
 
@@ -346,6 +370,41 @@ module host_bridge #(
   assign read_room  = (RESPONSE_LOG2 + 1)'(RESPONSE_DEPTH) - response_level - outstanding >=
                       (RESPONSE_LOG2 + 1)'(chunk);
 
+  // Time-out and quiet counts
+  //
+  // Each count starts at 2^WIDTH less its length, so that its top bit is the
+  // registered flag for the end and no compare sits behind the counter.
+  localparam int TIMEOUT_WIDTH = $clog2(TIMEOUT_CYCLES + 1);
+  localparam int QUIET_WIDTH   = $clog2(QUIET_CYCLES + 1);
+
+  localparam logic [TIMEOUT_WIDTH:0] TIMEOUT_START =
+    (TIMEOUT_WIDTH + 1)'((1 << TIMEOUT_WIDTH) - TIMEOUT_CYCLES);
+  localparam logic [QUIET_WIDTH:0] QUIET_START =
+    (QUIET_WIDTH + 1)'((1 << QUIET_WIDTH) - QUIET_CYCLES);
+
+  logic [TIMEOUT_WIDTH:0] timeout_count;
+  logic [QUIET_WIDTH:0]   quiet_count;
+  logic                   timed_out;
+  logic                   quiet_done;
+  logic                   waiting;
+  logic                   timeout_drop;
+  logic                   discarding;
+  logic                   parsing;
+  logic                   word_taken;
+  logic [COMMAND_LOG2:0]  level_seen;
+  logic                   level_moved;
+
+  assign timed_out  = timeout_count[TIMEOUT_WIDTH];
+  assign quiet_done = quiet_count[QUIET_WIDTH];
+
+  // the states that wait for a further word of a started command
+  assign waiting = state == REGISTER_DATA || state == READ_ADDRESS || state == WRITE_ADDRESS ||
+                   state == WRITE_ISSUE && !presented;
+
+  assign timeout_drop = waiting && timed_out;
+  assign parsing      = !dropping && (!discarding || quiet_done);
+  assign word_taken   = command_valid && command_ready;
+
   // Decoder outputs
   assign apb_psel    = state == REGISTER_SETUP || state == REGISTER_ACCESS;
   assign apb_penable = state == REGISTER_ACCESS;
@@ -375,7 +434,7 @@ module host_bridge #(
     response_valid = 1'b0;
     response_data  = answer;
     if (memory_read_valid) begin
-      response_valid = !discard;
+      response_valid = !reads_unwanted;
       response_data  = memory_read_data;
     end else if (!dropping) begin
       case (state)
@@ -389,26 +448,35 @@ module host_bridge #(
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      state        <= IDLE;
-      field        <= '0;
-      words_left   <= '0;
-      word_address <= '0;
-      chunk_left   <= '0;
-      answer       <= '0;
-      entry        <= '0;
-      presented    <= 1'b0;
-      discard      <= 1'b0;
-      apb_pwrite   <= 1'b0;
-      apb_paddr    <= '0;
-      apb_pwdata   <= '0;
+      state          <= IDLE;
+      field          <= '0;
+      words_left     <= '0;
+      word_address   <= '0;
+      chunk_left     <= '0;
+      answer         <= '0;
+      entry          <= '0;
+      presented      <= 1'b0;
+      reads_unwanted <= 1'b0;
+      read_failed    <= 1'b0;
+      cut            <= 1'b0;
+      apb_pwrite     <= 1'b0;
+      apb_paddr      <= '0;
+      apb_pwdata     <= '0;
     end else begin
+      if (state == IDLE)    cut <= 1'b0;
+      else if (!link_rst_n) cut <= 1'b1;
+
       // drop the read words still owed to a dropped command
-      if (state == IDLE) discard <= 1'b0;
-      else if (dropping && (state == READ_ISSUE || state == READ_DRAIN)) discard <= 1'b1;
+      if (state == IDLE) reads_unwanted <= 1'b0;
+      else if (dropping && (state == READ_ISSUE || state == READ_DRAIN)) reads_unwanted <= 1'b1;
+
+      // note a read word answered with an error, once per command
+      if (state == IDLE) read_failed <= 1'b0;
+      else if (memory_read_valid && memory_read_error) read_failed <= 1'b1;
 
       case (state)
         IDLE: begin
-          if (command_valid) begin
+          if (command_valid && parsing) begin
             field <= command_data[15:0];
             case (command_data[31:24])
               OP_REGISTER_WRITE: begin
@@ -434,7 +502,7 @@ module host_bridge #(
 
         // register access
         REGISTER_DATA: begin
-          if (dropping) begin
+          if (dropping || timed_out) begin
             state <= IDLE;
           end else if (command_valid) begin
             apb_pwdata <= command_data;
@@ -457,7 +525,7 @@ module host_bridge #(
 
         // memory read
         READ_ADDRESS: begin
-          if (dropping) begin
+          if (dropping || timed_out) begin
             state <= IDLE;
           end else if (command_valid) begin
             words_left   <= field;
@@ -487,7 +555,7 @@ module host_bridge #(
 
         // memory write
         WRITE_ADDRESS: begin
-          if (dropping) begin
+          if (dropping || timed_out) begin
             state <= IDLE;
           end else if (command_valid) begin
             words_left   <= field;
@@ -504,7 +572,7 @@ module host_bridge #(
               chunk_left <= chunk;
               state      <= WRITE_STREAM;
             end
-          end else if (dropping) begin
+          end else if (dropping || timed_out) begin
             state <= IDLE;
           end else if (command_level >= (COMMAND_LOG2 + 1)'(chunk)) begin
             presented <= 1'b1;
@@ -575,8 +643,133 @@ module host_bridge #(
     end
   end
 
+  // Time-out, quiet time and discard
+  //
+  // A chunk's words stay in the command FIFO until all have come, so a rise
+  // of its level also restarts the time-out of a write waiting in WRITE_ISSUE.
+  // Every reset of the parser's own leaves it discarding.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      timeout_count <= TIMEOUT_START;
+      quiet_count   <= QUIET_START;
+      discarding    <= 1'b1;
+      level_seen    <= '0;
+      level_moved   <= 1'b0;
+    end else begin
+      level_seen  <= command_level;
+      level_moved <= command_level != level_seen;
+
+      if (!waiting || word_taken || level_moved) begin
+        timeout_count <= TIMEOUT_START;
+      end else if (rxf_idle) begin
+        timeout_count <= timeout_count + 1'b1;
+      end
+
+      if (discarding && state == IDLE && !dropping && !command_valid && rxf_idle) begin
+        quiet_count <= quiet_count + 1'b1;
+      end else begin
+        quiet_count <= QUIET_START;
+      end
+
+      if (dropping || timeout_drop) discarding <= 1'b1;
+      else if (quiet_done)          discarding <= 1'b0;
+    end
+  end
+
+  // Bridge events
+  //
+  // A usb reset cuts the command in progress unless it is a register write
+  // that has already reached the bus, which always completes.
+  logic command_event;
+  logic error_event;
+  logic dropped_event;
+  logic dropping_seen;
+  logic opcode_defined;
+  logic command_cut;
+
+  assign opcode_defined = command_data[31:24] >= OP_REGISTER_WRITE &&
+                          command_data[31:24] <= OP_TRACE_READ;
+  assign command_cut    = state != IDLE &&
+                          !(apb_pwrite && (state == REGISTER_SETUP || state == REGISTER_ACCESS));
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      command_event <= 1'b0;
+      error_event   <= 1'b0;
+      dropped_event <= 1'b0;
+      dropping_seen <= 1'b1;
+    end else begin
+      dropping_seen <= dropping;
+      command_event <= state == IDLE && command_valid && parsing && opcode_defined;
+      error_event   <= state == REGISTER_ACCESS && apb_pready && apb_pslverr ||
+                       memory_read_valid && memory_read_error && !read_failed;
+      dropped_event <= state == IDLE && command_valid && parsing && !opcode_defined ||
+                       timeout_drop ||
+                       dropping && !dropping_seen && command_cut;
+    end
+  end
+
+  // Bridge registers, cleared only by the power reset
+  //
+  // The core reset clears the event flops at once rather than on an edge, so
+  // events and register writes are ignored while a core reset is requested.
+  // The request rises on the edge that starts the reset.
+  localparam logic [5:0] ADDRESS_COMMANDS    = 6'h20;
+  localparam logic [5:0] ADDRESS_ERRORS      = 6'h24;
+  localparam logic [5:0] ADDRESS_DROPPED     = 6'h28;
+  localparam logic [5:0] ADDRESS_CORE_RESETS = 6'h2C;
+  localparam logic [5:0] ADDRESS_SCRATCH     = 6'h30;
+
+  logic [31:0] commands;
+  logic [31:0] errors;
+  logic [31:0] dropped;
+  logic [31:0] core_resets;
+  logic [31:0] scratch;
+  logic        request_seen;
+  logic        core_running;
+  logic        scratch_write;
+
+  assign core_running  = !core_reset_request;
+  assign scratch_write = register_psel && apb_penable && apb_pwrite && apb_paddr[5:0] == ADDRESS_SCRATCH;
+
+  always_ff @(posedge core_clk or negedge system_rst_n) begin
+    if (!system_rst_n) begin
+      commands     <= '0;
+      errors       <= '0;
+      dropped      <= '0;
+      core_resets  <= '0;
+      scratch      <= '0;
+      request_seen <= 1'b0;
+    end else begin
+      if (core_running && command_event) commands <= commands + 1'b1;
+      if (core_running && error_event)   errors   <= errors + 1'b1;
+      if (core_running && dropped_event) dropped  <= dropped + 1'b1;
+
+      // count each core reset requested through RESET_CONTROL
+      request_seen <= core_reset_request;
+      if (core_reset_request && !request_seen) core_resets <= core_resets + 1'b1;
+
+      if (core_running && scratch_write) scratch <= apb_pwdata;
+    end
+  end
+
+  always_comb begin
+    register_prdata  = '0;
+    register_pslverr = 1'b0;
+    case (apb_paddr[5:0])
+      ADDRESS_COMMANDS:    register_prdata = commands;
+      ADDRESS_ERRORS:      register_prdata = errors;
+      ADDRESS_DROPPED:     register_prdata = dropped;
+      ADDRESS_CORE_RESETS: register_prdata = core_resets;
+      ADDRESS_SCRATCH:     register_prdata = scratch;
+      default:             register_pslverr = register_psel && apb_penable;
+    endcase
+  end
+
+  assign register_pready = 1'b1;
+
   logic unused_signals;
 
-  assign unused_signals = ^{response_pop_level, memory_read_error};
+  assign unused_signals = ^{response_pop_level};
 
 endmodule

@@ -86,10 +86,10 @@ module rbm_top
   logic [31:0] apb_prdata;
   logic        apb_pready;
   logic        apb_pslverr;
-  logic [7:0]  slave_psel;
-  logic [31:0] slave_prdata [8];
-  logic [7:0]  slave_pready;
-  logic [7:0]  slave_pslverr;
+  logic [8:0]  slave_psel;
+  logic [31:0] slave_prdata [9];
+  logic [8:0]  slave_pready;
+  logic [8:0]  slave_pslverr;
 
   shell_registers u_registers (
     .apb_psel      (apb_psel),
@@ -110,32 +110,36 @@ module rbm_top
   logic tx_rst_n [PORTS];
   logic rx_rst_n [PORTS];
   logic usb_rst_n;
+  logic system_rst_n;
+  logic core_reset_request;
 
   reset_controller u_resets (
-    .core_clk       (core_clk),
-    .mem_clk        (mem_clk),
-    .tx0_clk        (mem_clk),
-    .tx1_clk        (mem_clk),
-    .rx0_clk        (phy0_rxc),
-    .rx1_clk        (phy1_rxc),
-    .usb_clk        (usb_clk),
-    .reset_button_n (reset_button_n),
-    .pll_locked     (pll_locked),
-    .apb_psel       (slave_psel[1]),
-    .apb_penable    (apb_penable),
-    .apb_pwrite     (apb_pwrite),
-    .apb_paddr      (apb_paddr[3:0]),
-    .apb_pwdata     (apb_pwdata),
-    .apb_prdata     (slave_prdata[1]),
-    .apb_pready     (slave_pready[1]),
-    .apb_pslverr    (slave_pslverr[1]),
-    .core_rst_n     (core_rst_n),
-    .mem_rst_n      (mem_rst_n),
-    .tx0_rst_n      (tx_rst_n[0]),
-    .tx1_rst_n      (tx_rst_n[1]),
-    .rx0_rst_n      (rx_rst_n[0]),
-    .rx1_rst_n      (rx_rst_n[1]),
-    .usb_rst_n      (usb_rst_n)
+    .core_clk           (core_clk),
+    .mem_clk            (mem_clk),
+    .tx0_clk            (mem_clk),
+    .tx1_clk            (mem_clk),
+    .rx0_clk            (phy0_rxc),
+    .rx1_clk            (phy1_rxc),
+    .usb_clk            (usb_clk),
+    .reset_button_n     (reset_button_n),
+    .pll_locked         (pll_locked),
+    .apb_psel           (slave_psel[1]),
+    .apb_penable        (apb_penable),
+    .apb_pwrite         (apb_pwrite),
+    .apb_paddr          (apb_paddr[3:0]),
+    .apb_pwdata         (apb_pwdata),
+    .apb_prdata         (slave_prdata[1]),
+    .apb_pready         (slave_pready[1]),
+    .apb_pslverr        (slave_pslverr[1]),
+    .core_rst_n         (core_rst_n),
+    .mem_rst_n          (mem_rst_n),
+    .tx0_rst_n          (tx_rst_n[0]),
+    .tx1_rst_n          (tx_rst_n[1]),
+    .rx0_rst_n          (rx_rst_n[0]),
+    .rx1_rst_n          (rx_rst_n[1]),
+    .usb_rst_n          (usb_rst_n),
+    .system_rst_n       (system_rst_n),
+    .core_reset_request (core_reset_request)
   );
 
   // Block
@@ -524,6 +528,8 @@ module rbm_top
     .usb_siwu_n         (usb_siwu_n),
     .core_clk           (core_clk),
     .core_rst_n         (core_rst_n),
+    .system_rst_n       (system_rst_n),
+    .core_reset_request (core_reset_request),
     .apb_psel           (apb_psel),
     .apb_penable        (apb_penable),
     .apb_pwrite         (apb_pwrite),
@@ -532,6 +538,10 @@ module rbm_top
     .apb_prdata         (apb_prdata),
     .apb_pready         (apb_pready),
     .apb_pslverr        (apb_pslverr),
+    .register_psel      (slave_psel[8]),
+    .register_prdata    (slave_prdata[8]),
+    .register_pready    (slave_pready[8]),
+    .register_pslverr   (slave_pslverr[8]),
     .memory_cmd_valid   (host_cmd_valid),
     .memory_cmd_ready   (host_cmd_ready),
     .memory_cmd_write   (host_cmd_write),

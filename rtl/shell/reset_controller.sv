@@ -28,7 +28,10 @@ module reset_controller #(
   output logic        tx1_rst_n,
   output logic        rx0_rst_n,
   output logic        rx1_rst_n,
-  output logic        usb_rst_n
+  output logic        usb_rst_n,
+
+  output logic        system_rst_n,
+  output logic        core_reset_request
 );
 
   // RESET_CONTROL and RESET_STATUS bits
@@ -46,7 +49,6 @@ module reset_controller #(
 
   // Power reset from the pin and PLL lock
   logic power_rst_n;
-  logic system_rst_n;
 
   assign power_rst_n = reset_button_n & pll_locked;
 
@@ -120,6 +122,10 @@ module reset_controller #(
   );
 
   assign core_rst_n = !core_rst_global;
+
+  // Tell the power-reset domain when a core reset is requested. It rises on
+  // the edge that starts the reset and falls two edges before the release.
+  assign core_reset_request = !core_release_n;
 
   reset_sync u_mem_reset (
     .clk         (mem_clk),

@@ -8,10 +8,10 @@ module shell_registers (
   output logic        apb_pready,
   output logic        apb_pslverr,
 
-  output logic [7:0]  slave_psel,
-  input  logic [31:0] slave_prdata [8],
-  input  logic [7:0]  slave_pready,
-  input  logic [7:0]  slave_pslverr
+  output logic [8:0]  slave_psel,
+  input  logic [31:0] slave_prdata [9],
+  input  logic [8:0]  slave_pready,
+  input  logic [8:0]  slave_pslverr
 );
 
   // Slave numbers, in the order of the slave ports
@@ -23,9 +23,11 @@ module shell_registers (
   localparam int EMULATOR0 = 5;
   localparam int EMULATOR1 = 6;
   localparam int TRACE     = 7;
+  localparam int BRIDGE    = 8;
+  localparam int SLAVES    = 9;
 
   // Decode the byte address
-  logic [7:0] hit;
+  logic [SLAVES-1:0] hit;
 
   always_comb begin
     hit = '0;
@@ -35,6 +37,7 @@ module shell_registers (
       case (apb_paddr[11:4])
         8'h00: hit[RESETS] = 1'b1;
         8'h01: hit[MEMORY] = 1'b1;
+        8'h02, 8'h03: hit[BRIDGE] = 1'b1;
         8'h10, 8'h11, 8'h12, 8'h13: hit[PORT0] = 1'b1;
         8'h14, 8'h15, 8'h16, 8'h17: hit[PORT1] = 1'b1;
         8'h20, 8'h21, 8'h22, 8'h23: hit[EMULATOR0] = 1'b1;
@@ -52,7 +55,7 @@ module shell_registers (
     apb_prdata  = '0;
     apb_pready  = 1'b1;
     apb_pslverr = apb_psel && apb_penable && hit == '0;
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < SLAVES; i++) begin
       if (hit[i]) begin
         apb_prdata  = slave_prdata[i];
         apb_pready  = slave_pready[i];

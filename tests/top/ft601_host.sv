@@ -41,11 +41,25 @@ module ft601_host (
   int rxf_stall_per_mille = 0;
   int stall_length_maximum = 1;
 
+  // The bridge's parser drops every word until the FT601 has been empty for 1 ms after it
+  // leaves a reset, so words are held back for quiet_ns after the reset pin rises and after
+  // the last word of a RESET_CONTROL write that pulses the core or usb reset. The margin
+  // over 1 ms covers the reset pulse, its synchronizers and the slow reference clock.
+  bit  quiet_after_reset = 1;
+  real quiet_ns = 1.02e6;
+  real hold_until = 0.0;
+  longint words_queued = 0;
+  longint hold_after [$];
+
+  // TXE_N held high, as a host that has stopped reading
+  bit read_paused = 0;
+
   bit [31:0] to_device[$];
   bit [31:0] from_device[$];
   response_t owed[$];
   response_t posted [int];
   int        next_ticket = 0;
+  longint    commands_sent = 0;
   logic [31:0] data_out = '0;
 
   // flag and bus statistics
@@ -73,6 +87,13 @@ module ft601_host (
     txe_n = 1;
     rxf_n = 1;
   end
+
+  function automatic bit holding();
+    return reset_n !== 1'b1 || $realtime < hold_until;
+  endfunction
+
+  always @(posedge reset_n)
+    if (quiet_after_reset) hold_until = $realtime + quiet_ns;
 
   task automatic complain(string text);
     $display("%t HOST ERROR: %s", $realtime, text);
@@ -138,6 +159,10 @@ module ft601_host (
       end
       void'(to_device.pop_front());
       words_taken++;
+      if (hold_after.size() > 0 && words_taken == hold_after[0]) begin
+        void'(hold_after.pop_front());
+        hold_until = $realtime + quiet_ns;
+      end
     end
 
     if (give) begin
@@ -162,13 +187,13 @@ module ft601_host (
       else if ($urandom_range(999) < txe_stall_per_mille)
         txe_hold = $urandom_range(stall_length_maximum, 1);
     end
-    txe_n = txe_hold > 0;
+    txe_n = txe_hold > 0 || read_paused || reset_n !== 1'b1;
     if (rxf_stall_per_mille > 0) begin
       if (rxf_hold > 0) rxf_hold--;
       else if ($urandom_range(999) < rxf_stall_per_mille)
         rxf_hold = $urandom_range(stall_length_maximum, 1);
     end
-    rxf_n = to_device.size() == 0 || rxf_hold > 0;
+    rxf_n = to_device.size() == 0 || rxf_hold > 0 || holding();
   end
 
   // Queue the words of one command, and the response it is owed, in one step, so that
@@ -177,6 +202,7 @@ module ft601_host (
                                       string what);
     response_t response;
     foreach (words[i]) to_device.push_back(words[i]);
+    words_queued += words.size();
     if (response_words == 0) return null;
     response = new();
     response.what = what;
@@ -194,7 +220,7 @@ module ft601_host (
     if (response == null) return;
     while (response.words.size() < response.length) begin
       @(posedge clk);
-      if (owed.size() > 0 && owed[0] != response) start = $realtime;
+      if (owed.size() > 0 && owed[0] != response || holding() || read_paused) start = $realtime;
       if ($realtime - start > response.timeout_ns) begin
         complain($sformatf("%s returned %0d of %0d words", response.what, response.words.size(),
                            response.length));
@@ -204,12 +230,32 @@ module ft601_host (
     end
   endtask
 
+  // words outside the response bookkeeping, such as a command cut short
+  function automatic void send_raw(bit [31:0] words[$]);
+    void'(issue(words, 0, 0.0, ""));
+  endfunction
+
+  task automatic wait_sent();
+    while (to_device.size() > 0) @(posedge clk);
+  endtask
+
+  // Send nothing for gap_ns once every queued word is taken. The parser starts afresh after a
+  // long enough gap, so the model's own count of command words starts afresh too.
+  task automatic quiet_gap(real gap_ns);
+    wait_sent();
+    #(gap_ns);
+    command_left = 0;
+  endtask
+
   // commands that get no response
   task automatic register_write(bit [15:0] address, bit [31:0] value);
     bit [31:0] command[$];
     command.push_back({OP_REGISTER_WRITE, 8'h00, address});
     command.push_back(value);
     void'(issue(command, 0, 0.0, ""));
+    commands_sent++;
+    if (quiet_after_reset && address == 16'h1000 && (value[0] || value[6]))
+      hold_after.push_back(words_queued);
   endtask
 
   task automatic memory_write(bit [31:0] address, bit [31:0] words[$]);
@@ -218,11 +264,13 @@ module ft601_host (
     command.push_back(address);
     foreach (words[i]) command.push_back(words[i]);
     void'(issue(command, 0, 0.0, ""));
+    commands_sent++;
   endtask
 
   function automatic response_t register_read_command(bit [15:0] address);
     bit [31:0] command[$];
     command.push_back({OP_REGISTER_READ, 8'h00, address});
+    commands_sent++;
     return issue(command, 1, 100000.0, $sformatf("read of 0x%04x", address));
   endfunction
 
@@ -230,6 +278,7 @@ module ft601_host (
     bit [31:0] command[$];
     command.push_back({OP_MEMORY_READ, 8'h00, 16'(count)});
     command.push_back(address);
+    commands_sent++;
     return issue(command, count, 1000000.0,
                  $sformatf("memory read of %0d words at 0x%07x", count, address));
   endfunction
@@ -237,6 +286,7 @@ module ft601_host (
   function automatic response_t trace_read_command(int count);
     bit [31:0] command[$];
     command.push_back({OP_TRACE_READ, 8'h00, 16'(count)});
+    commands_sent++;
     return issue(command, 2 * count, 1000000.0, $sformatf("trace read of %0d entries", count));
   endfunction
 

@@ -372,6 +372,17 @@ module rgmii_sender #(
   bit       tx_in_frame = 0;
   bit       tx_error = 0;
 
+  // Listen from the end of the PHY's power-up reset, as the device does, because the MAC's
+  // output registers hold power-up values until their first clock. A model whose reset pin
+  // is tied high listens at once.
+  bit       tx_listening = 0;
+
+  initial begin
+    #(1.0);
+    wait (reset_n === 1'b1);
+    tx_listening = 1;
+  end
+
   always @(posedge txc) begin
     #(2.0);
     tx_rise_ctl = tx_ctl;
@@ -384,7 +395,9 @@ module rgmii_sender #(
     #(2.0);
     fall_ctl = tx_ctl;
     fall_data = txd;
-    if (tx_rise_ctl) begin
+    if (!tx_listening) begin
+      tx_in_frame = 0;
+    end else if (tx_rise_ctl) begin
       tx_frame.push_back({fall_data, tx_rise_data});
       if (fall_ctl != tx_rise_ctl) tx_error = 1;
       tx_in_frame = 1;

@@ -62,7 +62,7 @@ module tb_netlist;
       bit [15:0] sender_limit = configured_port[connection] == 0 ? u_phy0.limit[connection]
                                                                   : u_phy1.limit[connection];
       write_register(REG_CONN_INDEX, 32'(connection));
-      write_register(REG_CONN_COMMAND, 32'd2);
+      write_register(REG_CONN_COMMAND, COMMAND_READ);
       wait_command(refused);
       read_register(REG_CONN_STATE0, state0);
       read_register(REG_CONN_STATE1, state1);
@@ -256,7 +256,12 @@ module tb_netlist;
                      : fault == "malformed_return" ? 32'd32 << 16 : 32'd0;
     u_phy0.keep_sent = 1;
     u_phy1.keep_sent = 1;
+
+    // The bridge answers nothing in the first 1 ms, by which time the block is long ready, so
+    // the ready wait is made to time out by a data line held low under the STATUS reads.
+    if (fault == "ready_timeout") force usb_data[0] = 1'b0;
     power_up();
+    if (fault == "ready_timeout") release usb_data[0];
 
     // hold one bridge data line low while the ID word comes back
     if (fault == "usb_data_stuck") force usb_data[0] = 1'b0;

@@ -198,6 +198,9 @@ module tb_top;
   longint grants_seen = 0;
   longint returns_seen = 0;
   bit     in_reset = 0;
+
+  // The checks start at the first core reset, because the taps hold power-up values until then.
+  bit     core_reset_seen = 0;
   bit     register_write_pending [4];
   bit [15:0] last_sequence [2];
 
@@ -374,7 +377,8 @@ module tb_top;
         command_record.valid = 0;
       end
       in_reset = 1;
-    end else if (checks_on) begin
+      core_reset_seen = 1;
+    end else if (checks_on && core_reset_seen) begin
       in_reset = 0;
 
       // returns, verdicts and appends in the banks
@@ -610,7 +614,7 @@ module tb_top;
       ref_connection(connection, enable, port, consumer, window, outstanding, expected, limit,
                      open);
       write_register(REG_CONN_INDEX, 32'(connection));
-      write_register(REG_CONN_COMMAND, 32'd2);
+      write_register(REG_CONN_COMMAND, COMMAND_READ);
       wait_command(refused);
       read_register(REG_CONN_STATE0, state0);
       read_register(REG_CONN_STATE1, state1);
@@ -884,8 +888,10 @@ module tb_top;
         restart_after_core_reset(16, 8);
         traffic(1);
 
-        // let the buffer be granted again, then return the old handle while it is held
-        for (int waited = 0; waited < 200 && !grants[old_id].valid; waited++) #(2000);
+        // Let the buffer be granted again, then return the old handle while it is held. The
+        // buffer comes round after about as many grants as its ID, and traffic runs on through
+        // the quiet time after the usb reset, so allow up to 2 ms.
+        for (int waited = 0; waited < 1000 && !grants[old_id].valid; waited++) #(2000);
         if (!grants[old_id].valid) begin
           check_fail($sformatf("buffer %0d not granted again after the core reset", old_id));
         end else begin
@@ -910,14 +916,15 @@ module tb_top;
     finish_checks("resets");
   endtask
 
-  // Wait for the reset of a domain to be released, then make an access in its first cycle.
+  // Wait for the reset of a domain to be released. After a core or usb reset the bridge
+  // parser drops words for 1 ms, so the ID read that follows waits in the host model.
   task automatic wait_release(string domain);
     bit [31:0] value;
     case (domain)
       "core": begin
         wait (!dut.core_rst_n);
         @(posedge dut.core_rst_n);
-        first_cycle_register_read("core");
+        register_read_after_quiet("core");
       end
       "mem": begin
         wait (!dut.mem_rst_n);
@@ -942,22 +949,22 @@ module tb_top;
       "usb": begin
         wait (!dut.usb_rst_n);
         @(posedge dut.usb_rst_n);
-        first_cycle_register_read("usb");
+        register_read_after_quiet("usb");
       end
       default: ;
     endcase
     $display("%t %s reset released", $realtime, domain);
   endtask
 
-  // The host model samples on the same edge that releases the reset and drives 1 ns later,
-  // so the bridge sees this command in the first usb cycle after the release.
-  task automatic first_cycle_register_read(string domain);
+  task automatic register_read_after_quiet(string domain);
     bit [31:0] value;
+    $display("%t %s reset released, host quiet for %.0f us", $realtime, domain,
+             u_host.quiet_ns / 1000.0);
     read_register(REG_ID, value);
     if (value != BLOCK_ID)
-      check_fail($sformatf("ID read right after the %s reset gives %h", domain, value));
+      check_fail($sformatf("ID read after the %s reset gives %h", domain, value));
     else
-      $display("%t ID read in the first cycle after the %s reset", $realtime, domain);
+      $display("%t ID read after the %s reset and the quiet time", $realtime, domain);
   endtask
 
   task automatic scenario_port_down();
@@ -1265,6 +1272,7 @@ module tb_top;
 `endif
   `include "scenario_full_rate.svh"
   `include "scenario_high_water.svh"
+  `include "scenario_bridge_recovery.svh"
 
   string scenario_name = "smoke";
 
@@ -1285,6 +1293,7 @@ module tb_top;
 `endif
       "full_rate": scenario_full_rate();
       "high_water": scenario_high_water();
+      "bridge_recovery": scenario_bridge_recovery();
       default: begin
         $display("FAIL: scenario %s is not written", scenario_name);
         $fatal(1, "FAIL");
@@ -1292,13 +1301,14 @@ module tb_top;
     endcase
   end
 
-  // let the SDRAM model judge the PRECHARGE ALL of every mem reset
-  always @(negedge dut.mem_rst_n) u_sdram.mem_reset_begin();
+  // Let the SDRAM model judge the PRECHARGE ALL of every mem reset. A pin reset is left out,
+  // because it runs the controller's power-up sequence again instead of closing the banks.
+  always @(negedge dut.mem_rst_n) if (reset_button_n) u_sdram.mem_reset_begin();
   always @(posedge dut.u_memory.memory_online) u_sdram.mem_reset_end();
 
   // end a scenario that hangs
   initial begin
-    real limit_us = 3000.0;
+    real limit_us = 10000.0;
     if ($value$plusargs("timeout_us=%f", limit_us)) ;
     #(limit_us * 1000.0);
     $display("FAIL: %s timed out after %.0f us", scenario_name, limit_us);
