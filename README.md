@@ -156,12 +156,16 @@ of an endpoint it cannot read, in 14.9 minutes.
    Which inputs need the repair changes with the netlist and the placement.
    Two clean checkouts of one commit give the same placement, routing, repair
    and bitstream byte for byte (`runs/2026-12-22-routing-repeat`).
-2. **Two high-water cases are reached only at random.** The soak does not
-   steer a step of the clear next to a grant or return of its own record,
-   and no engine-level test resets the core in the middle of a walk or
-   starts the clear during the rebuild. The soak and the top level do both
-   at random, and the pipeline model leaves out the walk's order and core
-   resets (`doc/models.rst`).
+2. **One high-water case is reached only at random.** The soak does not
+   steer a read-and-clear next to a credit return of its connection, so that
+   meeting comes by chance at block level; the engine unit test covers it at
+   spacings 0 to 6. Steps of the clear are steered next to grants and
+   returns of their own record, and every spacing from 1 to 6 cycles in both
+   orders must occur (`walk_meeting`), though the return-then-step bin at 4
+   cycles is thin in the CI soak (2 meetings on seed 1). The engine test
+   resets the core at six points of a walk and starts the clear at six
+   points of the rebuild. The pipeline model still leaves out the walk's
+   order and core resets (`doc/models.rst`).
 3. **The whole block misses its out-of-context target.** It reaches 49.48
    and 50.97 MHz against 67 on the release 1.1 commit (54.09 and 49.18 MHz
    at release 1.0, best 60.68 MHz on an earlier commit). Three
@@ -227,3 +231,25 @@ of an endpoint it cannot read, in 14.9 minutes.
 11. **The trace and bridge scenarios take about ten minutes to compile** on
     an idle machine, so they have a testbench build of their own and run in
     the coverage stage, not in CI.
+12. **The hardware transports were never run.** No board or FT601 exists
+    here, so `dev:` and `raw:` are built and documented but untested, and
+    the host software has run only against `rbm-sim`.
+13. **The co-simulation leaves out the host's latency.** The FT601 model
+    moves words between its FIFOs and the socket without delay, and the
+    simulation runs several thousand times slower than the board, so host
+    software looks fast to it. Rates that `rbm-consume` reaches in
+    simulated time say nothing of a real host.
+14. **Some bridge cases cannot be reached through the pins.** A usb reset
+    comes only from the pin, which clears the bridge counters, and from
+    `RESET_CONTROL`, whose write the parser finishes before the reset
+    starts, so the count of a command cut by a usb reset and the zero fill
+    of an issued write chunk are never exercised at the top level. A bridge
+    `MEMORY_READ` never meets a mem reset, so `BRIDGE_ERRORS` has not been
+    seen to count a read with `read_error`.
+15. **The random power-up run does not judge time zero.** Verilator applies
+    an asynchronous clear that is asserted from time zero only at the
+    flip-flop's first clock edge, so `top-random-reset` builds with
+    `--x-initial-edge`, which runs every process once at time zero. Three
+    simulation checks in `conn_engine.sv` then judge random values in that
+    pass, so errors stamped at time zero are printed and counted but do not
+    fail the run. Every later error does.
