@@ -259,3 +259,108 @@ Review of the high-water counters
        scenario, and the below bit checked on every record write.
        ``make model`` (``pipeline-engine``), property "below bit disagrees
        with H and O".
+
+Review of the host software, co-simulation and hand-off
+--------------------------------------------------------
+
+The plan for the host software, the co-simulation and the block hand-off was
+read against the requirements, the whole plan and the bridge protocol,
+register map, resets and bus budget as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 27 27
+
+   * - #
+     - Failing case in the plan
+     - Severity
+     - Fix
+     - Covered by
+   * - 16
+     - The parser drops a stalled command after 1 ms of device time, about
+       7 s of wall time in the simulator, while a host resync that waits
+       2 ms of wall time waits 0.28 us of simulated time. A truncated
+       MEMORY_WRITE (n = 2) then swallows the next REGISTER_READ and the
+       resync's write header, and the scratch value is parsed as an opcode,
+       sometimes as a MEMORY_WRITE of up to 65,535 words that swallows every
+       later resync. A sweep that a repeated sync needs takes about two hours
+       of wall time.
+     - high
+     - Every host-side time in the library and the sender comes from the
+       transport, which in the simulator is simulated time stamped on every
+       socket message. The recovery run checks that the dropped count rose
+       by one. Co-simulations that need the sweep set ``SWEEP_INTERVAL`` so
+       that a sweep takes about 1 ms.
+     - ``sw-test``: waits on a stopped and on a slowed scripted clock, and the
+       ``sim:`` transport's time taken from the message headers.
+       ``top-bridge_recovery``: cut commands dropped after the time-out and
+       not earlier. ``cosim-recovery``: a truncated command with
+       ``BRIDGE_DROPPED`` up by one, and a lost last segment whose credit
+       comes back by the repeated sync.
+   * - 17
+     - A usb reset from ``RESET_CONTROL`` takes effect about ten words after
+       it is sent while commands stream in, so the parser restarts in the
+       middle of a command. Restarting at a handle of a 32-entry return write
+       drops the handles and leaves 32 buffers granted for good. Restarting
+       one word later takes a ring address as a MEMORY_WRITE of 2,560 words
+       over completion ring 0. A time-out counted from the last word taken
+       also drops a command whose words wait while the bridge sends a long
+       read.
+     - high
+     - After a usb reset, a core reset or a time-out the parser discards
+       words until the FT601 has been empty for 1 ms. The time-out counts
+       only cycles in which the FT601 holds no word. The library reads
+       responses while it sends. After a resync the consumer reads
+       ``RR2_PRODUCER`` back and writes its returns again from there.
+     - ``top-bridge_recovery``: a usb reset from ``RESET_CONTROL`` and a pin
+       reset while words stream in, and a host that stops reading during a
+       long read while command words wait. ``sw-test``: a device that takes
+       no command while 1,024 responses are unread. ``cosim-recovery``: a
+       usb reset in the middle of ``rbm-consume``'s traffic, then the
+       accounting check.
+   * - 18
+     - ``rbmctl`` dumps 19 counters while ``rbm-consume`` polls the two
+       producer indexes on the same bridge. Responses carry no tag, so
+       ``rbm-consume`` takes a counter value as a producer index, returns
+       stale handles and moves ``CQ2_CONSUMER`` past the producer, and those
+       buffers never come back. Two resyncs also race on the one scratch
+       register.
+     - medium
+     - The library opens its transport exclusively (an ``flock`` on
+       ``dev:``, one client per socket in ``rbm-sim``). ``rbm-consume``
+       passes whole batches from ``rbmctl`` through its control socket.
+     - ``sw-test``: ``dev:`` refused while another process holds its lock,
+       and ``sim:`` refused with the simulator's reason.
+       ``cosim-recovery``: a second client refused, and ``rbmctl counters``
+       read through ``rbm-consume`` during traffic.
+   * - 19
+     - A core reset is invisible to ``rbm-consume``. ``ID`` does not change
+       and ``STATUS`` is low only for the 82 us rebuild. With its CQ2
+       consumer index at 300 and RR2 producer index at 280, the ring refills
+       from 0, entries 0 to 299 are never read (300 buffers stranded with
+       their credit), and its doorbell makes the reclaim unit read 280
+       slots from before the reset.
+     - medium
+     - ``BRIDGE_CORE_RESETS`` counts core resets in the bridge register
+       group, outside the core domain, and ``rbm-consume`` reads it in every
+       poll batch. On a change it drops its handles and indexes and starts
+       again from zero once its rings are enabled.
+     - ``cosim-recovery``: a core reset while ``rbm-consume`` holds handles,
+       then the accounting check.
+   * - 20
+     - A generic netlist shows whether a flip-flop has a reset, not whether
+       the design depends on its power-up value. A pipeline data register
+       and an engine's prefetch count map to the same plain flip-flop, so an
+       initial-value check flags every data register or passes both, and a
+       count powering up at 5 would grant five IDs that are also on the free
+       lists. FPGA builds and default Verilator runs start every flip-flop
+       at 0.
+     - medium
+     - The generic synthesis lists every flip-flop without a reset, and
+       ``doc/handoff.rst`` gives the reason per register group why it is
+       loaded before it is read. The top-level smoke test runs once more
+       with random flip-flop values at power-up.
+     - ``make handoff``: the list of flip-flops without reset, and a planted
+       one without a reason that must fail. ``make top-random-reset`` in CI
+       on four seeds, and ``top-random-reset-negative``, whose engine FIFO
+       count without reset passes from zero and fails from random values.

@@ -556,10 +556,52 @@ Key                              Meaning
 
 The exit status is non-zero when ``result`` is ``FAIL``.
 
-A client that leaves gives its socket back. Words that it sent before it left
-still go to the bridge, and bridge words written while no client is connected
+A client that leaves gives its socket back. Words and frames that it sent
+before it left still go to the bridge and the PHY, even when they arrive
+together with the close. Bridge words written while no client is connected
 are counted and dropped, so a new client may still find the tail of an old
 response and must resynchronize first.
+
+The co-simulations run from ``flow/cosim.mk``. Each starts its own
+``rbm-sim``, brings the device up with ``rbmctl``, runs both senders and
+``rbm-consume`` and then checks the accounting over the bridge. The host
+programs are built into ``build/cosim/sw``, so a rebuild of ``build/sw`` never
+changes them during a run. ``make cosim`` runs the CI set and ``make
+cosim-long`` the release set.
+
+===========================  ====================================================
+Target                       Run
+===========================  ====================================================
+``rbm-sim-smoke``            ID read, second client refused, credit frames and
+                             the PHY commands, with a wrong expected ID as its
+                             negative run
+``cosim-smoke``              4,096 connections, both senders, the emulators and
+                             ``rbm-consume``, then the pool, windows, counters,
+                             high-water bounds, trace and payload sample
+``cosim-negative``           each smoke check given a wrong expected value
+                             against the state that passed
+``cosim-recovery``           unmapped read, truncated command, second client,
+                             ``rbmctl --via`` under traffic, usb reset, lost last
+                             segment and rx reset, then a core reset while
+                             ``rbm-consume`` holds handles
+``cosim-recovery-negative``  each recovery check given a wrong expected value in
+                             a run of its own, six runs at a time
+``cosim-release``            longer traffic and the host-read rate against the
+                             60 MB/s cap
+===========================  ====================================================
+
+In the core-reset phase of ``cosim-recovery`` the senders stop before the
+reset and new senders start from sequence 0 after it, because the block's
+``E`` and ``L`` are cleared. Before the reset ``SEG_GRANTED`` must equal the
+segments of the stopped senders, so nothing is in the ports when the records
+are cleared. ``rbm-consume`` holds every handle for 2 ms, finds the reset in
+``BRIDGE_CORE_RESETS`` and sets up its rings again. After the reset every count
+starts from zero. Every loss counter must then stay at zero, and ``SEG_GRANTED``,
+``COMPLETIONS`` and ``RETURN_ACCEPTED`` must equal the new senders' segments and
+the entries that ``rbm-consume`` read after the reset (only status 0 and 3
+entries are returned) plus the emulators' counts. The entries after the reset
+are those from the first ring index logged a second time, and they must use
+ring indexes 0 upward, each once.
 
 Errors and recovery
 -------------------
@@ -607,9 +649,8 @@ Only one program may hold the bridge, because responses carry no tag.
 reason come back from the open itself. While ``rbm-consume`` runs, use
 ``rbmctl --via`` with its control socket.
 
-Note that ``rbm-sim`` throws away the words of a client that leaves before the
-FT601 has taken them. A session that ended on writes therefore reads one
-register before the library closes it.
+A session that ended on writes reads one register before the library closes
+it, so every write has run before the program exits.
 
 Hardware transports
 -------------------

@@ -253,3 +253,10 @@ of an endpoint it cannot read, in 14.9 minutes.
     simulation checks in `conn_engine.sv` then judge random values in that
     pass, so errors stamped at time zero are printed and counted but do not
     fail the run. Every later error does.
+16. **No co-simulation runs one sender across a core reset.** `rbm-send`
+    restarts its connections on `SIGUSR1`, but it cannot pause while it
+    still reads credit frames, so a limit from before the reset can be taken
+    after the restart. `cosim-recovery` therefore ends its senders before
+    the core reset and starts new ones after it, and it finds the reset in
+    `rbm-consume`'s entry log as the first ring slot logged twice, because
+    the log has no line at the reset.
