@@ -44,7 +44,7 @@ as `make -j3 test`, three stages at a time.
 | lint | `make lint` | Verilator `-Wall` on every cell, the block with both cell sets, and the whole top |
 | reference model | `make ref-test` | the accounting and credit model's own tests, each also run on a wrong input; SDRAM, PHY and block RAM model self-tests |
 | unit tests | `make unit` | engine, bank, fabric and cells against the specification, the dual-clock RAM cell on two unrelated clocks and the dual-clock FIFO with and without its RAM output register (each with both cell sets), the twelve protocol-model counterexamples replayed, and the memory subsystem's crossings with each side reset alone, every mem reset driven through the shell's reset synchronizer, and one mem reset held for 150 us (`memory-test`) |
-| top smoke | `make top-smoke` | the top level through its pins: both ports, short frames, stalls, CRC errors, drifting clocks, every cycle checked against the reference model; then the same with every generic RAM starting from random contents (`top-random-ram`); then high-water marks read, read and cleared and cleared as a whole over the USB bridge while both ports run at line rate, checked against the reference model (`top-high_water`), and each of its ten checks given a wrong expected value, which must fail (`top-high_water-negative`) |
+| top smoke | `make top-smoke` | the top level through its pins: both ports, short frames, stalls, CRC errors, drifting clocks, every cycle checked against the reference model; then the same with every generic RAM starting from random contents (`top-random-ram`); then high-water marks read, read and cleared and cleared as a whole over the USB bridge while both ports run at line rate, checked against the reference model (`top-high_water`), and each of its ten checks given a wrong expected value, which must fail (`top-high_water-negative`); then the bridge's time-out, discard after a usb reset or a pin reset with words streaming, a host that stops reading during a long read, undefined opcodes and the bridge registers (`top-bridge_recovery`), each of its 35 checks also given a wrong expected value (`top-bridge_recovery-negative`) |
 | comparison | `make top-compare` | the block's ports cycle by cycle with generic and with FPGA cells |
 | block soak | `make soak` | `rbm` alone on all 4,096 connections, 200,000 segments with bad returns, window writes, port-downs and core resets, every cycle against the reference model |
 | synthesis | `make synth` | `synth_ecp5 -nowidelut` of the whole top fits the device with no multiplier |
@@ -55,6 +55,7 @@ as `make -j3 test`, three stages at a time.
 | hold cases | `make hold-cases` | the hold check on a case that must miss hold, and the hold repair on a case whose RAM input misses hold until it is repaired |
 | hand-off | `make handoff` | generic Yosys synthesis of `rbm` with the wrappers as black boxes: no latch, memory or FPGA cell outside the wrappers and no flip-flop without reset unless `doc/handoff.rst` gives its reason, each failing on a planted fault; the generated tables against their generator; the block SDC with exactly one delay per port, failing on a removed and a duplicated line |
 | power-up state | `make top-random-reset` | the smoke scenario with every flip-flop starting from a random value (Verilator `--x-initial unique --x-initial-edge`) on four seeds |
+| co-simulation | `make cosim` | `rbm-sim` serving the bridge and both ports; at full size, 4,096 connections on all four consumers brought up by `rbmctl`, both ports driven by `rbm-send`, rings 2 and 3 taken by `rbm-consume`, then the accounting, counters, high-water bounds, a trace upload and a payload sample read over the bridge (`cosim-smoke`), and every check given a wrong expected value (`cosim-negative`) |
 | host software | `make sw` | `librbm`, `rbmctl`, `rbm-consume` and `rbm-send` built with `-Wall -Wextra -Werror`; the library's unit tests against a scripted transport, each check also run with its expected value flipped; the register list against the RTL decode through the bridge, and a planted wrong address |
 
 Full-size runs are outside CI. `make -k -j8 release` runs them all and fails
@@ -73,6 +74,8 @@ if any of them fails; `-k` lets every stage finish and report.
 | coverage | `make coverage` | line coverage of the RTL over the top-level scenarios |
 | netlist | `make netlist-smoke` | the smoke scenario on the synthesized netlist, and fourteen planted faults that it must catch |
 | four-state | `make four-state` | Icarus from reset, no unknown control output |
+| hand-off | `make handoff` | as in CI |
+| long co-simulations | `make cosim-long` | the recovery co-simulation (truncated command, usb reset, unmapped read, core reset while `rbm-consume` holds handles, second client, `rbmctl --via`, lost last segment, rx reset), each of its checks given a wrong expected value, and a longer run reporting the bridge's host-read rate and `rbm-consume`'s completions per second in simulated time |
 | models | `make model` | the Murphi models (package `rumur`) |
 
 The release needs one Debian package more than CI, the Murphi model checker.
