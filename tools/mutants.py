@@ -9,6 +9,7 @@
 """
 
 import argparse
+import concurrent.futures
 import csv
 import fnmatch
 import os
@@ -179,6 +180,27 @@ def plant(root, row):
     return None
 
 
+def try_fault(row):
+    root = os.path.join("build", "mutants", row["id"])
+    copy_tree(root)
+    problem = plant(root, row)
+    if problem:
+        return [f"fault {row['id']}: FAIL, cannot plant ({problem}): {row['file']}: {row['anchor']}"], False
+    report = [f"fault {row['id']}: {row['file']}: {row['before']}  ->  {row['after']}"]
+    for name, command in CHECKS:
+        start = time.time()
+        result = subprocess.run(command, cwd=root, capture_output=True, text=True)
+        report.append(f"  check {name}: exit {result.returncode} after {time.time() - start:.0f} s")
+        if result.returncode != 0:
+            evidence = [line for line in (result.stdout + result.stderr).splitlines()
+                        if re.search(r"FAIL|ERROR|Error|failed|mismatch", line)]
+            report += [f"    {line.strip()[:160]}" for line in evidence[:3]]
+            report.append(f"fault {row['id']}: caught by {name}")
+            return report, True
+    report.append(f"fault {row['id']}: MISSED by every check")
+    return report, False
+
+
 def run(args):
     rows = load()
     if args.ids:
@@ -186,33 +208,15 @@ def run(args):
     if len(rows) < 3:
         print(f"FAIL: {len(rows)} planted faults listed, at least three are needed")
         return 1
+
+    # Run the faults side by side, each in its own copy, and print each report whole
     missed = 0
-    for row in rows:
-        root = os.path.join("build", "mutants", row["id"])
-        copy_tree(root)
-        problem = plant(root, row)
-        if problem:
-            print(f"fault {row['id']}: FAIL, cannot plant ({problem}): {row['file']}: {row['anchor']}")
-            missed += 1
-            continue
-        print(f"fault {row['id']}: {row['file']}: {row['before']}  ->  {row['after']}", flush=True)
-        caught = None
-        for name, command in CHECKS:
-            start = time.time()
-            result = subprocess.run(command, cwd=root, capture_output=True, text=True)
-            print(f"  check {name}: exit {result.returncode} after {time.time() - start:.0f} s", flush=True)
-            if result.returncode != 0:
-                caught = name
-                evidence = [line for line in (result.stdout + result.stderr).splitlines()
-                            if re.search(r"FAIL|ERROR|Error|failed|mismatch", line)]
-                for line in evidence[:3]:
-                    print(f"    {line.strip()[:160]}")
-                break
-        if caught:
-            print(f"fault {row['id']}: caught by {caught}")
-        else:
-            print(f"fault {row['id']}: MISSED by every check")
-            missed += 1
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        futures = {pool.submit(try_fault, row): row for row in rows}
+        for future in concurrent.futures.as_completed(futures):
+            report, caught = future.result()
+            print("\n".join(report), flush=True)
+            missed += 0 if caught else 1
     print(f"{len(rows) - missed} passed, {missed} failed")
     return 1 if missed else 0
 
@@ -227,6 +231,7 @@ def main():
     drawing.add_argument("--changed-since", help="draw only from lines added since this commit")
     running = commands.add_parser("run")
     running.add_argument("ids", nargs="*")
+    running.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
     return draw(args) if args.command == "draw" else run(args)
 
