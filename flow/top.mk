@@ -103,9 +103,11 @@ $(addprefix top-,$(TOP_LONG_SCENARIOS)): top-%: $(TOP_BUILD)/long/tb_top
 	cd $(TOP_BUILD) && ./long/tb_top +scenario=$* $(TOP_ARGS) | tee $*.log; \
 		exit $${PIPESTATUS[0]}
 
-# The rate windows run 2 ms per frame size, past the default 3 ms time-out
+# The rate windows run 2 ms per frame size, past the default 10 ms time-out with the set-up
 top-rate: TOP_ARGS += +timeout_us=20000 +figures_file=rate_figures.txt
-top-trace: TOP_ARGS += +timeout_us=10000
+# The trace run takes about 10 ms, 2 ms of it the bridge's quiet time after the power-up
+# and the core reset
+top-trace: TOP_ARGS += +timeout_us=20000
 
 # The full-size window runs 12 ms so that every buffer is granted, and configuring and
 # reading back all 4,096 connections over the bridge takes another 9 ms

@@ -54,6 +54,7 @@
   longint capture_arm_issued = 0;
   longint capture_arm_seen = 0;
   longint capture_done_seen = 0;
+  longint status_read_cycle = -1;
   longint pin_rise_cycle = -1;
   longint trigger_out_rises[$];
   int     trigger_out_lengths[$];
@@ -123,6 +124,11 @@
     if (dut.u_trace.apb_psel && dut.u_trace.apb_penable && dut.u_trace.apb_pwrite &&
         dut.u_trace.apb_paddr == 6'h00 && dut.u_trace.apb_pwdata[0])
       condition_push(8);
+
+    // note the access cycle of every TRACE_STATUS read
+    if (dut.u_trace.apb_psel && dut.u_trace.apb_penable && !dut.u_trace.apb_pwrite &&
+        dut.u_trace.apb_paddr == 6'h04)
+      status_read_cycle = capture_cycle;
   endfunction
 
   function automatic void condition_push(int select);
@@ -371,10 +377,23 @@
     if (value[0] != 1 || value[11:8] != 4'(setup.select))
       check_fail($sformatf("%s: TRACE_CONTROL reads %h after arming with select %0d", setup.name,
                            value, setup.select));
-    // select 8 fires in the cycle after the arming write
+    // Expect the trigger bit only when the condition held two cycles or more before the
+    // read, because traffic runs on and a DROP or a reject can come before the read.
     read_register(REG_TRACE_STATUS, value);
-    if (value[1:0] != {1'b0, setup.select == 8})
-      check_fail($sformatf("%s: TRACE_STATUS reads %h right after arming", setup.name, value));
+    begin
+      longint armed = first_condition_at(8, 0);
+      longint fire = setup.select == 8 ? armed
+                   : capture_dated(setup.select) ? first_condition_at(setup.select, armed)
+                   : first_fire_at(setup, armed);
+      bit fired = armed >= 0 && fire >= 0 && fire <= status_read_cycle - 2;
+      if (wrong_expected && setup.select == 1) fired = !fired;
+      if (value[1:0] != {1'b0, fired})
+        check_fail($sformatf("%s: TRACE_STATUS reads %h right after arming in cycle %0d, read in cycle %0d, condition first in cycle %0d",
+                             setup.name, value, armed, status_read_cycle, fire));
+      else if (fired && setup.select != 8)
+        $display("%t %s: condition held in cycle %0d, before the TRACE_STATUS read in cycle %0d",
+                 $realtime, setup.name, fire, status_read_cycle);
+    end
     $display("%t %s: armed with trigger select %0d, %0d entries after the trigger", $realtime,
              setup.name, setup.select, setup.post_trigger);
   endtask
@@ -1150,10 +1169,10 @@
     trace_wait_done(setup, 1.0e6);
     capture_select_check(setup, rejects, upload, fire);
 
-    // Capture 12: RETRY. The prefetch queues are empty when the tables are rebuilt after a core
-    // reset, so a segment that waits at port 0 through the rebuild is answered RETRY. The
-    // allocator then serves the engines in turn from engine 0, so the connection is one of
-    // engine 3, which gets its first buffer last.
+    // Capture 12: RETRY, the first capture after the core reset. The bridge drops every word
+    // for 1 ms after the reset, long after the 82 us rebuild has filled the prefetch queues, so
+    // engine 3's queue is emptied instead by holding its prefetch input while one of its
+    // connections sends. The hold keeps the buffer in the allocator's output register.
     traffic(0);
     #(20000);
     domain_reset("core", 0.0);
@@ -1162,6 +1181,9 @@
     u_phy1.requests.delete();
     u_phy0.reset_connections();
     u_phy1.reset_connections();
+    wait_ready();
+    write_register(REG_SWEEP_INTERVAL, 32'd64);
+    setup_rings();
     setup.name = "capture 12";
     setup.select = 4;
     setup.post_trigger = 200;
@@ -1169,20 +1191,29 @@
     read_reject_counters(rejects);
     trace_arm(setup);
     retried = 4007;
-    write_register(REG_CONN_INDEX, 32'(retried));
-    write_register(REG_CONN_CONFIG, {1'b0, 15'd8, 12'd0, 2'd0, 1'b0, 1'b1});
-    write_register(REG_CONN_COMMAND, COMMAND_WRITE);
-    u_phy0.window[retried] = 8;
-    configured_port[retried] = 0;
-    u_phy0.send_next(retried, 0);
-    $display("%t connection %0d enabled and its first segment sent while the tables rebuild",
-             $realtime, retried);
-    wait_ready();
-    wait_command(refused);
+    configure(retried, 1, 0, 0, 16, refused);
     if (refused)
       check_fail($sformatf("window of connection %0d refused after the core reset", retried));
-    write_register(REG_SWEEP_INTERVAL, 32'd64);
-    setup_rings();
+
+    // Send until the queue runs dry and a segment is answered RETRY. The hold starts and ends
+    // just after a rising edge, so that the taps sampled on the falling edge see the handshake
+    // that the allocator sees.
+    @(posedge core_clk);
+    #(1);
+    force dut.u_rbm.g_engine[3].u_engine.prefetch_ready = 1'b0;
+    for (attempts = 0; attempts < 12 && first_fire_at(setup, capture_arm_seen) < 0; attempts++) begin
+      u_phy0.send_next(retried, 0);
+      #(3000);
+    end
+    @(posedge core_clk);
+    #(1);
+    release dut.u_rbm.g_engine[3].u_engine.prefetch_ready;
+    $display("%t connection %0d sent %0d segments with engine 3's prefetch held", $realtime,
+             retried, attempts);
+    if (first_fire_at(setup, capture_arm_seen) < 0)
+      check_fail($sformatf("capture 12: no RETRY after %0d segments of connection %0d", attempts,
+                           retried));
+
     open_connections(64, 48);
     active.push_back(retried);
     u_phy0.connections.push_back(retried);
