@@ -252,7 +252,9 @@ Option                     Example               Effect
                                                  (0, no limit)
 ``--idle-exit MS``         ``2``                 stop when no completion has come for
                                                  ``MS`` after at least one and no
-                                                 handle is held (0, never)
+                                                 handle is held; a core reset or a
+                                                 resync starts the wait again from
+                                                 the next completion (0, never)
 ``--poll-us US``           ``5``                 pause after a batch that found
                                                  nothing (5)
 ``--control PATH``         ``/tmp/rbm/ctl``      serve ``rbmctl --via PATH``

@@ -103,7 +103,7 @@ $(addprefix top-,$(TOP_LONG_SCENARIOS)): top-%: $(TOP_BUILD)/long/tb_top
 	cd $(TOP_BUILD) && ./long/tb_top +scenario=$* $(TOP_ARGS) | tee $*.log; \
 		exit $${PIPESTATUS[0]}
 
-# The rate windows run 2 ms per frame size, past the default 10 ms time-out with the set-up
+# The rate windows, 2 ms per frame size, and their set-up run past the default 10 ms time-out
 top-rate: TOP_ARGS += +timeout_us=20000 +figures_file=rate_figures.txt
 # The trace run takes about 10 ms, 2 ms of it the bridge's quiet time after the power-up
 # and the core reset

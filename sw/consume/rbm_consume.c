@@ -985,7 +985,8 @@ int main(int argc, char **argv)
         }
 
         /* a resync by anyone calls for a rewrite of the returns */
-        if (library_resyncs(&consumer) != consumer.resyncs_seen) {
+        int resynced = library_resyncs(&consumer) != consumer.resyncs_seen;
+        if (resynced) {
             result = recover(&consumer);
             if (result != RBM_OK) {
                 consumer.failed = 1;
@@ -993,9 +994,10 @@ int main(int argc, char **argv)
             }
         }
 
-        /* after a core reset, idle time counts from the next completion */
+        /* Restart the idle time after a core reset or a resync, because a
+           resync alone can take 12 ms of transport time without a poll. */
         now_ns = now(&consumer);
-        if (consumer.totals.core_resets != resets_before)
+        if (consumer.totals.core_resets != resets_before || resynced)
             last_completion_ns = -1;
         else if (consumer.totals.completions != before)
             last_completion_ns = now_ns;
