@@ -47,15 +47,15 @@ capture, the reclaim, the SDRAM arbiter and the emulators meet. Router1
 routes every seed of the release with the port regions alone, where router2
 left two of them unrouted. The run records
 ``runs/2026-12-21-congestion``, ``runs/2026-12-21-floorplan``,
-``runs/2026-12-21-port-regions``, ``runs/2026-12-22-release-1.0`` and
-``runs/2026-12-22-release-1.1`` give
+``runs/2026-12-21-port-regions``, ``runs/2026-12-22-release-1.0``,
+``runs/2026-12-22-release-1.1`` and ``runs/2026-12-22-release-1.2`` give
 the figures.
 
 Placement
 ---------
 
 The table gives the box that holds the middle 90% of each unit's logic cells
-on the committed seed 1 of release 1.1 (1a2c60a), as
+on the committed seed 1 of release 1.2 (495d255), as
 ``tools/floorplan_report.py`` reads it from the routed netlist. Logic cells are attributed by their names,
 which synthesis takes from a net of the unit, so a few cells at unit
 boundaries are counted with a neighbour.
