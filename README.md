@@ -100,48 +100,58 @@ A stage reruns only when the content of its inputs changes. The build folder
 
 ## Status
 
-This is release 1.1, made from commit 1a2c60a, which adds the
-per-connection high-water counters to release 1.0 (7b8eb4b).
+This is release 1.2, made from commit 495d255, which adds to release 1.1
+(1a2c60a) the bridge's time-out, discard and register group, the host
+software with its co-simulator `rbm-sim`, and the block hand-off.
 `make -k -j8 release` was run from a clean clone of that commit with an
-empty build folder and an empty HOME, from 16:13 to 16:37 UTC on 2026-12-22,
-and every figure below comes from that run unless a row names another
-(`runs/2026-12-22-release-1.1`).
-Every seed routes, and after the flow's hold repair every seed meets every
-clock, hold and every crossing check. Two points stay open:
-the whole block misses its out-of-context target (known issue 3),
-and hold rests on an assumed skew allowance (known issue 1). The run records
-in `runs/` give commands and report excerpts.
+empty build folder and an empty HOME, from 21:59 UTC on 2026-12-22, and
+every figure below comes from that run unless a row names another
+(`runs/2026-12-22-release-1.2`). Every seed routes, and after the flow's
+hold repair every seed meets every clock, hold and every crossing check.
+Three stages of that run failed. The whole block misses its out-of-context
+target (known issue 3). One of the 29 planted-fault runs of the recovery
+co-simulation failed on a check other than its own, because `rbm-consume`
+stopped on idle during a resync, which commit 7677435 fixes.
+The trace scenario failed in the coverage build on two faults of its
+testbench, which commit 3fd473b fixes. Hold rests on an assumed skew allowance (known issue 1).
+The run records in `runs/` give commands and report excerpts.
 
 | Requirement | State | Evidence |
 |---|---|---|
 | Full size: 4,096 connections, 32,768 buffers, 8 banks, 4 engines, both ports | met | the RTL and every test run at full size |
 | No FPGA primitive in the block; generic and FPGA cells behave the same cycle for cycle | met | `make top-compare`, `make unit` (cells) |
-| Accounting: no ID granted twice, bad returns rejected and counted, free plus in flight equal to the pool, every credit back after traffic | met in simulation | `make soak-release`: 20,000,003 segments over four seeds with high-water reads, read-and-clears and clears, 16.3 million grants, 78 RETRY, 907,515 bad returns rejected and counted by reason (150,255 malformed, 725,861 not granted, 31,399 stale), no check failed; `make soak` in CI; the top-level scenarios |
-| Both ports at line rate, host reads at 60 MB/s | met in simulation | `make rates`: 1,487,937 and 1,488,240 segments/s at 64 bytes and 81,267 and 81,282 at 1,518 bytes on 64 connections; 1,487,948 and 1,488,244 at 64 bytes on all 4,096 connections with the window sum at 28,672 and all 32,768 buffers granted; host reads 57.9 to 58.8 MB/s; SDRAM busy 57.1% to 63.2% |
+| Accounting: no ID granted twice, bad returns rejected and counted, free plus in flight equal to the pool, every credit back after traffic | met in simulation | `make soak-release`: 20,000,004 segments over four seeds with high-water reads, read-and-clears, clears and walk steps steered beside grants and returns, 16,464,504 grants, 75 RETRY, 978,667 bad returns rejected and counted by reason (164,743 malformed, 780,458 not granted, 33,466 stale), no check failed; `make soak` in CI; the top-level scenarios; the co-simulations over the bridge |
+| Both ports at line rate, host reads at 60 MB/s | met in simulation | `make rates`: 1,487,961 and 1,488,243 segments/s at 64 bytes and 81,267 and 81,282 at 1,518 bytes on 64 connections; 1,487,948 and 1,488,244 at 64 bytes on all 4,096 connections with the window sum at 28,672 and all 32,768 buffers granted; host reads 57.9 and 58.7 MB/s; SDRAM busy 57.1% to 63.1%; `cosim-release`: bridge host reads 59.50 MB/s in simulated time |
 | Port down ends the port's messages within 1 ms while the other port runs | met in simulation | `top-port_down`, run in the coverage stage |
 | Each domain reset alone, with an access in the first cycle after it; a mem reset keeps the SDRAM in its limits | met in simulation | `top-resets`, run in the coverage stage, with the SDRAM model flagging tRAS maximum and the refresh interval and judging that every mem reset closes its rows; `memory-test` in CI, which also holds one mem reset per seed for 150 us |
-| Trace capture, host bridge and MDIO at the top level | met in simulation | `top-trace` (every trigger select, every uploaded entry against a replay of the events) and `top-bridge`, run in the coverage stage |
-| The block does not depend on RAM contents at power-up | met in simulation | `top-random-ram` in CI: the smoke scenario with every generic RAM starting from random contents |
-| Protocol model-checked | met at the sizes in `doc/models.rst` | `make model`: seven runs, 112,208 to 957,784 states; `pipeline-engine`, with the high-water marks, 906,924 states in 104 s, the others under a minute |
+| Trace capture, host bridge and MDIO at the top level | met in simulation | `top-trace` (every trigger select, every uploaded entry against a replay of the events) and `top-bridge`, run in the coverage stage; `top-bridge_recovery` in CI: the time-out, the discard after usb and pin resets with words streaming, a long read with the host paused, undefined opcodes and the bridge registers, 35 checks each seen to fail |
+| The block does not depend on RAM contents or flip-flop values at power-up | met in simulation | `top-random-ram` in CI: the smoke scenario with every generic RAM starting from random contents; `top-random-reset` in CI: every flip-flop from a random value on four seeds, 30 of 30 seeds passed outside CI (known issue 15); `make handoff`: no flip-flop of the block without reset |
+| Protocol model-checked | met at the sizes in `doc/models.rst` | `make model`: seven runs, 112,208 to 957,784 states; `pipeline-engine`, with the high-water marks, 906,924 states in 135 s, the others under a minute |
 | Every pin on a legal site, bank and I/O standard | met | `make pins`, `make pack` |
-| Synthesis fits the device | met | 32,432 LUT4, 4,849 carry cells, 23,712 flip-flops, 143 DP16KD of 208, no multiplier |
-| Line coverage of the RTL at least 90% | met | `make coverage`: 1,782 of 1,866 lines, 95.5%, over smoke, resets, port_down, credit, stale, trace, bridge and high_water, every scenario passing |
-| Netlist smoke run, its checks each seen to fail | met | `make netlist-smoke`: 109 ring entries matched to what the senders sent; 14 of 14 planted faults caught |
+| Synthesis fits the device | met | 32,566 LUT4, 4,937 carry cells, 23,916 flip-flops, 143 DP16KD of 208, no multiplier |
+| Line coverage of the RTL at least 90% | met, one scenario failing in the release | `make coverage`: 1,801 of 1,885 lines, 95.5%, over smoke, resets, port_down, credit, stale, trace, bridge, high_water and bridge_recovery; trace failed on two testbench faults fixed in 3fd473b, on whose work tree every scenario passed with 95.8% |
+| Netlist smoke run, its checks each seen to fail | met | `make netlist-smoke`: 108 ring entries, 107 payloads matched to what the senders sent and 1 abort; 14 of 14 planted faults caught |
 | No unknown control output after reset (four-state) | met | `make four-state`: 9,999 samples, none unknown |
-| Planted faults caught | met | `make mutants` in CI: 6 of 6 on 1a2c60a (three rows drawn into the high-water logic) |
-| Every check of the unit tests and memory-test seen to fail | met | `make checks`: all 265 unit-test checks fail with their expected value flipped; 29 of 29 planted memory-subsystem faults caught |
-| Every clock met on the committed seed and one other, all four reported | met | `make pnr` and `make timing`: all four seeds routed by router1 and met every clock; core 53.85, 56.87, 58.04 and 54.29 MHz, mem 146.24, 142.67, 144.01 and 128.65 MHz, receive 174.40 to 206.27 MHz, usb 124.16 to 143.49 MHz |
-| Hold | met under the assumed allowance | `tools/check_hold.py` on nextpnr's SDF with the assumed 0.4 ns allowance between tiles: after routing, seed 1 missed at 2 block RAM address inputs (worst -0.037 ns); the flow's repair lengthened both arcs, and every seed then meets hold at all 73,286 endpoints (worst slack 0.028 ns) with its clock figures unchanged; `make hold-cases` in CI (known issue 1) |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met | the crossing check of every seed: 101 checks within their bounds, 40 listed instances found; `make crossings` sees it fail on planted faults |
+| Planted faults caught | met | `make mutants` in CI: 8 of 8 on 1caf3fe (two rows drawn into the bridge's new lines) |
+| Every check of the unit tests and memory-test seen to fail | met | `make checks`: all 274 unit-test checks fail with their expected value flipped; 29 of 29 planted memory-subsystem faults caught |
+| Every clock met on the committed seed and one other, all four reported | met | `make pnr` and `make timing`: all four seeds routed by router1 and met every clock; core 58.24, 52.89, 52.65 and 54.82 MHz, mem 137.57, 140.88, 150.69 and 161.32 MHz, receive 181.06 to 202.96 MHz, usb 127.29 to 139.92 MHz |
+| Hold | met under the assumed allowance | `tools/check_hold.py` on nextpnr's SDF with the assumed 0.4 ns allowance between tiles: after routing, every seed missed at one or two block RAM inputs (worst -0.172 ns); the flow's repair lengthened every such arc, and every seed then meets hold at all 73,877 endpoints (worst slack 0.028 ns) with its clock figures unchanged; `make hold-cases` in CI (known issue 1) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met | the crossing check of every seed: 102 checks within their bounds, 41 listed instances found, the bridge's `RXF_N` synchronizer among them; `make crossings` sees it fail on planted faults |
 | Bitstream packs | met | `make bitstream`: `ecppack --compress` of the committed seed 1 |
 | Floorplan | given | `constraints/floorplan.py` (port regions), `doc/floorplan.rst` with the placement of the committed seed 1, `runs/2026-12-21-port-regions` |
-| Each unit a third faster than its clock out of context | partly | `make ooc`: engine 85.80 MHz against 80, bank 82.60, fabric 74.01, port 186.81 and 205.76 MHz receive, 203.96 and 212.63 transmit, emulator 89.96 and 93.79, bridge 142.45 and 147.28 (usb), trace 97.75 and 97.07, SDRAM subsystem 168.92 to 193.80 MHz over four seeds meet; the whole block (49.48 and 50.97 MHz, best 60.68 on an earlier commit) misses (known issue 3) |
-| Per-connection high-water counters, engines grown by less than a tenth, engine at 80 MHz alone | met | `H` and the below bit in the records' spare bits, `CONN_STATE4`, read-and-clear and the clear of every connection; `make units`: engines +7.3% LUT4, +8.1% CCU2C, +6.5% flip-flops, 0% DP16KD against release 1.0; engine alone 85.80 MHz (seed 1), 83.02 to 86.73 MHz on seeds 1 to 4 of the same RTL (`runs/2026-12-22-high-water`); checked by `unit-engine`, `soak`, `top-high_water` and `make model` (known issue 2) |
+| Bridge recovery: time-out, discard, undefined opcode, bridge registers | met in simulation | `top-bridge_recovery` in CI; `sw-registers` reads every listed and unlisted address through the bridge and fails on a planted wrong address; `make units`: host bridge and register bus 3,201 LUT4, 617 CCU2C, 2,121 flip-flops (4,435 LUT4 equivalents against the estimate of 2,500, known issue 17) |
+| Host software: library, `rbmctl`, `rbm-consume`, `rbm-send`, `rbm-sim` | met against `rbm-sim`; hardware transports untested | `make sw` in CI: the library's 28 test cases against a scripted transport, 162 checks each failing when flipped, and the programs' own tests; `doc/host_software.rst` (known issues 12 and 13) |
+| Co-simulation at full size | met in simulation | `make cosim` in CI: `cosim-smoke` (4,096 connections, both ports, accounting, counters, high-water bounds, trace and payload sample, 44 checks) and its negative runs; `cosim-recovery` in the release, 75 checks; `cosim-recovery-negative` 28 of 29 in the release (see above); `cosim-release`: 59.50 MB/s host reads, 494,760 completions and returns a second in simulated time |
+| Block hand-off | given | `doc/handoff.rst`, `constraints/rbm_block.sdc`, `make handoff` in CI and in the release |
+| Each unit a third faster than its clock out of context | partly | `make ooc`: engine 85.80 MHz against 80, bank 82.60, fabric 74.01, port 190.33 and 185.56 MHz receive, 219.49 and 210.17 transmit, emulator 89.96 and 93.79, bridge 83.10 and 87.47 (core) and 144.01 and 143.97 (usb), trace 97.75 and 97.07, SDRAM subsystem 168.92 to 193.80 MHz over four seeds meet; the whole block (49.48 and 50.97 MHz, best 60.68 on an earlier commit) misses (known issue 3) |
+| Per-connection high-water counters, engines grown by less than a tenth, engine at 80 MHz alone | met | `H` and the below bit in the records' spare bits, `CONN_STATE4`, read-and-clear and the clear of every connection; `make units`: engines +7.4% LUT4, +8.1% CCU2C, +6.5% flip-flops, 0% DP16KD against release 1.0; engine alone 85.80 MHz (seed 1), 83.02 to 86.73 MHz on seeds 1 to 4 of the same RTL (`runs/2026-12-22-high-water`); checked by `unit-engine` (with a core reset mid-walk and a clear during the rebuild), `soak`, `top-high_water` and `make model` (known issue 2) |
 
-The CI set, with the high-water scenario, its negative runs and the RAM order check, passed from a clean clone of commit 1a2c60a with an empty HOME in 11.4 minutes while a release run loaded the same machine. It had passed from a clean clone of commit 7b8eb4b with an empty HOME in
-16.3 minutes, three stages at a time, while the release run loaded the same
-machine, and again on 126d2f4, which changes only the hold repair's handling
-of an endpoint it cannot read, in 14.9 minutes.
+The CI set passed from a clean clone of commit 1caf3fe, whose design and
+tests are those of release 1.2, with an empty HOME in 47 minutes, three
+stages at a time, on a machine loaded with other runs. Most of that time
+went to the planted faults, run one after another, of which the two in the
+bridge each need a top-level testbench build. Commit 495d255 runs them four
+at a time.
 
 ## Known issues
 
@@ -263,3 +273,11 @@ of an endpoint it cannot read, in 14.9 minutes.
     the core reset and starts new ones after it, and it finds the reset in
     `rbm-consume`'s entry log as the first ring slot logged twice, because
     the log has no line at the reset.
+17. **The host bridge and register bus is over its estimate.** The
+    per-unit synthesis gives it 4,435 LUT4 equivalents against the
+    estimate of 2,500 (3,889 at release 1.0). The unit holds the register
+    decode and read multiplexers of the whole shell as well as the bridge.
+    It grew by 546 since release 1.0, about 360 of them in the bridge's
+    time-out, discard and registers (the bridge synthesized alone before
+    and after them). The design was neither padded nor cut to match the
+    estimate.
