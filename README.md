@@ -146,7 +146,10 @@ The run records in `runs/` give commands and report excerpts.
 | Each unit a third faster than its clock out of context | partly | `make ooc`: engine 85.80 MHz against 80, bank 82.60, fabric 74.01, port 190.33 and 185.56 MHz receive, 219.49 and 210.17 transmit, emulator 89.96 and 93.79, bridge 83.10 and 87.47 (core) and 144.01 and 143.97 (usb), trace 97.75 and 97.07, SDRAM subsystem 168.92 to 193.80 MHz over four seeds meet; the whole block (49.48 and 50.97 MHz, best 60.68 on an earlier commit) misses (known issue 3) |
 | Per-connection high-water counters, engines grown by less than a tenth, engine at 80 MHz alone | met | `H` and the below bit in the records' spare bits, `CONN_STATE4`, read-and-clear and the clear of every connection; `make units`: engines +7.4% LUT4, +8.1% CCU2C, +6.5% flip-flops, 0% DP16KD against release 1.0; engine alone 85.80 MHz (seed 1), 83.02 to 86.73 MHz on seeds 1 to 4 of the same RTL (`runs/2026-12-22-high-water`); checked by `unit-engine` (with a core reset mid-walk and a clear during the rebuild), `soak`, `top-high_water` and `make model` (known issue 2) |
 
-The CI set passed from a clean clone of commit 1caf3fe, whose design and
+The CI set passed from a clean clone of commit 83b6b14, which holds the
+fixes named above, with an empty HOME in 33.4 minutes, three stages at a
+time, while the end of the release run loaded the same machine (known issue
+18). It had passed from a clean clone of commit 1caf3fe, whose design and
 tests are those of release 1.2, with an empty HOME in 47 minutes, three
 stages at a time, on a machine loaded with other runs. Most of that time
 went to the planted faults, run one after another, of which the two in the
@@ -281,3 +284,7 @@ at a time.
     time-out, discard and registers (the bridge synthesized alone before
     and after them). The design was neither padded nor cut to match the
     estimate.
+18. **CI takes longer than twenty minutes.** It took 33.4 minutes on
+    83b6b14 beside a release run. The planted bridge faults, the random
+    power-up run and the co-simulation each need a top-level build of their
+    own, and the co-simulation's negative runs take about four minutes.
