@@ -186,6 +186,19 @@ static long sim_send(void *context, const uint32_t *words, size_t count)
     return (long)count;
 }
 
+/* Wait for more input until the deadline. Past it, take once more what the
+   socket already holds, then return 1 for nothing more. */
+static int sim_wait_more(struct sim_context *sim, uint64_t deadline_ns, bool *looked,
+                         uint64_t *silent_since)
+{
+    if (sim_now(sim) < deadline_ns)
+        return sim_wait(sim, deadline_ns, silent_since);
+    if (*looked)
+        return 1;
+    *looked = true;
+    return stream_wait(&sim->stream, 0, sim->base.text);
+}
+
 static long sim_receive(void *context, uint32_t *words, size_t capacity, uint64_t deadline_ns)
 {
     struct sim_context *sim = context;
@@ -206,19 +219,9 @@ static long sim_receive(void *context, uint32_t *words, size_t capacity, uint64_
             return (long)count;
         }
 
-        /* past the deadline, still take what the socket already holds */
-        if (sim_now(sim) >= deadline_ns) {
-            if (looked)
-                return 0;
-            looked = true;
-            result = stream_wait(&sim->stream, 0, sim->base.text);
-            if (result != RBM_OK)
-                return result;
-            continue;
-        }
-        result = sim_wait(sim, deadline_ns, &silent_since);
+        result = sim_wait_more(sim, deadline_ns, &looked, &silent_since);
         if (result != RBM_OK)
-            return result;
+            return result > 0 ? 0 : result;
     }
 }
 
@@ -316,18 +319,9 @@ static long sim_port_receive(void *context, void *frame, size_t capacity, uint64
             sim->frame_held = false;
             return (long)length;
         }
-        if (sim_now(sim) >= deadline_ns) {
-            if (looked)
-                return 0;
-            looked = true;
-            result = stream_wait(&sim->stream, 0, sim->base.text);
-            if (result != RBM_OK)
-                return result;
-            continue;
-        }
-        result = sim_wait(sim, deadline_ns, &silent_since);
+        result = sim_wait_more(sim, deadline_ns, &looked, &silent_since);
         if (result != RBM_OK)
-            return result;
+            return result > 0 ? 0 : result;
     }
 }
 

@@ -2,20 +2,9 @@
 #include <stdio.h>
 #include <string.h>
 
+#include "apps_check.h"
 #include "consumer.h"
 #include "frame.h"
-
-static int failures;
-static int checks;
-
-#define CHECK(condition)                                                                   \
-    do {                                                                                   \
-        checks++;                                                                          \
-        if (!(condition)) {                                                                \
-            failures++;                                                                    \
-            printf("  FAIL %s:%d: %s\n", __FILE__, __LINE__, #condition);                  \
-        }                                                                                  \
-    } while (0)
 
 static struct consumer_book book;
 

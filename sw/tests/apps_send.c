@@ -2,20 +2,9 @@
 #include <stdio.h>
 #include <string.h>
 
+#include "apps_check.h"
 #include "frame.h"
 #include "sender.h"
-
-static int failures;
-static int checks;
-
-#define CHECK(condition)                                                                   \
-    do {                                                                                   \
-        checks++;                                                                          \
-        if (!(condition)) {                                                                \
-            failures++;                                                                    \
-            printf("  FAIL %s:%d: %s\n", __FILE__, __LINE__, #condition);                  \
-        }                                                                                  \
-    } while (0)
 
 /* a sender that never idles fails here rather than hanging the test */
 #define STEPS_MAXIMUM 100000
