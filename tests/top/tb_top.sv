@@ -1275,31 +1275,46 @@ module tb_top;
   `include "scenario_bridge_recovery.svh"
 
   string scenario_name = "smoke";
+  bit scenario_armed;
+
+  // The scenario named by +scenario=, after the other plusargs are read
+  function automatic bit scenario_is(string name);
+    return scenario_armed && scenario_name == name;
+  endfunction
 
   initial begin
     if (!$value$plusargs("scenario=%s", scenario_name)) scenario_name = "smoke";
     if ($value$plusargs("check_limit=%d", check_limit)) ;
     $display("scenario %s", scenario_name);
     case (scenario_name)
-      "smoke": scenario_smoke();
-      "resets": scenario_resets();
-      "port_down": scenario_port_down();
-      "credit": scenario_credit();
-      "stale": scenario_stale();
-      "rate": scenario_rate();
+      "smoke", "resets", "port_down", "credit", "stale", "rate", "full_rate", "high_water",
+      "bridge_recovery": ;
 `ifdef LONG_SCENARIOS
-      "trace": scenario_trace();
-      "bridge": scenario_bridge();
+      "trace", "bridge": ;
 `endif
-      "full_rate": scenario_full_rate();
-      "high_water": scenario_high_water();
-      "bridge_recovery": scenario_bridge_recovery();
       default: begin
         $display("FAIL: scenario %s is not written", scenario_name);
         $fatal(1, "FAIL");
       end
     endcase
+    scenario_armed = 1;
   end
+
+  // One process per scenario, so that each compiles to a function of its own instead of
+  // one function holding every scenario, which took the C++ compiler about ten minutes.
+  initial begin wait (scenario_armed); if (scenario_is("smoke")) scenario_smoke(); end
+  initial begin wait (scenario_armed); if (scenario_is("resets")) scenario_resets(); end
+  initial begin wait (scenario_armed); if (scenario_is("port_down")) scenario_port_down(); end
+  initial begin wait (scenario_armed); if (scenario_is("credit")) scenario_credit(); end
+  initial begin wait (scenario_armed); if (scenario_is("stale")) scenario_stale(); end
+  initial begin wait (scenario_armed); if (scenario_is("rate")) scenario_rate(); end
+`ifdef LONG_SCENARIOS
+  initial begin wait (scenario_armed); if (scenario_is("trace")) scenario_trace(); end
+  initial begin wait (scenario_armed); if (scenario_is("bridge")) scenario_bridge(); end
+`endif
+  initial begin wait (scenario_armed); if (scenario_is("full_rate")) scenario_full_rate(); end
+  initial begin wait (scenario_armed); if (scenario_is("high_water")) scenario_high_water(); end
+  initial begin wait (scenario_armed); if (scenario_is("bridge_recovery")) scenario_bridge_recovery(); end
 
   // Let the SDRAM model judge the PRECHARGE ALL of every mem reset. A pin reset is left out,
   // because it runs the controller's power-up sequence again instead of closing the banks.
