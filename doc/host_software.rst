@@ -351,7 +351,10 @@ first, last, status, the check (``ok``, a check name, ``payload_bad``, or
 ``dropped_unchecked`` for a handle dropped at a core reset before its payload
 read) and the payload's connection, message, segment and sequence, or four
 ``-`` when the payload was not checked. Checked entries are logged when their
-payload read completes, so the ring index gives the order.
+payload read completes, so the ring index gives the order. A line
+``# core reset`` with the time since the start of the run is written when a
+core reset is found, after the lines of the handles that it dropped, so every
+entry below it was read after the reset.
 
 rbm-send
 --------
@@ -438,9 +441,13 @@ command of the simulator just before that segment, so a run can check that
 the sync brings the credit back. It works with ``sim:`` only.
 
 After a core reset, every connection of the block starts again at
-``E = L = 0``. Send ``SIGUSR1`` to ``rbm-send`` after the reset and before you
-configure the connections again. It then forgets every limit and starts every
-connection from sequence 0 with the next message number. A limit behind the
+``E = L = 0``. Send ``SIGUSR2`` to ``rbm-send`` before the reset. It then sends
+no frame, neither data nor sync, and goes on reading credit frames, which it
+counts and drops without changing any limit, so that no limit from before the
+reset is left unread. Send ``SIGUSR1`` once the block is ready again and before
+you configure the connections again. It then ends the pause, forgets every
+limit and starts every connection from sequence 0 with the next message
+number. A second ``SIGUSR2`` during a pause changes nothing. A limit behind the
 next sequence number (more than 28,672 ahead of it modulo 2^16) can only follow
 a core reset, so ``rbm-send`` also restarts a connection that receives one.
 That catches only part of the cases, because a window equal to the old limit
@@ -471,6 +478,8 @@ Key                           Meaning
 ``limits_unchanged``,         behind it
 ``limits_behind``
 ``restarts``                  connections started again from sequence 0
+``pauses``,                   pauses begun, and credit pairs dropped during them
+``credit_pairs_paused``
 ``bad_frames``,               frames from the port that failed the credit frame
 ``unexpected_frames``         checks, and frames of another type
 ``drain``                     ``off``, ``done``, ``timed_out``, ``interrupted`` or
@@ -481,8 +490,9 @@ Key                           Meaning
 The exit status is 1 after a bad or unexpected frame, a transport error or a
 drain that did not finish, and 2 for a bad option. Each line of ``--log``
 holds the connection, message, segment, sequence number, payload length,
-first, last and whether the PHY dropped it. A line ``# restart`` marks a
-restart. Together with the log of ``rbm-consume`` run with
+first, last and whether the PHY dropped it. A line ``# pause`` marks the
+start of a pause and a line ``# restart`` a restart, each with the time since
+the start of the run. Together with the log of ``rbm-consume`` run with
 ``--check-payload 1``, it lets a checker match every completion to the segment
 that made it.
 
@@ -592,18 +602,21 @@ Target                       Run
                              60 MB/s cap
 ===========================  ====================================================
 
-In the core-reset phase of ``cosim-recovery`` the senders stop before the
-reset and new senders start from sequence 0 after it, because the block's
-``E`` and ``L`` are cleared. Before the reset ``SEG_GRANTED`` must equal the
-segments of the stopped senders, so nothing is in the ports when the records
-are cleared. ``rbm-consume`` holds every handle for 2 ms, finds the reset in
+In the core-reset phase of ``cosim-recovery`` one sender per port runs across
+the reset. It is paused before the reset and restarted from sequence 0 after
+the block is ready, and before the connections are configured again, because
+the block's ``E`` and ``L`` are cleared. Before the reset ``SEG_GRANTED`` must
+equal the segments that the senders logged ahead of their ``# pause`` lines,
+so nothing is in the ports when the records are cleared. No segment may be
+logged between a ``# pause`` and the ``# restart`` after it. ``rbm-consume`` holds every handle for 2 ms, finds the reset in
 ``BRIDGE_CORE_RESETS`` and sets up its rings again. After the reset every count
 starts from zero. Every loss counter must then stay at zero, and ``SEG_GRANTED``,
 ``COMPLETIONS`` and ``RETURN_ACCEPTED`` must equal the new senders' segments and
 the entries that ``rbm-consume`` read after the reset (only status 0 and 3
-entries are returned) plus the emulators' counts. The entries after the reset
-are those from the first ring index logged a second time, and they must use
-ring indexes 0 upward, each once.
+entries are returned) plus the emulators' counts. The segments after the reset
+are those below each sender's ``# restart`` line, and the entries after it
+those below the one ``# core reset`` line of ``rbm-consume``'s log. Those
+entries must use ring indexes 0 upward, each once.
 
 Errors and recovery
 -------------------
