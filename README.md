@@ -91,7 +91,7 @@ tool that is missing and the package that brings it.
 
 The other top-level scenarios run with `make -f flow/top.mk top-<name>`:
 `resets`, `port_down`, `credit`, `stale`, `trace` and `bridge` (the last two
-have a testbench build of their own, which takes about ten minutes to
+have a testbench build of their own, which takes about seven minutes to
 compile). `make -f flow/crossings.mk crossings hold SEED_DIR=build/device/seed1`
 checks one seed's crossings and hold.
 
@@ -100,20 +100,19 @@ A stage reruns only when the content of its inputs changes. The build folder
 
 ## Status
 
-This is release 1.2, made from commit 495d255, which adds to release 1.1
+This is release 1.2, made from commit d887e3a, which adds to release 1.1
 (1a2c60a) the bridge's time-out, discard and register group, the host
 software with its co-simulator `rbm-sim`, and the block hand-off.
 `make -k -j8 release` was run from a clean clone of that commit with an
-empty build folder and an empty HOME, from 21:59 UTC on 2026-12-22, and
+empty build folder and an empty HOME, from 00:17 UTC on 2026-12-23, and
 every figure below comes from that run unless a row names another
-(`runs/2026-12-22-release-1.2`). Every seed routes, and after the flow's
+(`runs/2026-12-23-release-1.2`). Every seed routes, and after the flow's
 hold repair every seed meets every clock, hold and every crossing check.
-Three stages of that run failed. The whole block misses its out-of-context
-target (known issue 3). One of the 29 planted-fault runs of the recovery
-co-simulation failed on a check other than its own, because `rbm-consume`
-stopped on idle during a resync, which commit 7677435 fixes.
-The trace scenario failed in the coverage build on two faults of its
-testbench, which commit 3fd473b fixes. Hold rests on an assumed skew allowance (known issue 1).
+One stage failed: the whole block misses its out-of-context target (known
+issue 3). Hold rests on an assumed skew allowance (known issue 1). A first
+run of release 1.2 on commit 495d255 routed to the same bitstream byte for
+byte but failed two more stages on faults of a testbench and of
+`rbm-consume` that are fixed in this commit (`runs/2026-12-22-release-1.2`).
 The run records in `runs/` give commands and report excerpts.
 
 | Requirement | State | Evidence |
@@ -121,15 +120,15 @@ The run records in `runs/` give commands and report excerpts.
 | Full size: 4,096 connections, 32,768 buffers, 8 banks, 4 engines, both ports | met | the RTL and every test run at full size |
 | No FPGA primitive in the block; generic and FPGA cells behave the same cycle for cycle | met | `make top-compare`, `make unit` (cells) |
 | Accounting: no ID granted twice, bad returns rejected and counted, free plus in flight equal to the pool, every credit back after traffic | met in simulation | `make soak-release`: 20,000,004 segments over four seeds with high-water reads, read-and-clears, clears and walk steps steered beside grants and returns, 16,464,504 grants, 75 RETRY, 978,667 bad returns rejected and counted by reason (164,743 malformed, 780,458 not granted, 33,466 stale), no check failed; `make soak` in CI; the top-level scenarios; the co-simulations over the bridge |
-| Both ports at line rate, host reads at 60 MB/s | met in simulation | `make rates`: 1,487,961 and 1,488,243 segments/s at 64 bytes and 81,267 and 81,282 at 1,518 bytes on 64 connections; 1,487,948 and 1,488,244 at 64 bytes on all 4,096 connections with the window sum at 28,672 and all 32,768 buffers granted; host reads 57.9 and 58.7 MB/s; SDRAM busy 57.1% to 63.1%; `cosim-release`: bridge host reads 59.50 MB/s in simulated time |
+| Both ports at line rate, host reads at 60 MB/s | met in simulation | `make rates`: 1,487,961 and 1,488,243 segments/s at 64 bytes and 81,267 and 81,282 at 1,518 bytes on 64 connections; 1,487,948 and 1,488,244 at 64 bytes on all 4,096 connections with the window sum at 28,672 and all 32,768 buffers granted; host reads 57.9 and 58.7 MB/s; SDRAM busy 57.1% to 63.1%; `cosim-release`: bridge host reads 59.53 MB/s in simulated time |
 | Port down ends the port's messages within 1 ms while the other port runs | met in simulation | `top-port_down`, run in the coverage stage |
 | Each domain reset alone, with an access in the first cycle after it; a mem reset keeps the SDRAM in its limits | met in simulation | `top-resets`, run in the coverage stage, with the SDRAM model flagging tRAS maximum and the refresh interval and judging that every mem reset closes its rows; `memory-test` in CI, which also holds one mem reset per seed for 150 us |
 | Trace capture, host bridge and MDIO at the top level | met in simulation | `top-trace` (every trigger select, every uploaded entry against a replay of the events) and `top-bridge`, run in the coverage stage; `top-bridge_recovery` in CI: the time-out, the discard after usb and pin resets with words streaming, a long read with the host paused, undefined opcodes and the bridge registers, 35 checks each seen to fail |
 | The block does not depend on RAM contents or flip-flop values at power-up | met in simulation | `top-random-ram` in CI: the smoke scenario with every generic RAM starting from random contents; `top-random-reset` in CI: every flip-flop from a random value on four seeds, 30 of 30 seeds passed outside CI (known issue 15); `make handoff`: no flip-flop of the block without reset |
-| Protocol model-checked | met at the sizes in `doc/models.rst` | `make model`: seven runs, 112,208 to 957,784 states; `pipeline-engine`, with the high-water marks, 906,924 states in 135 s, the others under a minute |
+| Protocol model-checked | met at the sizes in `doc/models.rst` | `make model`: seven runs, 112,208 to 957,784 states; `pipeline-engine`, with the high-water marks, 906,924 states in 164 s, the others under a minute |
 | Every pin on a legal site, bank and I/O standard | met | `make pins`, `make pack` |
 | Synthesis fits the device | met | 32,566 LUT4, 4,937 carry cells, 23,916 flip-flops, 143 DP16KD of 208, no multiplier |
-| Line coverage of the RTL at least 90% | met, one scenario failing in the release | `make coverage`: 1,801 of 1,885 lines, 95.5%, over smoke, resets, port_down, credit, stale, trace, bridge, high_water and bridge_recovery; trace failed on two testbench faults fixed in 3fd473b, on whose work tree every scenario passed with 95.8% |
+| Line coverage of the RTL at least 90% | met | `make coverage`: 1,806 of 1,885 lines, 95.8%, over smoke, resets, port_down, credit, stale, trace, bridge, high_water and bridge_recovery, every scenario passing |
 | Netlist smoke run, its checks each seen to fail | met | `make netlist-smoke`: 108 ring entries, 107 payloads matched to what the senders sent and 1 abort; 14 of 14 planted faults caught |
 | No unknown control output after reset (four-state) | met | `make four-state`: 9,999 samples, none unknown |
 | Planted faults caught | met | `make mutants` in CI: 8 of 8 on 1caf3fe (two rows drawn into the bridge's new lines) |
@@ -141,7 +140,7 @@ The run records in `runs/` give commands and report excerpts.
 | Floorplan | given | `constraints/floorplan.py` (port regions), `doc/floorplan.rst` with the placement of the committed seed 1, `runs/2026-12-21-port-regions` |
 | Bridge recovery: time-out, discard, undefined opcode, bridge registers | met in simulation | `top-bridge_recovery` in CI; `sw-registers` reads every listed and unlisted address through the bridge and fails on a planted wrong address; `make units`: host bridge and register bus 3,201 LUT4, 617 CCU2C, 2,121 flip-flops (4,435 LUT4 equivalents against the estimate of 2,500, known issue 17) |
 | Host software: library, `rbmctl`, `rbm-consume`, `rbm-send`, `rbm-sim` | met against `rbm-sim`; hardware transports untested | `make sw` in CI: the library's 28 test cases against a scripted transport, 162 checks each failing when flipped, and the programs' own tests; `doc/host_software.rst` (known issues 12 and 13) |
-| Co-simulation at full size | met in simulation | `make cosim` in CI: `cosim-smoke` (4,096 connections, both ports, accounting, counters, high-water bounds, trace and payload sample, 44 checks) and its negative runs; `cosim-recovery` in the release, 75 checks; `cosim-recovery-negative` 28 of 29 in the release (see above); `cosim-release`: 59.50 MB/s host reads, 494,760 completions and returns a second in simulated time |
+| Co-simulation at full size | met in simulation | `make cosim` in CI: `cosim-smoke` (4,096 connections, both ports, accounting, counters, high-water bounds, trace and payload sample, 44 checks) and its negative runs; `cosim-recovery` in the release, 75 checks; `cosim-recovery-negative`, 29 of 29 planted faults caught by their own checks; `cosim-release`: 59.53 MB/s host reads, 491,579 completions and returns a second in simulated time |
 | Block hand-off | given | `doc/handoff.rst`, `constraints/rbm_block.sdc`, `make handoff` in CI and in the release |
 | Each unit a third faster than its clock out of context | partly | `make ooc`: engine 85.80 MHz against 80, bank 82.60, fabric 74.01, port 190.33 and 185.56 MHz receive, 219.49 and 210.17 transmit, emulator 89.96 and 93.79, bridge 83.10 and 87.47 (core) and 144.01 and 143.97 (usb), trace 97.75 and 97.07, SDRAM subsystem 168.92 to 193.80 MHz over four seeds meet; the whole block (49.48 and 50.97 MHz, best 60.68 on an earlier commit) misses (known issue 3) |
 | Per-connection high-water counters, engines grown by less than a tenth, engine at 80 MHz alone | met | `H` and the below bit in the records' spare bits, `CONN_STATE4`, read-and-clear and the clear of every connection; `make units`: engines +7.4% LUT4, +8.1% CCU2C, +6.5% flip-flops, 0% DP16KD against release 1.0; engine alone 85.80 MHz (seed 1), 83.02 to 86.73 MHz on seeds 1 to 4 of the same RTL (`runs/2026-12-22-high-water`); checked by `unit-engine` (with a core reset mid-walk and a clear during the rebuild), `soak`, `top-high_water` and `make model` (known issue 2) |
@@ -244,9 +243,11 @@ at a time.
     crowded, so a later netlist may need the placement spread there. A seed
     that reaches router1's 40-minute limit is reported as a failure with the
     router's last figures.
-11. **The trace and bridge scenarios take about ten minutes to compile** on
-    an idle machine, so they have a testbench build of their own and run in
-    the coverage stage, not in CI.
+11. **The trace and bridge scenarios take about seven minutes to compile**,
+    because the trace scenario is one process whose C++ the compiler takes
+    most of that time over, so they have a testbench build of their own and
+    run in the coverage stage, not in CI. The other scenarios each run in a
+    process of their own and compile in about two minutes.
 12. **The hardware transports were never run.** No board or FT601 exists
     here, so `dev:` and `raw:` are built and documented but untested, and
     the host software has run only against `rbm-sim`.
