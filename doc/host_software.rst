@@ -50,7 +50,8 @@ Target                 Result
                        ``bin/rbm-send`` and the test programs
 ``sw-test``            runs ``tests/rbm-lib-test`` and each ``tests/apps-*``,
                        then breaks each library check once with
-                       ``sw/tests/negative.sh``
+                       ``sw/tests/negative.sh``. Each ``apps-*`` program
+                       breaks each of its own checks once after it passes
 ``sw-registers``       compares the register list with the RTL decode, then
                        shows that a list with one wrong address fails
 =====================  ========================================================
@@ -447,9 +448,15 @@ counts and drops without changing any limit, so that no limit from before the
 reset is left unread. Send ``SIGUSR1`` once the block is ready again and before
 you configure the connections again. It then ends the pause, forgets every
 limit and starts every connection from sequence 0 with the next message
-number. A second ``SIGUSR2`` during a pause changes nothing. A limit behind the
-next sequence number (more than 28,672 ahead of it modulo 2^16) can only follow
-a core reset, so ``rbm-send`` also restarts a connection that receives one.
+number. A second ``SIGUSR2`` during a pause changes nothing. A message that is
+open when the pause begins is abandoned and never finished. A paused sender
+never ends its run for lack of work or credit. Only the first ``SIGINT`` or
+``SIGTERM``, or ``--duration`` running out, ends it, and with ``--drain`` such
+a run fails because the drain cannot finish. A drain under way when the pause
+begins gets its whole ``--drain-timeout`` again from ``SIGUSR1``. A limit
+behind the next sequence number (more than 28,672 ahead of it modulo 2^16) can
+only follow a core reset, so ``rbm-send`` also restarts a connection that
+receives one.
 That catches only part of the cases, because a window equal to the old limit
 looks like a repeated pair. ``SIGINT`` or ``SIGTERM`` stops new messages
 (draining follows with ``--drain``), and a second one ends the run.
@@ -608,12 +615,14 @@ the block is ready, and before the connections are configured again, because
 the block's ``E`` and ``L`` are cleared. Before the reset ``SEG_GRANTED`` must
 equal the segments that the senders logged ahead of their ``# pause`` lines,
 so nothing is in the ports when the records are cleared. No segment may be
-logged between a ``# pause`` and the ``# restart`` after it. ``rbm-consume`` holds every handle for 2 ms, finds the reset in
-``BRIDGE_CORE_RESETS`` and sets up its rings again. After the reset every count
-starts from zero. Every loss counter must then stay at zero, and ``SEG_GRANTED``,
-``COMPLETIONS`` and ``RETURN_ACCEPTED`` must equal the new senders' segments and
-the entries that ``rbm-consume`` read after the reset (only status 0 and 3
-entries are returned) plus the emulators' counts. The segments after the reset
+logged between a ``# pause`` and the ``# restart`` after it. ``rbm-consume``
+holds every handle for 5 ms, so that it still holds many when the reset comes,
+some time after the pause. It finds the reset in ``BRIDGE_CORE_RESETS`` and
+sets up its rings again. After the reset every count starts from zero. Every
+loss counter must then stay at zero, and ``SEG_GRANTED``, ``COMPLETIONS`` and
+``RETURN_ACCEPTED`` must equal the senders' segments and the entries that
+``rbm-consume`` read after the reset (only status 0 and 3 entries are
+returned) plus the emulators' counts. The segments after the reset
 are those below each sender's ``# restart`` line, and the entries after it
 those below the one ``# core reset`` line of ``rbm-consume``'s log. Those
 entries must use ring indexes 0 upward, each once.

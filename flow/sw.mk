@@ -16,7 +16,8 @@ sw-build:
 	$(SW_MAKE) lib rbmctl rbm-consume rbm-send tests
 	@echo "sw-build: librbm, rbmctl, rbm-consume, rbm-send and the library tests built"
 
-sw-test:
+# after the build, because both would otherwise write the library at once under -j
+sw-test: sw-build
 	$(SW_MAKE) check
 
 # The register list is probed through the bridge of the whole top level: every

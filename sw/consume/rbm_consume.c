@@ -104,6 +104,7 @@ struct consumer {
 
     uint32_t core_resets;
     uint64_t resyncs_seen;
+    int64_t start_ns;
     FILE *log;
     struct totals totals;
     int failed;
@@ -424,6 +425,11 @@ static int restart_after_reset(struct consumer *consumer, uint32_t count)
     consumer->totals.core_resets += (uint32_t)(count - consumer->core_resets);
     consumer->core_resets = count;
     forget_everything(consumer);
+    if (consumer->log != NULL) {
+        fprintf(consumer->log, "# core reset at %" PRId64 " ns\n",
+                now(consumer) - consumer->start_ns);
+        fflush(consumer->log);
+    }
     result = setup_rings(consumer);
     if (result != RBM_OK)
         return result;
@@ -891,7 +897,6 @@ int main(int argc, char **argv)
     static struct consumer consumer;
     struct control control = {.listener = -1};
     struct sigaction action;
-    int64_t start_ns;
     int64_t progress_ns;
     int64_t last_completion_ns = -1;
     const char *stop_reason = "signal";
@@ -961,8 +966,8 @@ int main(int argc, char **argv)
         consumer.failed = 1;
         goto finish;
     }
-    start_ns = now(&consumer);
-    progress_ns = start_ns + consumer.options.progress_ns;
+    consumer.start_ns = now(&consumer);
+    progress_ns = consumer.start_ns + consumer.options.progress_ns;
 
     /* poll until told to stop */
     for (;;) {
@@ -1004,12 +1009,13 @@ int main(int argc, char **argv)
         if (now_ns >= progress_ns) {
             fprintf(stderr, "rbm-consume: %.3f ms, %" PRIu64 " completions, %" PRIu64
                     " returns, %" PRIu64 " held, %" PRIu64 " rejected\n",
-                    (double)(now_ns - start_ns) / 1e6, consumer.totals.completions,
+                    (double)(now_ns - consumer.start_ns) / 1e6, consumer.totals.completions,
                     consumer.totals.returns_written, consumer.held_tail - consumer.held_head,
                     consumer.totals.rejected);
             progress_ns = now_ns + consumer.options.progress_ns;
         }
-        if (consumer.options.duration_ns != 0 && now_ns - start_ns >= consumer.options.duration_ns) {
+        if (consumer.options.duration_ns != 0 &&
+            now_ns - consumer.start_ns >= consumer.options.duration_ns) {
             stop_reason = "duration";
             break;
         }
@@ -1045,7 +1051,7 @@ int main(int argc, char **argv)
     }
     if (consumer.totals.rejected != 0 || consumer.totals.payloads_bad != 0)
         consumer.failed = 1;
-    print_report(&consumer, now(&consumer) - start_ns);
+    print_report(&consumer, now(&consumer) - consumer.start_ns);
     goto close;
 
 finish:

@@ -32,6 +32,8 @@ struct options {
 
 static volatile sig_atomic_t stop_requested;
 static volatile sig_atomic_t restart_requested;
+static volatile sig_atomic_t pause_requested;
+static volatile sig_atomic_t pause_came_last;
 
 static void on_stop(int signal_number)
 {
@@ -44,6 +46,14 @@ static void on_restart(int signal_number)
 {
     (void)signal_number;
     restart_requested = 1;
+    pause_came_last = 0;
+}
+
+static void on_pause(int signal_number)
+{
+    (void)signal_number;
+    pause_requested = 1;
+    pause_came_last = 1;
 }
 
 static void usage(FILE *stream)
@@ -313,6 +323,25 @@ static void summarize(const struct sender *sender, struct credit_summary *summar
     }
 }
 
+static void begin_pause(struct sender *sender, FILE *log, int64_t elapsed_ns)
+{
+    unsigned abandoned = sender_open_messages(sender);
+
+    pause_requested = 0;
+    if (!sender_pause(sender)) {
+        fprintf(stderr, "rbm-send: already paused\n");
+        return;
+    }
+    fprintf(stderr, "rbm-send: paused, %u open messages abandoned, credit pairs dropped until "
+            "SIGUSR1\n", abandoned);
+
+    /* flush, so that a watcher of the log sees the pause at once */
+    if (log != NULL) {
+        fprintf(log, "# pause at %" PRId64 " ns\n", elapsed_ns);
+        fflush(log);
+    }
+}
+
 static void print_progress(const struct sender *sender, int64_t elapsed_ns)
 {
     struct credit_summary summary;
@@ -320,9 +349,10 @@ static void print_progress(const struct sender *sender, int64_t elapsed_ns)
     summarize(sender, &summary);
     fprintf(stderr,
             "rbm-send: %.3f ms, %" PRIu64 " segments, %" PRIu64 " syncs, %" PRIu64
-            " credit frames, %u of %u credited connections back\n",
+            " credit frames, %u of %u credited connections back%s\n",
             (double)elapsed_ns / 1e6, sender->totals.segments, sender->totals.syncs,
-            sender->totals.credit_frames, summary.back, summary.credited);
+            sender->totals.credit_frames, summary.back, summary.credited,
+            sender->paused ? ", paused" : "");
 }
 
 int main(int argc, char **argv)
@@ -384,6 +414,8 @@ int main(int argc, char **argv)
     sigaction(SIGTERM, &action, NULL);
     action.sa_handler = on_restart;
     sigaction(SIGUSR1, &action, NULL);
+    action.sa_handler = on_pause;
+    sigaction(SIGUSR2, &action, NULL);
 
     start_ns = (int64_t)rbm_port_now(port);
     next_frame_ns = start_ns;
@@ -400,23 +432,38 @@ int main(int argc, char **argv)
 
         now_ns = (int64_t)rbm_port_now(port);
 
-        /* act on signals and the clock */
+        /* act on signals and the clock, a pause and a restart in the order they came */
+        if (pause_requested && !pause_came_last)
+            begin_pause(&sender, log, now_ns - start_ns);
         if (restart_requested) {
             restart_requested = 0;
+            fprintf(stderr, "rbm-send: %severy connection restarts from sequence 0\n",
+                    sender.paused ? "pause ended, " : "");
+
+            /* a drain that a pause held up gets its whole time-out again */
+            if (draining && sender.paused)
+                drain_end_ns = now_ns + ms_to_ns(options.drain_timeout_ms);
             sender_restart(&sender);
-            fprintf(stderr, "rbm-send: every connection restarts from sequence 0\n");
-            if (log != NULL)
+            if (log != NULL) {
                 fprintf(log, "# restart at %" PRId64 " ns\n", now_ns - start_ns);
+                fflush(log);
+            }
         }
+        if (pause_requested)
+            begin_pause(&sender, log, now_ns - start_ns);
         if (stop_requested > stops_handled) {
             stops_handled = stop_requested;
-            if (sender.data_stopped) {
-                fprintf(stderr, "rbm-send: stopped\n");
+            if (sender.data_stopped || sender.paused) {
+                fprintf(stderr, "rbm-send: stopped%s\n", sender.paused ? " during a pause" : "");
                 interrupted = 1;
                 break;
             }
             fprintf(stderr, "rbm-send: stop requested, open messages end first\n");
             sender_stop_data(&sender);
+        }
+        if (now_ns >= data_end_ns && sender.paused) {
+            fprintf(stderr, "rbm-send: duration reached during a pause\n");
+            break;
         }
         if (now_ns >= data_end_ns && !sender.data_stopped)
             sender_stop_data(&sender);
@@ -467,9 +514,10 @@ int main(int argc, char **argv)
                             (period_ns > wire_ns ? period_ns : wire_ns);
         }
 
-        /* move to draining, then stop */
+        /* Move to draining, then stop. A paused sender neither sends nor takes credit, so it
+           waits for the restart however little is left to do. */
         summarize(&sender, &summary);
-        if (!draining && !sender_data_left(&sender) &&
+        if (!sender.paused && !draining && !sender_data_left(&sender) &&
             (summary.credited == sender.count ||
              now_ns - start_ns >= ms_to_ns(options.credit_wait_ms)) &&
             (sender.data_stopped || settings.messages_total != 0 ||
@@ -481,7 +529,7 @@ int main(int argc, char **argv)
             drain_end_ns = now_ns + ms_to_ns(options.drain_timeout_ms);
             fprintf(stderr, "rbm-send: last message sent, draining\n");
         }
-        if (draining) {
+        if (draining && !sender.paused) {
             if (summary.short_of_window == 0) {
                 drained = 1;
                 break;
@@ -501,9 +549,9 @@ int main(int argc, char **argv)
             deadline_ns = next_frame_ns;
         if (progress_ns < deadline_ns)
             deadline_ns = progress_ns;
-        if (data_end_ns < deadline_ns && !sender.data_stopped)
+        if (data_end_ns < deadline_ns && (!sender.data_stopped || sender.paused))
             deadline_ns = data_end_ns;
-        if (drain_end_ns < deadline_ns)
+        if (drain_end_ns < deadline_ns && !sender.paused)
             deadline_ns = drain_end_ns;
         if (deadline_ns > now_ns + WAIT_SLICE_NS)
             deadline_ns = now_ns + WAIT_SLICE_NS;
@@ -540,7 +588,7 @@ int main(int argc, char **argv)
 
     now_ns = (int64_t)rbm_port_now(port);
     summarize(&sender, &summary);
-    if (bad_frames != 0 || unexpected_frames != 0 || drain_timed_out || (interrupted && options.drain))
+    if (bad_frames != 0 || unexpected_frames != 0 || (options.drain && !drained))
         failed = 1;
 
     /* final report */
@@ -565,6 +613,8 @@ int main(int argc, char **argv)
     printf("limits_unchanged = %" PRIu64 "\n", sender.totals.limits_unchanged);
     printf("limits_behind = %" PRIu64 "\n", sender.totals.limits_behind);
     printf("restarts = %" PRIu64 "\n", sender.totals.restarts);
+    printf("pauses = %" PRIu64 "\n", sender.totals.pauses);
+    printf("credit_pairs_paused = %" PRIu64 "\n", sender.totals.credit_pairs_paused);
     printf("bad_frames = %" PRIu64 "\n", bad_frames);
     printf("unexpected_frames = %" PRIu64 "\n", unexpected_frames);
     printf("drain = %s\n", !options.drain      ? "off"

@@ -104,6 +104,34 @@ void sender_restart(struct sender *sender)
 {
     for (unsigned i = 0; i < sender->count; i++)
         restart_connection(sender, &sender->connections[sender->list[i]]);
+    sender->paused = 0;
+}
+
+unsigned sender_open_messages(const struct sender *sender)
+{
+    unsigned count = 0;
+
+    for (unsigned i = 0; i < sender->count; i++)
+        if (sender->connections[sender->list[i]].segments_left > 0)
+            count++;
+    return count;
+}
+
+int sender_pause(struct sender *sender)
+{
+    if (sender->paused)
+        return 0;
+    sender->paused = 1;
+    sender->totals.pauses++;
+
+    /* abandon open messages, as the restart that ends the pause would */
+    for (unsigned i = 0; i < sender->count; i++) {
+        struct sender_connection *connection = &sender->connections[sender->list[i]];
+
+        connection->segments_left = 0;
+        connection->index = 0;
+    }
+    return 1;
 }
 
 static void learn_window(struct sender *sender, struct sender_connection *connection)
@@ -117,6 +145,13 @@ static void learn_window(struct sender *sender, struct sender_connection *connec
 void sender_take_credit(struct sender *sender, const struct frame_credit *credit, int64_t now_ns)
 {
     sender->totals.credit_frames++;
+
+    /* drop every pair of a pause, as its limit may come from either side of the core reset */
+    if (sender->paused) {
+        sender->totals.credit_pairs += credit->count;
+        sender->totals.credit_pairs_paused += credit->count;
+        return;
+    }
 
     for (unsigned pair = 0; pair < credit->count; pair++) {
         struct sender_connection *connection =
@@ -284,6 +319,10 @@ void sender_step(struct sender *sender, int64_t now_ns, struct sender_step *step
 {
     step->action = SENDER_IDLE;
     step->drop = 0;
+    if (sender->paused) {
+        *wake_ns = INT64_MAX;
+        return;
+    }
 
     /* syncs of idle connections go ahead of data */
     if (now_ns >= sender->next_sync_ns) {

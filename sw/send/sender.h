@@ -57,6 +57,8 @@ struct sender_totals {
     uint64_t limits_behind;
     uint64_t pairs_unused;
     uint64_t restarts;
+    uint64_t pauses;
+    uint64_t credit_pairs_paused;
     uint64_t dropped_by_phy;
 };
 
@@ -70,6 +72,7 @@ struct sender {
     int64_t next_sync_ns;
     uint64_t random;
     int data_stopped;
+    int paused;
     struct sender_totals totals;
 };
 
@@ -101,8 +104,13 @@ void sender_take_credit(struct sender *sender, const struct frame_credit *credit
 void sender_step(struct sender *sender, int64_t now_ns, struct sender_step *step,
                  int64_t *wake_ns);
 
-/* start every connection again from sequence 0, as after a core reset */
+/* start every connection again from sequence 0, as after a core reset, and end a pause */
 void sender_restart(struct sender *sender);
+
+/* send nothing and drop every credit pair until the restart, abandoning the open messages,
+   or return 0 if already paused */
+int sender_pause(struct sender *sender);
+unsigned sender_open_messages(const struct sender *sender);
 
 /* stop data after the open messages end */
 void sender_stop_data(struct sender *sender);

@@ -1,10 +1,12 @@
-/* Consumer unit tests */
+/* Consumer tests */
+#include <inttypes.h>
 #include <stdio.h>
 #include <string.h>
 
 #include "apps_check.h"
 #include "consumer.h"
 #include "frame.h"
+#include "rbm.h"
 
 static struct consumer_book book;
 
@@ -190,14 +192,443 @@ static void test_payload(void)
     CHECK(payload_check(&entry, words, &fields) == -1);
 }
 
-int main(void)
-{
-    test_rings();
-    test_decode();
-    test_checks();
-    test_messages();
-    test_payload();
+/* rbm-consume against a stand-in for the simulator's bridge socket */
 
-    printf("apps_consume: %d checks, %d failed\n", checks, failures);
-    return failures == 0 ? 0 : 1;
+#define DEVICE_REGISTERS 0x800
+#define DEVICE_BUFFERS 16
+#define DEVICE_RING_LOG2 8
+#define DEVICE_RING_ENTRIES (1u << DEVICE_RING_LOG2)
+#define DEVICE_OUT 70000
+#define DEVICE_RETURNS 64
+#define DEVICE_READY_PS 50000000ull
+
+/* A bridge with a register file, the memory of rings 2 and 3, return ring 2 and a few
+   buffers, which answers every command at once. */
+struct device {
+    struct stand_in *bridge;
+    uint32_t registers[DEVICE_REGISTERS];
+    uint32_t buffers[DEVICE_BUFFERS * 512];
+    uint32_t completions[2][2 * DEVICE_RING_ENTRIES];
+    uint32_t returns[DEVICE_RING_ENTRIES];
+    uint64_t ready_ps;
+    unsigned enables[2];
+    unsigned payload_reads[DEVICE_BUFFERS];
+    unsigned reset_first;          /* a payload read of these buffers resets the core, once */
+    unsigned reset_last;
+    bool reset_armed;
+    unsigned resets;
+    uint32_t returned[DEVICE_RETURNS];
+    unsigned returned_count;
+    unsigned bad_commands;
+
+    /* parser */
+    uint32_t command;
+    unsigned command_words;
+    uint32_t address;
+    uint32_t left;
+    uint32_t out[DEVICE_OUT];
+    size_t out_count;
+};
+
+static uint32_t *device_register(struct device *device, uint32_t address)
+{
+    return &device->registers[(address & 0x7FFF) >> 2 & (DEVICE_REGISTERS - 1)];
+}
+
+static uint32_t *device_memory(struct device *device, uint32_t address)
+{
+    const uint32_t ring_bytes = 8 * DEVICE_RING_ENTRIES;
+
+    if (address < sizeof device->buffers)
+        return &device->buffers[address / 4];
+    for (unsigned r = 0; r < 2; r++)
+        if (address >= RBM_CQ_BASE(2 + r) && address < RBM_CQ_BASE(2 + r) + ring_bytes)
+            return &device->completions[r][(address - RBM_CQ_BASE(2 + r)) / 4];
+    if (address >= RBM_RR_BASE(2) && address < RBM_RR_BASE(2) + 4 * DEVICE_RING_ENTRIES)
+        return &device->returns[(address - RBM_RR_BASE(2)) / 4];
+    return NULL;
+}
+
+static void device_core_reset(struct device *device)
+{
+    (*device_register(device, RBM_REG_BRIDGE_CORE_RESETS))++;
+    device->ready_ps = device->bridge->now_ps + DEVICE_READY_PS;
+    device->resets++;
+    for (unsigned k = 0; k < 4; k++) {
+        *device_register(device, RBM_CQ_CONTROL(k)) = 0;
+        *device_register(device, RBM_CQ_STATUS(k)) = 0;
+        *device_register(device, RBM_CQ_PRODUCER(k)) = 0;
+        *device_register(device, RBM_CQ_CONSUMER(k)) = 0;
+    }
+    for (unsigned r = 0; r < 3; r++) {
+        *device_register(device, RBM_RR_CONTROL(r)) = 0;
+        *device_register(device, RBM_RR_PRODUCER(r)) = 0;
+        *device_register(device, RBM_RR_CONSUMER(r)) = 0;
+    }
+}
+
+static uint32_t device_read(struct device *device, uint32_t address)
+{
+    if (address == RBM_REG_STATUS)
+        return device->bridge->now_ps >= device->ready_ps ? 1 : 0;
+    return *device_register(device, address);
+}
+
+static void device_write(struct device *device, uint32_t address, uint32_t value)
+{
+    const uint32_t mask = ring_index_mask(DEVICE_RING_LOG2);
+
+    /* an enabled completion ring is cleared, starts at 0 and is ready */
+    for (unsigned r = 0; r < 2; r++)
+        if (address == RBM_CQ_CONTROL(2 + r)) {
+            *device_register(device, address) = value;
+            if (value & 1) {
+                for (unsigned i = 0; i < DEVICE_RING_ENTRIES; i++)
+                    device->completions[r][2 * i + 1] = 0;
+                *device_register(device, RBM_CQ_PRODUCER(2 + r)) = 0;
+                *device_register(device, RBM_CQ_CONSUMER(2 + r)) = 0;
+                device->enables[r]++;
+            }
+            *device_register(device, RBM_CQ_STATUS(2 + r)) = value & 1;
+            return;
+        }
+
+    /* the reclaim unit takes every return at the doorbell */
+    if (address == RBM_RR_PRODUCER(2)) {
+        uint32_t consumer = *device_register(device, RBM_RR_CONSUMER(2));
+
+        for (; consumer != (value & mask); consumer = (consumer + 1) & mask)
+            if (device->returned_count < DEVICE_RETURNS)
+                device->returned[device->returned_count++] =
+                    device->returns[consumer & (DEVICE_RING_ENTRIES - 1)];
+        *device_register(device, RBM_RR_PRODUCER(2)) = value;
+        *device_register(device, RBM_RR_CONSUMER(2)) = value & mask;
+        return;
+    }
+    *device_register(device, address) = value;
+}
+
+static void device_memory_read(struct device *device, uint32_t address, uint32_t count)
+{
+    unsigned buffer = address / 2048;
+    bool payload = address < sizeof device->buffers;
+
+    for (uint32_t i = 0; i < count && device->out_count < DEVICE_OUT; i++) {
+        uint32_t *word = device_memory(device, address + 4 * i);
+
+        device->out[device->out_count++] = word ? *word : 0;
+    }
+    if (!payload)
+        return;
+    device->payload_reads[buffer]++;
+    if (device->reset_armed && buffer >= device->reset_first && buffer <= device->reset_last) {
+        device->reset_armed = false;
+        device_core_reset(device);
+    }
+}
+
+static void device_take(struct device *device, uint32_t word)
+{
+    if (device->left > 0) {
+        uint32_t *target = device_memory(device, device->address);
+
+        if (target != NULL)
+            *target = word;
+        device->address += 4;
+        device->left--;
+        return;
+    }
+    if (device->command_words == 0) {
+        uint32_t opcode = word >> 24;
+
+        if (opcode == RBM_OP_REGISTER_READ) {
+            device->out[device->out_count++] = device_read(device, word & 0xFFFF);
+            return;
+        }
+        if (opcode == RBM_OP_TRACE_READ) {
+            for (uint32_t i = 0; i < 2 * (word & 0xFFFF) && device->out_count < DEVICE_OUT; i++)
+                device->out[device->out_count++] = 0;
+            return;
+        }
+        if (opcode < RBM_OP_REGISTER_WRITE || opcode > RBM_OP_MEMORY_WRITE) {
+            device->bad_commands++;
+            (*device_register(device, RBM_REG_BRIDGE_DROPPED))++;
+            return;
+        }
+        device->command = word;
+        device->command_words = 1;
+        return;
+    }
+
+    /* the second word of a command */
+    device->command_words = 0;
+    switch (device->command >> 24) {
+    case RBM_OP_REGISTER_WRITE:
+        device_write(device, device->command & 0xFFFF, word);
+        break;
+    case RBM_OP_MEMORY_READ:
+        device_memory_read(device, word, device->command & 0xFFFF);
+        break;
+    case RBM_OP_MEMORY_WRITE:
+        device->address = word;
+        device->left = device->command & 0xFFFF;
+        break;
+    }
+}
+
+static void device_handle(void *context, uint32_t kind, const uint8_t *payload, uint32_t length)
+{
+    struct device *device = context;
+
+    if (kind != RBM_SOCKET_WORDS || length % 4 != 0) {
+        device->bad_commands++;
+        return;
+    }
+    device->out_count = 0;
+    for (uint32_t i = 0; i < length; i += 4)
+        device_take(device, load32(payload + i));
+    if (device->out_count > 0)
+        stand_in_send_words(device->bridge, device->out, device->out_count);
+}
+
+/* one single-segment message of `connection` in buffer `buffer`, as entry `index` of ring r */
+static void device_complete(struct device *device, unsigned r, unsigned index, unsigned buffer,
+                            unsigned connection, unsigned length)
+{
+    struct frame_segment segment = {.type = FRAME_DATA, .connection = connection,
+                                    .message = (uint16_t)buffer, .sequence = (uint16_t)buffer,
+                                    .length = length, .first = 1, .last = 1};
+    uint32_t handle = 1u << 16 | buffer;
+    uint8_t bytes[FRAME_PAYLOAD_MAXIMUM];
+    uint32_t *words = &device->buffers[buffer * 512];
+    unsigned slot = index & (DEVICE_RING_ENTRIES - 1);
+    unsigned phase = ring_phase(index, DEVICE_RING_LOG2);
+
+    frame_fill_payload(&segment, bytes);
+    memset(words, 0, 2048);
+    for (unsigned i = 0; i < length; i++)
+        words[i / 4] |= (uint32_t)bytes[i] << (8 * (i % 4));
+    device->completions[r][2 * slot] = handle;
+    device->completions[r][2 * slot + 1] = descriptor(connection, length, 1, 1, 0, phase);
+}
+
+static void device_produce(struct device *device, unsigned r, unsigned producer)
+{
+    *device_register(device, RBM_CQ_PRODUCER(2 + r)) = producer;
+}
+
+static bool payloads_read(const struct device *device, unsigned first, unsigned last)
+{
+    for (unsigned buffer = first; buffer <= last; buffer++)
+        if (device->payload_reads[buffer] == 0)
+            return false;
+    return true;
+}
+
+/* run until a condition on the device holds, at most `microseconds` */
+#define RUN_UNTIL(device, condition, microseconds)                                          \
+    do {                                                                                   \
+        uint64_t until_ps = (device)->bridge->now_ps + (microseconds) * 1000000ull;        \
+        while (!(condition) && (device)->bridge->now_ps < until_ps)                        \
+            if (!stand_in_step((device)->bridge, device_handle, (device)))                  \
+                break;                                                                     \
+    } while (0)
+
+struct entry_line {
+    unsigned ring;
+    unsigned index;
+    uint32_t handle;
+    char check[32];
+    unsigned section;              /* core reset lines above it */
+};
+
+#define LOG_LINES 64
+
+struct consume_log {
+    struct entry_line entries[LOG_LINES];
+    unsigned count;
+    unsigned reset_lines;
+    uint64_t reset_ns[4];
+    unsigned bad_lines;
+};
+
+static void read_consume_log(const char *path, struct consume_log *log)
+{
+    char line[256];
+    FILE *file = fopen(path, "r");
+
+    memset(log, 0, sizeof *log);
+    if (file == NULL) {
+        log->bad_lines++;
+        return;
+    }
+    while (fgets(line, sizeof line, file) != NULL) {
+        struct entry_line entry;
+        uint64_t time_ns;
+
+        if (marker_time(line, "# core reset at ", &time_ns)) {
+            if (log->reset_lines < 4)
+                log->reset_ns[log->reset_lines] = time_ns;
+            log->reset_lines++;
+            continue;
+        }
+        if (line[0] == '#')
+            continue;
+        memset(&entry, 0, sizeof entry);
+        if (sscanf(line, "%u %u %" SCNx32 " %*u %*u %*u %*u %*u %31s", &entry.ring, &entry.index,
+                   &entry.handle, entry.check) != 4 || log->count >= LOG_LINES) {
+            log->bad_lines++;
+            continue;
+        }
+        entry.section = log->reset_lines;
+        log->entries[log->count++] = entry;
+    }
+    fclose(file);
+}
+
+/* Buffers first to last each have one line, in the section below `section` core reset
+   lines, on `ring` from ring index `index`, with `check`. */
+static bool section_holds(const struct consume_log *log, unsigned section, unsigned ring,
+                          unsigned index, unsigned first, unsigned last, const char *check)
+{
+    unsigned found = 0;
+
+    for (unsigned i = 0; i < log->count; i++) {
+        const struct entry_line *entry = &log->entries[i];
+        unsigned buffer = entry->handle & 0x7FFF;
+
+        if (buffer < first || buffer > last)
+            continue;
+        if (entry->section != section || entry->ring != ring || strcmp(entry->check, check) != 0 ||
+            entry->index != index + buffer - first)
+            return false;
+        found++;
+    }
+    return found == last - first + 1;
+}
+
+static unsigned lines_with(const struct consume_log *log, const char *check)
+{
+    unsigned count = 0;
+
+    for (unsigned i = 0; i < log->count; i++)
+        count += strcmp(log->entries[i].check, check) == 0;
+    return count;
+}
+
+static void test_core_reset(void)
+{
+    static const char *const files[] = {"consume.log", NULL};
+    static struct stand_in bridge;
+    static struct device device;
+    struct consume_log log;
+    char binary[512];
+    char transport[160];
+    char log_path[128];
+    int failures_before = failures;
+
+    printf("apps_consume: rbm-consume across two core resets\n");
+    memset(&device, 0, sizeof device);
+    device.bridge = &bridge;
+    *device_register(&device, RBM_REG_ID) = RBM_ID_VALUE;
+    *device_register(&device, RBM_REG_RESET_STATUS) = 1u << 8;
+    program_path(binary, sizeof binary, test_path, "rbm-consume");
+    if (!CHECK(access(binary, X_OK) == 0))
+        return;
+    if (!CHECK(stand_in_open(&bridge, "bridge")))
+        return;
+    snprintf(transport, sizeof transport, "sim:%s", bridge.socket_path);
+    stand_in_file(&bridge, log_path, sizeof log_path, "consume.log");
+
+    /* Every handle is held for 1 ms, so those taken before a reset are still held at it, and
+       every payload is checked. */
+    char *arguments[] = {binary, "--bridge", transport, "--connections", "0-15",
+                         "--completion-log2", "8", "--return-log2", "8",
+                         "--return-delay-us", "1000", "--check-payload", "1",
+                         "--progress", "1000", "--log", log_path, NULL};
+    CHECK(stand_in_spawn(&bridge, arguments));
+    if (!CHECK(stand_in_accept(&bridge))) {
+        stand_in_close(&bridge, true, files);
+        return;
+    }
+    RUN_UNTIL(&device, device.enables[0] == 1 && device.enables[1] == 1, 20000);
+    CHECK(device.enables[0] == 1 && device.enables[1] == 1);
+
+    /* buffers 1 to 3 checked and held */
+    for (unsigned i = 0; i < 3; i++)
+        device_complete(&device, 0, i, 1 + i, 1 + i, 100 + i);
+    device_produce(&device, 0, 3);
+    RUN_UNTIL(&device, payloads_read(&device, 1, 3), 2000);
+    CHECK(payloads_read(&device, 1, 3));
+    stand_in_run_us(&bridge, 20, device_handle, &device);
+
+    /* buffers 4 to 6 taken, and the core reset with the first of their payload reads */
+    device.reset_first = 4;
+    device.reset_last = 6;
+    device.reset_armed = true;
+    for (unsigned i = 3; i < 6; i++)
+        device_complete(&device, 0, i, 1 + i, 1 + i, 200 + i);
+    device_produce(&device, 0, 6);
+    RUN_UNTIL(&device, device.resets == 1, 2000);
+    CHECK(device.resets == 1);
+
+    /* buffers 7 to 10 after it, checked and held, then a second reset */
+    RUN_UNTIL(&device, device.enables[0] == 2 && device.enables[1] == 2, 20000);
+    CHECK(device.enables[0] == 2 && device.enables[1] == 2);
+    for (unsigned i = 0; i < 4; i++)
+        device_complete(&device, 0, i, 7 + i, 7 + i, 300 + i);
+    device_produce(&device, 0, 4);
+    RUN_UNTIL(&device, payloads_read(&device, 7, 10), 2000);
+    CHECK(payloads_read(&device, 7, 10));
+    stand_in_run_us(&bridge, 100, device_handle, &device);
+    device_core_reset(&device);
+
+    /* buffers 11 and 12 on ring 3, returned at the stop */
+    RUN_UNTIL(&device, device.enables[0] == 3 && device.enables[1] == 3, 20000);
+    CHECK(device.enables[0] == 3 && device.enables[1] == 3);
+    for (unsigned i = 0; i < 2; i++)
+        device_complete(&device, 1, i, 11 + i, 11 + i, 400 + i);
+    device_produce(&device, 1, 2);
+    RUN_UNTIL(&device, payloads_read(&device, 11, 12), 2000);
+    CHECK(payloads_read(&device, 11, 12));
+    stand_in_run_us(&bridge, 100, device_handle, &device);
+    CHECK(stand_in_signal(&bridge, SIGINT));
+    CHECK(stand_in_until_exit(&bridge, 30000, device_handle, &device));
+    CHECK(bridge.exit_status == 0);
+    CHECK(device.bad_commands == 0);
+
+    /* only the handles of after the last reset come back */
+    CHECK(device.returned_count == 2 && device.returned[0] == (1u << 16 | 11) &&
+          device.returned[1] == (1u << 16 | 12));
+
+    /* report */
+    CHECK(report_is(&bridge, "core_resets", 2));
+    CHECK(report_is(&bridge, "handles_dropped_by_reset", 10));
+    CHECK(report_is(&bridge, "completions", 12));
+    CHECK(report_is(&bridge, "payloads_checked", 9));
+    CHECK(report_is(&bridge, "returns_written", 2));
+    CHECK(report_text(&bridge, "result", "pass"));
+
+    /* one core reset line per reset, each below the lines of the handles it dropped */
+    read_consume_log(log_path, &log);
+    CHECK(log.bad_lines == 0);
+    CHECK(log.reset_lines == 2);
+    CHECK(log.reset_ns[0] < log.reset_ns[1]);
+    CHECK(section_holds(&log, 0, 2, 0, 1, 3, "ok"));
+    CHECK(section_holds(&log, 0, 2, 3, 4, 6, "dropped_unchecked"));
+    CHECK(lines_with(&log, "dropped_unchecked") == 3);
+    CHECK(section_holds(&log, 1, 2, 0, 7, 10, "ok"));
+    CHECK(section_holds(&log, 2, 3, 0, 11, 12, "ok"));
+    CHECK(log.count == 12);
+
+    stand_in_close(&bridge, failures != failures_before, files);
+}
+
+int main(int argc, char **argv)
+{
+    static const struct apps_case cases[] = {
+        {"rings", test_rings},       {"decode", test_decode},   {"checks", test_checks},
+        {"messages", test_messages}, {"payload", test_payload}, {"core_reset", test_core_reset}};
+
+    return apps_main(argc, argv, __FILE__, cases, sizeof cases / sizeof cases[0]);
 }

@@ -1,4 +1,4 @@
-/* Sender unit tests */
+/* Sender tests */
 #include <stdio.h>
 #include <string.h>
 
@@ -408,18 +408,257 @@ static void test_settings(void)
     CHECK(sender.count == 4 && sender.list[3] == 100);
 }
 
-int main(void)
-{
-    test_frames();
-    test_credit_frames();
-    test_arithmetic();
-    test_limit();
-    test_messages();
-    test_sync();
-    test_restart();
-    test_drop();
-    test_settings();
+/* rbm-send against a stand-in for the simulator's port socket */
 
-    printf("apps_send: %d checks, %d failed\n", checks, failures);
-    return failures == 0 ? 0 : 1;
+#define PAUSE_CONNECTIONS 4
+#define PORT_FRAMES 512
+
+struct port_traffic {
+    struct frame_segment frames[PORT_FRAMES];
+    unsigned count;
+    unsigned data;
+    unsigned syncs;
+    unsigned unexpected;
+};
+
+static void take_frame(void *context, uint32_t kind, const uint8_t *payload, uint32_t length)
+{
+    struct port_traffic *traffic = context;
+    struct frame_segment segment;
+
+    if (kind == RBM_SOCKET_TIME)
+        return;
+    if (kind != RBM_SOCKET_FRAME || frame_parse_segment(payload, length, &segment) != FRAME_OK ||
+        traffic->count >= PORT_FRAMES) {
+        traffic->unexpected++;
+        return;
+    }
+    traffic->frames[traffic->count] = segment;
+    traffic->count++;
+    if (segment.type == FRAME_DATA)
+        traffic->data++;
+    else
+        traffic->syncs++;
+}
+
+static bool send_limits(struct stand_in *port, unsigned count, const unsigned *connections,
+                        const uint16_t *limits)
+{
+    uint8_t frame[100];
+
+    build_credit(frame, count, connections, limits);
+    return stand_in_send(port, RBM_SOCKET_FRAME, frame, 60);
+}
+
+/* the data segments of frames `from` to `to`, checked per connection for sequence and message */
+static bool segments_in_order(const struct port_traffic *traffic, unsigned from, unsigned to,
+                              uint16_t first_message, unsigned per_connection)
+{
+    unsigned seen[PAUSE_CONNECTIONS] = {0};
+    bool right = true;
+
+    for (unsigned i = from; i < to; i++) {
+        const struct frame_segment *segment = &traffic->frames[i];
+
+        if (segment->type != FRAME_DATA)
+            continue;
+        if (segment->connection >= PAUSE_CONNECTIONS) {
+            right = false;
+            continue;
+        }
+        if (segment->sequence != seen[segment->connection] || !segment->first ||
+            !segment->last || segment->message != first_message + seen[segment->connection])
+            right = false;
+        seen[segment->connection]++;
+    }
+    for (unsigned c = 0; c < PAUSE_CONNECTIONS; c++)
+        if (seen[c] != per_connection)
+            right = false;
+    return right;
+}
+
+struct send_log {
+    unsigned pause_lines;
+    unsigned restart_lines;
+    unsigned bad_lines;
+    uint64_t pause_ns;
+    uint64_t restart_ns;
+    unsigned before_pause;     /* data lines above the first pause line */
+    unsigned between;          /* data lines between pause and restart */
+    unsigned after_restart;
+    bool restart_first;        /* a restart line came before any pause line */
+    unsigned sequence_wrong;   /* lines below the restart not counting up from 0 */
+};
+
+static void read_send_log(const char *path, struct send_log *log)
+{
+    unsigned expected[PAUSE_CONNECTIONS] = {0};
+    char line[256];
+    FILE *file = fopen(path, "r");
+
+    memset(log, 0, sizeof *log);
+    if (file == NULL) {
+        log->bad_lines++;
+        return;
+    }
+    while (fgets(line, sizeof line, file) != NULL) {
+        unsigned connection, message, segment, sequence, length, first, last, dropped;
+        uint64_t time_ns;
+
+        if (marker_time(line, "# pause at ", &time_ns)) {
+            if (log->pause_lines++ == 0)
+                log->pause_ns = time_ns;
+        } else if (marker_time(line, "# restart at ", &time_ns)) {
+            if (log->pause_lines == 0)
+                log->restart_first = true;
+            if (log->restart_lines++ == 0)
+                log->restart_ns = time_ns;
+        } else if (line[0] == '#') {
+            continue;
+        } else if (sscanf(line, "%u %u %u %u %u %u %u %u", &connection, &message, &segment,
+                          &sequence, &length, &first, &last, &dropped) == 8 &&
+                   connection < PAUSE_CONNECTIONS) {
+            if (log->pause_lines == 0) {
+                log->before_pause++;
+            } else if (log->restart_lines == 0) {
+                log->between++;
+            } else {
+                log->after_restart++;
+                if (sequence != expected[connection]++)
+                    log->sequence_wrong++;
+            }
+        } else {
+            log->bad_lines++;
+        }
+    }
+    fclose(file);
+}
+
+static void test_pause(void)
+{
+    static const unsigned all[PAUSE_CONNECTIONS] = {0, 1, 2, 3};
+    static const uint16_t first_limits[PAUSE_CONNECTIONS] = {8, 8, 8, 8};
+    static const uint16_t restart_limits[PAUSE_CONNECTIONS] = {4, 4, 4, 4};
+    /* If taken, these would advance the limits of connections 0 and 1, repeat that of 2,
+       restart 3 (a limit of 4 is behind its next sequence number 8) and count the older
+       limit 12 of connection 0 as behind. */
+    static const unsigned paused_first[3] = {0, 1, 2};
+    static const uint16_t paused_first_limits[3] = {16, 16, 8};
+    static const unsigned paused_second[2] = {3, 0};
+    static const uint16_t paused_second_limits[2] = {4, 12};
+    static const char *const files[] = {"send.log", NULL};
+    static struct port_traffic traffic;
+    static struct stand_in port;
+    char binary[512];
+    char transport[160];
+    char log_path[128];
+    struct send_log log;
+    uint64_t pause_signal_ps, paused_ps, restart_signal_ps, restarted_ps;
+    unsigned frames_paused, data_paused, data_restarted;
+    int failures_before = failures;
+
+    printf("apps_send: rbm-send paused by SIGUSR2 and restarted by SIGUSR1\n");
+    memset(&traffic, 0, sizeof traffic);
+    program_path(binary, sizeof binary, test_path, "rbm-send");
+    if (!CHECK(access(binary, X_OK) == 0))
+        return;
+    if (!CHECK(stand_in_open(&port, "port0")))
+        return;
+    snprintf(transport, sizeof transport, "sim:%s", port.socket_path);
+    stand_in_file(&port, log_path, sizeof log_path, "send.log");
+
+    /* Single segments and a sync repeat of 50 us keep syncs due through the pause, and twelve
+       messages a connection leave four to send after the restart. */
+    char *arguments[] = {binary, "--port", transport, "--connections", "0-3",
+                         "--messages", "12", "--segments", "1-1", "--length", "30-40",
+                         "--window", "8", "--sync-idle-us", "20", "--sync-repeat-us", "50",
+                         "--progress", "1000", "--seed", "3", "--log", log_path, NULL};
+    CHECK(stand_in_spawn(&port, arguments));
+    if (!CHECK(stand_in_accept(&port))) {
+        stand_in_close(&port, true, files);
+        return;
+    }
+
+    /* traffic up to the first limits, then syncs */
+    stand_in_run_us(&port, 10, take_frame, &traffic);
+    CHECK(send_limits(&port, PAUSE_CONNECTIONS, all, first_limits));
+    while (traffic.data < 32 && port.now_ps < 2000000000ull)
+        if (!stand_in_step(&port, take_frame, &traffic))
+            break;
+    stand_in_run_us(&port, 200, take_frame, &traffic);
+    CHECK(segments_in_order(&traffic, 0, traffic.count, 0, 8));
+    CHECK(traffic.syncs > 0);
+
+    /* pause, then credit that must change nothing */
+    pause_signal_ps = port.now_ps;
+    CHECK(stand_in_signal(&port, SIGUSR2));
+    stand_in_run_us(&port, 1000, take_frame, &traffic);
+    paused_ps = port.now_ps;
+    frames_paused = traffic.count;
+    data_paused = traffic.data;
+    CHECK(send_limits(&port, 3, paused_first, paused_first_limits));
+    CHECK(send_limits(&port, 2, paused_second, paused_second_limits));
+    stand_in_run_us(&port, 500, take_frame, &traffic);
+    CHECK(traffic.count == frames_paused);
+
+    /* a second SIGUSR2 changes nothing */
+    CHECK(stand_in_signal(&port, SIGUSR2));
+    stand_in_run_us(&port, 500, take_frame, &traffic);
+    CHECK(traffic.count == frames_paused);
+
+    /* after the restart no limit is left, so nothing goes out before new credit */
+    restart_signal_ps = port.now_ps;
+    CHECK(stand_in_signal(&port, SIGUSR1));
+    stand_in_run_us(&port, 1000, take_frame, &traffic);
+    restarted_ps = port.now_ps;
+    CHECK(traffic.data == data_paused);
+    data_restarted = traffic.count;
+    CHECK(send_limits(&port, PAUSE_CONNECTIONS, all, restart_limits));
+    CHECK(stand_in_until_exit(&port, 5000, take_frame, &traffic));
+    CHECK(segments_in_order(&traffic, data_restarted, traffic.count, 8, 4));
+    CHECK(traffic.unexpected == 0);
+    CHECK(port.exit_status == 0);
+
+    /* report */
+    CHECK(report_is(&port, "pauses", 1));
+    CHECK(report_is(&port, "credit_pairs_paused", 5));
+    CHECK(report_is(&port, "credit_frames", 4));
+    CHECK(report_is(&port, "credit_pairs", 13));
+    CHECK(report_is(&port, "limits_advanced", 8));
+    CHECK(report_is(&port, "limits_unchanged", 0));
+    CHECK(report_is(&port, "limits_behind", 0));
+    CHECK(report_is(&port, "restarts", PAUSE_CONNECTIONS));
+    CHECK(report_is(&port, "segments_sent", 48));
+    CHECK(report_is(&port, "syncs_sent", traffic.syncs));
+    CHECK(report_text(&port, "result", "pass"));
+
+    /* log: one pause line, then one restart line, and no segment between them */
+    read_send_log(log_path, &log);
+    CHECK(log.bad_lines == 0);
+    CHECK(log.pause_lines == 1);
+    CHECK(log.restart_lines == 1);
+    CHECK(!log.restart_first);
+    CHECK(log.before_pause == 32);
+    CHECK(log.between == 0);
+    CHECK(log.after_restart == 16 && log.sequence_wrong == 0);
+
+    /* Each line's time lies between the signal and the end of the wait after it. The run
+       started at most a few microseconds after time 0. */
+    CHECK(log.pause_ns + 50000 >= pause_signal_ps / 1000 && log.pause_ns <= paused_ps / 1000);
+    CHECK(log.restart_ns + 50000 >= restart_signal_ps / 1000 &&
+          log.restart_ns <= restarted_ps / 1000);
+
+    stand_in_close(&port, failures != failures_before, files);
+}
+
+int main(int argc, char **argv)
+{
+    static const struct apps_case cases[] = {
+        {"frames", test_frames},       {"credit_frames", test_credit_frames},
+        {"arithmetic", test_arithmetic}, {"limit", test_limit},
+        {"messages", test_messages},   {"sync", test_sync},
+        {"restart", test_restart},     {"drop", test_drop},
+        {"settings", test_settings},   {"pause", test_pause}};
+
+    return apps_main(argc, argv, __FILE__, cases, sizeof cases / sizeof cases[0]);
 }

@@ -27,7 +27,11 @@ SWEEP_INTERVAL = 48
 RUN_FAULTS = ("program_result", "sim_result", "fcs_errors", "frames_to_device", "credit_frames",
               "trace_overflow", "dropped_count", "access_error", "errors_moved", "refused",
               "via_counters", "core_resets", "lost_segment_credit", "rx_reset_sender",
-              "usb_reset_consume", "read_throughput", "reset_split")
+              "usb_reset_consume", "read_throughput", "reset_split", "sender_pause", "pause_lines",
+              "pause_segments", "restart_sequence", "core_reset_line")
+
+# a progress line of rbm-send
+PROGRESS = " segments, "
 
 
 def parse_report(text):
@@ -221,34 +225,74 @@ class Run:
                         per_connection[connection] = per_connection.get(connection, 0) + 1
         return per_connection, sent
 
-    def consumed_entries(self):
-        entries = []
+    def segment_log(self, name):
+        """A sender's log split at its markers: the segments above the first pause, those between
+        a pause and the restart after it, and those below the last restart, with the markers in
+        order and the lines that did not parse."""
+        log = {"before": [], "paused": [], "after": [], "markers": [], "unparsed": 0}
+        section = "before"
+        with open(self.path(name)) as lines:
+            for line in lines:
+                fields = line.split()
+                if line.startswith("# pause at ") and len(fields) == 5:
+                    log["markers"].append("pause")
+                    section = "paused"
+                elif line.startswith("# restart at ") and len(fields) == 5:
+                    log["markers"].append("restart")
+                    section = "after"
+                elif line.startswith("#"):
+                    continue
+                elif len(fields) == 8 and all(field.isdigit() for field in fields):
+                    connection, message, segment, sequence, length, first, last, dropped = map(int, fields)
+                    log[section].append((connection, message, segment, sequence, length, dropped))
+                else:
+                    log["unparsed"] += 1
+        return log
+
+    def consumed_sections(self):
+        """rbm-consume's entries, split at its core reset lines."""
+        sections = [[]]
         with open(self.path("consume.entries")) as log:
             for line in log:
+                if line.startswith("# core reset at "):
+                    sections.append([])
+                    continue
                 if line.startswith("#"):
                     continue
                 fields = line.split()
-                ring, index, handle, connection, length, first, last, status = fields[:8]
-                entries.append({"ring": int(ring), "index": int(index), "handle": int(handle, 0),
-                                "connection": int(connection), "length": int(length), "first": int(first),
-                                "last": int(last), "status": int(status)})
-        return entries
+                ring, index, handle, connection, length, first, last, status, check = fields[:9]
+                sections[-1].append({"ring": int(ring), "index": int(index), "handle": int(handle, 0),
+                                     "connection": int(connection), "length": int(length),
+                                     "first": int(first), "last": int(last), "status": int(status),
+                                     "check": check})
+        return sections
+
+    def consumed_entries(self):
+        return [entry for section in self.consumed_sections() for entry in section]
 
     # checks after traffic
     def accounting(self, device, plan, zero_counters, trace=False, payload_sample=64, trace_stopped=False,
-                   baseline=None, losses=False, entries=None):
-        """With entries, rbm-consume's counts are those entries, else its whole report."""
+                   baseline=None, losses=False, entries=None, sent=None):
+        """With entries, rbm-consume's counts are those entries, else its whole report. With
+        sent, the senders' segments are those, else their whole logs and reports."""
         checker = self.checker
         accounting.check_pool(checker, device)
-        per_connection, sent = self.sent_segments()
+        granted = 0
+        if sent is None:
+            per_connection, sent = self.sent_segments()
+            for port in (0, 1):
+                report = self.reports["send%d" % port]
+                segments = accounting.report_value(checker, report, "segments_sent", "rbm-send %d" % port)
+                dropped = accounting.report_value(checker, report, "segments_dropped_by_phy", "rbm-send %d" % port)
+                granted += (segments or 0) - (dropped or 0)
+        else:
+            per_connection = {}
+            for connection, _message, _segment, _sequence, _length, dropped in sent:
+                if not dropped:
+                    per_connection[connection] = per_connection.get(connection, 0) + 1
+                    granted += 1
         accounting.check_connections(checker, device, plan, per_connection)
 
-        granted = 0
-        for port in (0, 1):
-            report = self.reports["send%d" % port]
-            segments = accounting.report_value(checker, report, "segments_sent", "rbm-send %d" % port)
-            dropped = accounting.report_value(checker, report, "segments_dropped_by_phy", "rbm-send %d" % port)
-            granted += (segments or 0) - (dropped or 0)
         consume = self.reports["consume"]
         completions = accounting.report_value(checker, consume, "completions", "rbm-consume") or 0
         returns = accounting.report_value(checker, consume, "returns_written", "rbm-consume") or 0
@@ -317,6 +361,12 @@ class Run:
                 break
             time.sleep(0.2)
         raise RuntimeError("%s never printed '%s'" % (process.name, text))
+
+    def wait_progress(self, process):
+        """Wait for the next progress line of rbm-send, printed after this call."""
+        with open(self.path(process.log_name)) as log:
+            count = log.read().count(PROGRESS)
+        self.wait_log(process, PROGRESS, count + 1)
 
     def wait_sim_port(self, sender, microseconds):
         """Let simulated time pass, read from a sender's progress lines."""
@@ -387,11 +437,12 @@ BASELINE_COUNTERS = ("SEG_GRANTED", "COMPLETIONS", "RETURN_ACCEPTED", "EMU0_COMP
 # After the core reset every count starts again from zero, so no loss is allowed
 CORE_RESET_ZERO_COUNTERS = SMOKE_ZERO_COUNTERS + ("PORT0_RX_DOWN_DROPS", "PORT1_RX_DOWN_DROPS",
                                                   "PORT0_RX_OVERFLOW", "PORT1_RX_OVERFLOW")
-CORE_RESET_FAULTS = ("pool_total", "inflight_zero", "outstanding_zero", "window_back", "seg_granted",
-                     "completions", "return_accepted", "counter_zero", "high_water_floor",
-                     "high_water_window", "high_water_sent", "payload", "report_key",
+CORE_RESET_FAULTS = ("reset_split", "sender_pause", "pause_lines", "pause_segments", "restart_sequence",
+                     "core_resets", "core_reset_line", "pool_total", "inflight_zero", "outstanding_zero",
+                     "window_back", "seg_granted", "completions", "return_accepted", "counter_zero",
+                     "high_water_floor", "high_water_window", "high_water_sent", "payload", "report_key",
                      "connection_config", "ring_indexes")
-CORE_RESET_HOLD_US = 2000
+CORE_RESET_HOLD_US = 5000
 RINGS_READY = "and return ring 2"
 
 
@@ -456,19 +507,7 @@ def traffic_events(run, via, consume, senders):
     run.rbmctl("--via", via, "reset", "release", "rx1")
 
 
-def split_at_reset(entries):
-    """Entries logged before and after the core reset. rbm-consume starts its ring indexes again
-    from 0, so the first ring index logged a second time is the first entry after the reset."""
-    seen = set()
-    for position, entry in enumerate(entries):
-        key = (entry["ring"], entry["index"])
-        if key in seen:
-            return entries[:position], entries[position:]
-        seen.add(key)
-    return entries, []
-
-
-def settled_grants(run, via, expected, polls=8):
+def settled_grants(run, via, expected=None, polls=8):
     """SEG_GRANTED through rbm-consume, read until it reaches the expected count or stops moving."""
     values = []
     for _ in range(polls):
@@ -482,71 +521,137 @@ def settled_grants(run, via, expected, polls=8):
     return values[-1]
 
 
+def signal_senders(run, senders, number):
+    """Signal both senders and wait for a progress line of each printed after it, by which
+    time each has acted on it."""
+    for sender in senders:
+        sender.send_signal(number)
+    for sender in senders:
+        run.wait_progress(sender)
+
+
 def core_reset_phase(run, plan):
-    # start every record again, so that new senders begin at sequence 0
+    # start every record again, so that the senders begin at sequence 0
     run.rbmctl("reset", "core")
     run.bring_up(sweep_interval=SWEEP_INTERVAL)
 
-    # Hold every handle for 2 ms and never stop on idle, so that rbm-consume holds many handles
-    # when the reset comes and runs on until it is told to stop.
+    # Hold every handle for 5 ms and never stop on idle, so that rbm-consume still holds many
+    # handles when the reset comes after the pause and runs on until it is told to stop.
     consume = run.consumer(return_delay_us=CORE_RESET_HOLD_US, idle_exit_ms=0)
     run.wait_log(consume, RINGS_READY)
-    print("core_reset: traffic before the reset at %.0f s" % run.elapsed(), flush=True)
-    senders = run.senders(1, name="before_reset", drain=False)
-    for port, sender in enumerate(senders):
-        run.finish(sender, "before_reset%d" % port)
 
-    # The senders stop before the reset, so every segment they sent is granted ahead of it and
-    # none is left in the ports when the records are cleared.
+    # One more message a connection than the other phases keeps each sender busy for about
+    # 20 ms, far past the pause at 2 ms. Progress every 0.5 ms shows soon that a signal was
+    # taken, well inside the hold.
+    print("core_reset: traffic before the reset at %.0f s" % run.elapsed(), flush=True)
+    progress = ["--progress", "0.5"]
+    senders = run.senders(run.arguments.messages + 1, (progress, progress))
+    for sender in senders:
+        run.wait_log(sender, PROGRESS, count=4)
+
+    # pause both, then read SEG_GRANTED once the ports are empty
+    signal_senders(run, senders, signal.SIGUSR2)
     via = run.path("control.sock")
-    sent = 0
-    for port in (0, 1):
-        report = run.reports["before_reset%d" % port]
-        sent += int(report.get("segments_sent", "-1")) - int(report.get("segments_dropped_by_phy", "0"))
-    expected = sent + (1 if run.run_fault == "reset_split" else 0)
-    granted = settled_grants(run, via, expected)
-    run.checker.expect("reset_split", granted, expected,
-                       "SEG_GRANTED %(actual)d before the core reset, stopped senders' segments %(expected)d")
+    granted_before = settled_grants(run, via)
+    print("core_reset: senders paused, SEG_GRANTED %d" % granted_before, flush=True)
 
     # core reset while rbm-consume holds handles
     run.rbmctl("--via", via, "reset", "core")
     run.wait_log(consume, "core reset seen")
     run.wait_log(consume, RINGS_READY, count=2)
+
+    # restart the senders from sequence 0, then configure the connections again
+    signal_senders(run, senders, signal.SIGUSR1)
+    print("core_reset: traffic after the reset at %.0f s" % run.elapsed(), flush=True)
     run.bring_up(sweep_interval=SWEEP_INTERVAL, via=via)
 
-    # senders started again from sequence 0, then rbm-consume stopped once their credit is back
-    print("core_reset: traffic after the reset at %.0f s" % run.elapsed(), flush=True)
-    senders = run.senders(run.arguments.messages)
+    # the senders end their messages and drain, then rbm-consume is stopped
     for port, sender in enumerate(senders):
         run.finish(sender, "send%d" % port)
     consume.send_signal(signal.SIGINT)
     run.finish(consume, "consume")
-    for name in ("before_reset0", "before_reset1", "send0", "send1", "consume"):
+    for name in ("send0", "send1", "consume"):
         os.replace(run.path(name + ".log"), run.path("core_reset_%s.log" % name))
 
+    logs = [run.segment_log("send%d.segments" % port) for port in (0, 1)]
+    sections = run.consumed_sections()
+    after = sections[-1] if len(sections) > 1 else []
+    sent_after = logs[0]["after"] + logs[1]["after"]
     report = run.reports["consume"]
-    run.checker.expect("core_resets", (report.get("core_resets"), int(report.get("handles_dropped_by_reset", "0")) > 0),
-                       ("2" if run.run_fault == "core_resets" else "1", True),
-                       "rbm-consume (core resets seen, handles dropped) %(actual)s, expected %(expected)s")
-
-    before, after = split_at_reset(run.consumed_entries())
-    print("core_reset: %d entries before the reset, %d after, %d handles dropped" % (
-        len(before), len(after), int(report.get("handles_dropped_by_reset", "0"))), flush=True)
+    print("core_reset: %d segments before the pause, %d after the restart; %d entries before the "
+          "reset, %d after, %d handles dropped" % (
+              len(logs[0]["before"]) + len(logs[1]["before"]), len(sent_after),
+              sum(len(section) for section in sections[:-1]), len(after),
+              int(report.get("handles_dropped_by_reset", "0"))), flush=True)
     print("core_reset: accounting at %.0f s" % run.elapsed(), flush=True)
     device = run.device()
 
     def checks():
+        fault = run.run_fault
+        pause_checks(run, logs, granted_before)
+        run.checker.expect("core_resets", (report.get("core_resets"), int(report.get("handles_dropped_by_reset", "0")) > 0),
+                           ("2" if fault == "core_resets" else "1", True),
+                           "rbm-consume (core resets seen, handles dropped) %(actual)s, expected %(expected)s")
+
+        # every entry below the one core reset line was read after the reset
+        unchecked_below = sum(1 for entry in after if entry["check"] == "dropped_unchecked")
+        run.checker.expect("core_reset_line", (len(sections) - 1, unchecked_below),
+                           (2 if fault == "core_reset_line" else 1, 0),
+                           "rbm-consume's log (core reset lines, dropped_unchecked entries below them) "
+                           "%(actual)s, expected %(expected)s")
         for ring in (2, 3):
             indexes = sorted(entry["index"] for entry in after if entry["ring"] == ring)
             expected = list(range(len(indexes) + (1 if run.checker.flip("ring_indexes") else 0)))
             run.checker.expect("ring_indexes", indexes, expected,
                                "ring %d entries after the reset read at indexes 0 to %d, each once"
                                % (ring, len(indexes) - 1))
-        run.accounting(device, plan, CORE_RESET_ZERO_COUNTERS, entries=after, payload_sample=16)
+        run.accounting(device, plan, CORE_RESET_ZERO_COUNTERS, entries=after, sent=sent_after,
+                       payload_sample=16)
 
     checks()
     run.negative(checks, CORE_RESET_FAULTS)
     device.close()
+
+
+def pause_checks(run, logs, granted_before):
+    """The senders' reports and logs across the pause, and SEG_GRANTED read before the reset."""
+    fault = run.run_fault
+    logged = sum(1 for log in logs for segment in log["before"] if not segment[5])
+    expected = logged + (1 if fault == "reset_split" else 0)
+    run.checker.expect("reset_split", granted_before, expected,
+                       "SEG_GRANTED %(actual)d before the core reset, segments logged above the pause "
+                       "lines %(expected)d")
+    for port, log in enumerate(logs):
+        report = run.reports["send%d" % port]
+        paused = int(report.get("credit_pairs_paused", "0"))
+        run.checker.expect("sender_pause", (report.get("pauses"), paused > 0),
+                           ("2" if fault == "sender_pause" else "1", True),
+                           "port %d sender (pauses, credit pairs dropped in the pause: %d) %%(actual)s, "
+                           "expected %%(expected)s" % (port, paused))
+        markers = ["pause", "restart"] + (["restart"] if fault == "pause_lines" else [])
+        run.checker.expect("pause_lines", (log["markers"], log["unparsed"]), (markers, 0),
+                           "port %d log (markers, unparsed lines) %%(actual)s, expected %%(expected)s" % port)
+        run.checker.expect("pause_segments", len(log["paused"]), 1 if fault == "pause_segments" else 0,
+                           "port %d segments logged between the pause and the restart %%(actual)d, "
+                           "expected %%(expected)d" % port)
+
+        # each connection numbers its segments from 0 again, with a message number above the old
+        last_message = {}
+        for connection, message, _segment, _sequence, _length, _dropped in log["before"]:
+            last_message[connection] = message
+        next_sequence = {}
+        wrong = 0
+        for connection, message, _segment, sequence, _length, _dropped in log["after"]:
+            if connection not in next_sequence and message <= last_message.get(connection, -1):
+                wrong += 1
+            if sequence != next_sequence.get(connection, 0):
+                wrong += 1
+            next_sequence[connection] = sequence + 1
+        run.checker.expect("restart_sequence", (wrong, len(next_sequence) > 0),
+                           (1 if fault == "restart_sequence" else 0, True),
+                           "port %d after the restart (segments out of order or reusing a message "
+                           "number, %d connections sent) %%(actual)s, expected %%(expected)s"
+                           % (port, len(next_sequence)))
 
 
 def case_recovery(run):
