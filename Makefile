@@ -4,9 +4,10 @@
         release pnr timing bitstream crossings checks units ooc model rates coverage netlist-smoke \
         four-state release-tools ram-order handoff top-random-reset sw cosim cosim-long clean
 
-# Continuous integration set, about twenty minutes
-test: lint ref-test unit top-smoke top-compare soak synth pack pins mutants hold-cases ram-order handoff \
-      top-random-reset sw cosim
+# Continuous integration set, about twenty minutes. The longest stages come first, because make
+# starts the prerequisites in this order as job slots free up.
+test: mutants top-smoke cosim handoff unit synth top-random-reset top-compare sw soak ref-test lint pack \
+      pins hold-cases ram-order
 	@echo "test: every CI stage passed"
 
 # Keep apart the stages that share a build, so that the set can run in parallel
@@ -63,10 +64,10 @@ handoff:
 sw:
 	$(MAKE) -f flow/sw.mk sw-build sw-test sw-registers
 
-# host programs against rbm-sim: the simulator's smoke, the full-size co-simulation and their
-# planted faults
+# Host programs against rbm-sim: the simulator's smoke and its planted fault, then the full-size
+# co-simulation, whose negative run passes every check before it gives each a wrong value.
 cosim:
-	$(MAKE) -f flow/cosim.mk rbm-sim-smoke rbm-sim-smoke-negative cosim-smoke cosim-negative
+	$(MAKE) -f flow/cosim.mk rbm-sim-smoke rbm-sim-smoke-negative cosim-negative
 
 # the recovery co-simulation with a run per planted fault, and the long run with the host-read rate
 cosim-long:

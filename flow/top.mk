@@ -131,29 +131,21 @@ endef
 export HIGH_WATER_FAULTS
 
 # Run each line (name|message) of the fault list named $(5) in folder $(1) with command $(3),
-# logged as $(2)<name>.log. A run must exit non-zero and its log match the message under
-# grep option $(4). $(6) and $(7) are the closing lines for a miss and for a pass.
+# four at a time, each logged as $(2)<name>.log. A run must exit non-zero and its log hold the
+# message, a regular expression unless $(4) is -F. $(6) and $(7) are the closing lines for a
+# miss and for a pass.
+NEGATIVE_JOBS := 4
+
 define negative_runs
-@cd $(1); missed=0; \
-while IFS='|' read -r fault message; do \
-  log="$(2)$${fault//[^A-Za-z0-9]/_}.log"; \
-  echo "negative run: $$fault"; \
-  $(3) > $$log 2>&1; status=$$?; \
-  if [ $$status -ne 0 ] && grep -q $(4) "$$message" $$log; then \
-    echo "caught $$fault: $$(grep -m1 $(4) "$$message" $$log | sed 's/.*CHECK ERROR: //')"; \
-  else \
-    echo "MISSED $$fault: exit $$status, no '$$message' in $$log"; missed=$$((missed + 1)); \
-  fi; \
-done <<< "$$$(5)"; \
-if [ $$missed -ne 0 ]; then echo "$(strip $(6))"; exit 1; fi; \
-echo "$(strip $(7))"
+@printf '%s\n' "$$$(5)" | python3 tools/negative_runs.py --folder $(1) --prefix $(2) --jobs $(NEGATIVE_JOBS) \
+  $(if $(filter -F,$(4)),--fixed) --fail "$(strip $(6))" --pass "$(strip $(7))" '$(strip $(3))'
 endef
 
 .PHONY: top-high_water-negative
 top-high_water-negative: $(TOP_BUILD)/generic/tb_top
 	$(call negative_runs,$(TOP_BUILD),high_water_negative_,./generic/tb_top +scenario=high_water \
-	  +high_water_fault=$$fault +check_limit=0,-E,HIGH_WATER_FAULTS, \
-	  FAIL: $$missed high-water checks not seen to fail, \
+	  +high_water_fault={fault} +check_limit=0,-E,HIGH_WATER_FAULTS, \
+	  FAIL: {missed} high-water checks not seen to fail, \
 	  PASS: every high-water check failed on its wrong expected value)
 
 # The recovery scenario waits out the bridge's 1 ms time-out and quiet time many times
@@ -204,8 +196,8 @@ export BRIDGE_RECOVERY_FAULTS
 .PHONY: top-bridge_recovery-negative
 top-bridge_recovery-negative: $(TOP_BUILD)/generic/tb_top
 	$(call negative_runs,$(TOP_BUILD),bridge_recovery_negative_,./generic/tb_top \
-	  +scenario=bridge_recovery +recovery_fault=$$fault +check_limit=0,-F,BRIDGE_RECOVERY_FAULTS, \
-	  FAIL: $$missed bridge recovery checks not seen to fail, \
+	  +scenario=bridge_recovery +recovery_fault={fault} +check_limit=0,-F,BRIDGE_RECOVERY_FAULTS, \
+	  FAIL: {missed} bridge recovery checks not seen to fail, \
 	  PASS: every bridge recovery check failed on its wrong expected value)
 
 # smoke with every generic RAM starting from random contents, as an ASIC RAM would
@@ -429,6 +421,6 @@ export NETLIST_FAULTS
 .PHONY: top-netlist-negative
 
 top-netlist-negative: $(NETLIST_BUILD)_rtl/tb_netlist
-	$(call negative_runs,$(NETLIST_BUILD)_rtl,negative_,./tb_netlist "+fault=$$fault",-F,NETLIST_FAULTS, \
-	  FAIL: $$missed planted faults missed, \
+	$(call negative_runs,$(NETLIST_BUILD)_rtl,negative_,./tb_netlist "+fault={fault}",-F,NETLIST_FAULTS, \
+	  FAIL: {missed} planted faults missed, \
 	  PASS: every planted fault failed the netlist testbench with its check error)

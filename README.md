@@ -37,7 +37,8 @@ Nothing is reduced in size: the design runs with all 4,096 connections,
 ## Running
 
 The test command is `make test`. `.ci/run` installs what it uses and calls it
-as `make -j3 test`, three stages at a time.
+as `make -j3 test`, three stages at a time, the longest first. The planted-fault
+runs of the top-level scenarios run four at a time.
 
 | Stage | Target | What it checks |
 |---|---|---|
@@ -55,7 +56,7 @@ as `make -j3 test`, three stages at a time.
 | hold cases | `make hold-cases` | the hold check on a case that must miss hold, and the hold repair on a case whose RAM input misses hold until it is repaired |
 | hand-off | `make handoff` | generic Yosys synthesis of `rbm` with the wrappers as black boxes: no latch, memory or FPGA cell outside the wrappers and no flip-flop without reset unless `doc/handoff.rst` gives its reason, each failing on a planted fault; the generated tables against their generator; the block SDC with exactly one delay per port, failing on a removed and a duplicated line |
 | power-up state | `make top-random-reset` | the smoke scenario with every flip-flop starting from a random value (Verilator `--x-initial unique --x-initial-edge`) on four seeds |
-| co-simulation | `make cosim` | `rbm-sim` serving the bridge and both ports; at full size, 4,096 connections on all four consumers brought up by `rbmctl`, both ports driven by `rbm-send`, rings 2 and 3 taken by `rbm-consume`, then the accounting, counters, high-water bounds, a trace upload and a payload sample read over the bridge (`cosim-smoke`), and every check given a wrong expected value (`cosim-negative`) |
+| co-simulation | `make cosim` | `rbm-sim` serving the bridge and both ports; at full size, 4,096 connections on all four consumers brought up by `rbmctl`, both ports driven by `rbm-send`, rings 2 and 3 taken by `rbm-consume`, then the accounting, counters, high-water bounds, a trace upload and a payload sample read over the bridge, every check of which must pass before each is given a wrong expected value, which must fail (`cosim-negative`, the run of `cosim-smoke` with its negative checks) |
 | host software | `make sw` | `librbm`, `rbmctl`, `rbm-consume` and `rbm-send` built with `-Wall -Wextra -Werror`; the library's unit tests against a scripted transport, each check also run with its expected value flipped; the register list against the RTL decode through the bridge, and a planted wrong address |
 
 Full-size runs are outside CI. `make -k -j8 release` runs them all and fails
