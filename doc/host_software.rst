@@ -253,9 +253,11 @@ Option                     Example               Effect
                                                  (0, no limit)
 ``--idle-exit MS``         ``2``                 stop when no completion has come for
                                                  ``MS`` after at least one and no
-                                                 handle is held; a core reset or a
-                                                 resync starts the wait again from
-                                                 the next completion (0, never)
+                                                 handle is held. The wait starts
+                                                 again from the next completion
+                                                 after a core reset, and from the
+                                                 end of the recovery after a resync
+                                                 (0, never)
 ``--poll-us US``           ``5``                 pause after a batch that found
                                                  nothing (5)
 ``--control PATH``         ``/tmp/rbm/ctl``      serve ``rbmctl --via PATH``
@@ -317,8 +319,11 @@ one.
 
 On ``SIGINT``, ``SIGTERM``, ``--duration`` or ``--idle-exit`` it stops reading
 entries, finishes the payload checks, returns every held handle at once and
-waits up to 20 ms until ``RR2_CONSUMER`` has reached its producer index. It
-then prints its report on stdout:
+waits up to 20 ms until ``RR2_CONSUMER`` has reached its producer index. A
+stop on idle is announced on stderr with the time that the idle wait counted
+from, the end of the last recovery, and the index that each ring was read to
+against the producer index last read (marked ``full`` when ``CQk_STATUS`` said
+so). It then prints its report on stdout:
 
 ===============================  ====================================================
 Key                              Meaning

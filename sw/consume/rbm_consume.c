@@ -104,6 +104,8 @@ struct consumer {
 
     uint32_t core_resets;
     uint64_t resyncs_seen;
+    uint64_t recoveries;
+    int64_t recovered_ns;
     int64_t start_ns;
     FILE *log;
     struct totals totals;
@@ -507,9 +509,13 @@ static int recover(struct consumer *consumer)
         consumer->resyncs_seen = library_resyncs(consumer);
         result = retry(consumer, "return rewrite", rewrite_returns(consumer));
     }
-    if (result != RBM_OK)
+    if (result != RBM_OK) {
         report_error(consumer, "recovery", result);
-    return result;
+        return result;
+    }
+    consumer->recoveries++;
+    consumer->recovered_ns = now(consumer);
+    return RBM_OK;
 }
 
 /* Entries */
@@ -854,6 +860,23 @@ static int serve_control(struct consumer *consumer, struct control *control)
 
 /* Report */
 
+/* name the time of the last completion and what the rings last showed */
+static void report_idle(struct consumer *consumer, int64_t last_completion_ns)
+{
+    fprintf(stderr, "rbm-consume: idle since %.3f ms",
+            (double)(last_completion_ns - consumer->start_ns) / 1e6);
+    if (consumer->recoveries != 0)
+        fprintf(stderr, ", last resync recovered at %.3f ms",
+                (double)(consumer->recovered_ns - consumer->start_ns) / 1e6);
+    for (unsigned r = 0; r < RING_COUNT; r++) {
+        const struct ring *ring = &consumer->rings[r];
+
+        fprintf(stderr, ", ring %u read to %u of %u%s", ring->number, ring->consumer,
+                ring->producer, ring->status_read & 2 ? " (full)" : "");
+    }
+    fputc('\n', stderr);
+}
+
 static void print_report(struct consumer *consumer, int64_t elapsed_ns)
 {
     static const char *const status_names[4] = {"ok", "aborted", "port_down", "frame_lost"};
@@ -975,6 +998,7 @@ int main(int argc, char **argv)
         long handled;
         uint64_t before = consumer.totals.completions;
         uint64_t resets_before = consumer.totals.core_resets;
+        uint64_t recoveries_before = consumer.recoveries;
 
         if (stop_requested)
             break;
@@ -990,8 +1014,7 @@ int main(int argc, char **argv)
         }
 
         /* a resync by anyone calls for a rewrite of the returns */
-        int resynced = library_resyncs(&consumer) != consumer.resyncs_seen;
-        if (resynced) {
+        if (library_resyncs(&consumer) != consumer.resyncs_seen) {
             result = recover(&consumer);
             if (result != RBM_OK) {
                 consumer.failed = 1;
@@ -999,12 +1022,15 @@ int main(int argc, char **argv)
             }
         }
 
-        /* Restart the idle time after a core reset or a resync, because a
-           resync alone can take 12 ms of transport time without a poll. */
+        /* Idle time counts from the next completion after a core reset, and from the end
+           of the recovery after any resync, because a resync takes 12 ms of transport
+           time without a poll. A poll batch that timed out has recovered already, so
+           only the recovery count shows its resync. */
         now_ns = now(&consumer);
-        if (consumer.totals.core_resets != resets_before || resynced)
+        if (consumer.totals.core_resets != resets_before)
             last_completion_ns = -1;
-        else if (consumer.totals.completions != before)
+        else if (consumer.totals.completions != before ||
+                 (consumer.recoveries != recoveries_before && last_completion_ns >= 0))
             last_completion_ns = now_ns;
         if (now_ns >= progress_ns) {
             fprintf(stderr, "rbm-consume: %.3f ms, %" PRIu64 " completions, %" PRIu64
@@ -1023,6 +1049,7 @@ int main(int argc, char **argv)
             now_ns - last_completion_ns >= consumer.options.idle_exit_ns &&
             consumer.held_tail == consumer.held_head) {
             stop_reason = "idle";
+            report_idle(&consumer, last_completion_ns);
             break;
         }
         if (handled == 0)

@@ -201,6 +201,7 @@ static void test_payload(void)
 #define DEVICE_OUT 70000
 #define DEVICE_RETURNS 64
 #define DEVICE_READY_PS 50000000ull
+#define DEVICE_QUIET_PS 1000000000ull
 
 /* A bridge with a register file, the memory of rings 2 and 3, return ring 2 and a few
    buffers, which answers every command at once. */
@@ -220,6 +221,11 @@ struct device {
     uint32_t returned[DEVICE_RETURNS];
     unsigned returned_count;
     unsigned bad_commands;
+
+    /* words dropped until none has come for DEVICE_QUIET_PS, as after a usb reset */
+    bool discarding;
+    uint64_t last_word_ps;
+    unsigned discarded;
 
     /* parser */
     uint32_t command;
@@ -384,6 +390,12 @@ static void device_handle(void *context, uint32_t kind, const uint8_t *payload, 
         device->bad_commands++;
         return;
     }
+    if (device->discarding && device->bridge->now_ps - device->last_word_ps < DEVICE_QUIET_PS) {
+        device->last_word_ps = device->bridge->now_ps;
+        device->discarded += length / 4;
+        return;
+    }
+    device->discarding = false;
     device->out_count = 0;
     for (uint32_t i = 0; i < length; i += 4)
         device_take(device, load32(payload + i));
@@ -516,6 +528,23 @@ static unsigned lines_with(const struct consume_log *log, const char *check)
     return count;
 }
 
+/* a ready device behind a stand-in bridge socket, and the program and transport to reach it */
+static bool device_open(struct device *device, struct stand_in *bridge, char *binary,
+                        size_t binary_size, char *transport, size_t transport_size)
+{
+    memset(device, 0, sizeof *device);
+    device->bridge = bridge;
+    *device_register(device, RBM_REG_ID) = RBM_ID_VALUE;
+    *device_register(device, RBM_REG_RESET_STATUS) = 1u << 8;
+    program_path(binary, binary_size, test_path, "rbm-consume");
+    if (!CHECK(access(binary, X_OK) == 0))
+        return false;
+    if (!CHECK(stand_in_open(bridge, "bridge")))
+        return false;
+    snprintf(transport, transport_size, "sim:%s", bridge->socket_path);
+    return true;
+}
+
 static void test_core_reset(void)
 {
     static const char *const files[] = {"consume.log", NULL};
@@ -528,16 +557,8 @@ static void test_core_reset(void)
     int failures_before = failures;
 
     printf("apps_consume: rbm-consume across two core resets\n");
-    memset(&device, 0, sizeof device);
-    device.bridge = &bridge;
-    *device_register(&device, RBM_REG_ID) = RBM_ID_VALUE;
-    *device_register(&device, RBM_REG_RESET_STATUS) = 1u << 8;
-    program_path(binary, sizeof binary, test_path, "rbm-consume");
-    if (!CHECK(access(binary, X_OK) == 0))
+    if (!device_open(&device, &bridge, binary, sizeof binary, transport, sizeof transport))
         return;
-    if (!CHECK(stand_in_open(&bridge, "bridge")))
-        return;
-    snprintf(transport, sizeof transport, "sim:%s", bridge.socket_path);
     stand_in_file(&bridge, log_path, sizeof log_path, "consume.log");
 
     /* Every handle is held for 1 ms, so those taken before a reset are still held at it, and
@@ -624,11 +645,91 @@ static void test_core_reset(void)
     stand_in_close(&bridge, failures != failures_before, files);
 }
 
+/* a line of the program's stderr that holds `text` */
+static bool error_holds(const struct stand_in *stand_in, const char *text)
+{
+    char path[128];
+    char line[512];
+    bool found = false;
+    FILE *file;
+
+    stand_in_file(stand_in, path, sizeof path, "program.err");
+    file = fopen(path, "r");
+    if (file == NULL)
+        return false;
+    while (!found && fgets(line, sizeof line, file) != NULL)
+        found = strstr(line, text) != NULL;
+    fclose(file);
+    return found;
+}
+
+static void test_idle_after_resync(void)
+{
+    static struct stand_in bridge;
+    static struct device device;
+    char binary[512];
+    char transport[160];
+    int failures_before = failures;
+
+    printf("apps_consume: rbm-consume goes on after its own batch times out\n");
+    if (!device_open(&device, &bridge, binary, sizeof binary, transport, sizeof transport))
+        return;
+
+    char *arguments[] = {binary, "--bridge", transport, "--connections", "0-15",
+                         "--completion-log2", "8", "--return-log2", "8",
+                         "--return-delay-us", "20", "--idle-exit", "3", "--progress", "1000",
+                         NULL};
+    CHECK(stand_in_spawn(&bridge, arguments));
+    if (!CHECK(stand_in_accept(&bridge))) {
+        stand_in_close(&bridge, true, NULL);
+        return;
+    }
+    RUN_UNTIL(&device, device.enables[0] == 1 && device.enables[1] == 1, 20000);
+    CHECK(device.enables[0] == 1 && device.enables[1] == 1);
+
+    /* buffers 1 and 2 taken and returned, so that nothing is held */
+    for (unsigned i = 0; i < 2; i++)
+        device_complete(&device, 0, i, 1 + i, 1 + i, 100 + i);
+    device_produce(&device, 0, 2);
+    RUN_UNTIL(&device, device.returned_count == 2, 2000);
+    CHECK(device.returned_count == 2);
+    stand_in_run_us(&bridge, 50, device_handle, &device);
+
+    /* The next poll batch is dropped, so it times out after 10 ms and the resync
+       follows after 2 ms of quiet. No entry waits at its end. */
+    device.discarding = true;
+    device.last_word_ps = bridge.now_ps;
+    RUN_UNTIL(&device, !device.discarding, 20000);
+    CHECK(!device.discarding && device.discarded > 0);
+
+    /* buffer 3 on ring 3, 1 ms after the resync and well inside the idle time */
+    stand_in_run_us(&bridge, 1000, device_handle, &device);
+    CHECK(!stand_in_reap(&bridge));
+    device_complete(&device, 1, 0, 3, 3, 300);
+    device_produce(&device, 1, 1);
+    CHECK(stand_in_until_exit(&bridge, 30000, device_handle, &device));
+    CHECK(bridge.exit_status == 0);
+    CHECK(device.bad_commands == 0);
+    CHECK(device.returned_count == 3 && device.returned[2] == (1u << 16 | 3));
+
+    /* report, and the line that names the idle time */
+    CHECK(report_is(&bridge, "batch_timeouts", 1));
+    CHECK(report_is(&bridge, "resyncs", 1));
+    CHECK(report_is(&bridge, "completions", 3));
+    CHECK(report_is(&bridge, "returns_written", 3));
+    CHECK(report_text(&bridge, "result", "pass"));
+    CHECK(error_holds(&bridge, "last resync recovered at"));
+    CHECK(error_holds(&bridge, "ring 3 read to 1 of 1"));
+
+    stand_in_close(&bridge, failures != failures_before, NULL);
+}
+
 int main(int argc, char **argv)
 {
     static const struct apps_case cases[] = {
         {"rings", test_rings},       {"decode", test_decode},   {"checks", test_checks},
-        {"messages", test_messages}, {"payload", test_payload}, {"core_reset", test_core_reset}};
+        {"messages", test_messages}, {"payload", test_payload}, {"core_reset", test_core_reset},
+        {"idle_after_resync", test_idle_after_resync}};
 
     return apps_main(argc, argv, __FILE__, cases, sizeof cases / sizeof cases[0]);
 }
