@@ -345,8 +345,11 @@ register map, resets and bus budget as built.
        group, outside the core domain, and ``rbm-consume`` reads it in every
        poll batch. On a change it drops its handles and indexes and starts
        again from zero once its rings are enabled.
-     - ``cosim-recovery``: a core reset while ``rbm-consume`` holds handles,
-       then the accounting check.
+     - ``cosim-recovery``: a core reset while ``rbm-consume`` holds handles
+       and one ``rbm-send`` per port is paused across it, then the
+       accounting check split at the ``# core reset`` and ``# restart`` log
+       lines. ``apps-consume``: two core resets against a stand-in bridge,
+       each logged once below the handles that it dropped.
    * - 20
      - A generic netlist shows whether a flip-flop has a reset, not whether
        the design depends on its power-up value. A pipeline data register

@@ -315,7 +315,12 @@ made again.
 
 Control batches from ``--control`` clients run between two poll batches. A
 refused batch leaves the client connected, and the client may send the next
-one.
+one. A control batch that writes ``RESET_CONTROL`` with the usb reset bit set
+makes the bridge drop every word until the FT601 has been quiet for 1 ms, so
+``rbm-consume`` resynchronizes right after it, waiting out that quiet time,
+instead of letting its next poll batch run into the 10 ms time-out. The
+resync counts in ``resyncs`` but not in ``batch_timeouts``, and the returns
+are written again as after any resync.
 
 On ``SIGINT``, ``SIGTERM``, ``--duration`` or ``--idle-exit`` it stops reading
 entries, finishes the payload checks, returns every held handle at once and
