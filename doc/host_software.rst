@@ -140,7 +140,9 @@ the core reset, wait for ``STATUS`` bit 0. ``rbm_reset_domain`` reads
 ``rbm_control_serve`` lets ``rbm-consume`` pass batches from other programs. It
 reads one ``WORDS`` message from a client, checks that the words form whole
 commands, runs them on the bridge as a batch of their own and answers with
-exactly their responses, or with ``REFUSED`` and the reason. A client opened
+exactly their responses, or with ``REFUSED`` and the reason. After a batch
+that writes ``RESET_CONTROL`` with the usb reset bit it resynchronizes before
+it answers, and a failed resync answers ``REFUSED`` although the reset ran. A client opened
 with ``rbm_open_control`` sends each batch this way. It cannot resynchronize
 the bridge, which stays with ``rbm-consume``.
 

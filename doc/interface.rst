@@ -380,7 +380,10 @@ client sends ``WORDS`` holding a whole batch of commands, and gets back one
 ``WORDS`` message holding exactly the responses of that batch, or
 ``REFUSED`` with a reason if the batch cannot be parsed or the bridge failed.
 ``rbm-consume`` sends the batch between two of its own, so no other command
-comes between its words. ``rbmctl --via PATH`` works this way.
+comes between its words. ``rbmctl --via PATH`` works this way. After a batch
+that writes ``RESET_CONTROL`` with the usb reset bit, the server resynchronizes
+before it replies, because the bridge drops words until it has been quiet for
+1 ms. If that resync fails, the client gets ``REFUSED``.
 
 Recovery
 ~~~~~~~~

@@ -84,7 +84,7 @@ RECOVERY_FAULTS := program_result sim_result access_error errors_moved dropped_c
 	usb_reset_consume lost_segment_credit rx_reset_sender reset_split core_resets pool_total inflight_zero \
 	outstanding_zero window_back seg_granted completions return_accepted counter_zero high_water_floor \
 	high_water_window high_water_sent payload report_key connection_config ring_indexes sender_pause \
-	pause_lines pause_segments restart_sequence core_reset_line
+	pause_lines pause_segments restart_sequence core_reset_line usb_reset_prompt
 
 .PHONY: cosim-recovery-negative
 cosim-recovery-negative: $(COSIM_BUILD)/rbm-sim cosim-programs

@@ -823,11 +823,18 @@ static int serve_control(struct consumer *consumer, struct control *control)
 
     /* run each waiting batch between two of our own */
     for (int i = control->count - 1; i >= 0; i--) {
+        uint64_t resyncs;
         int result;
 
         if (!(fds[1 + i].revents & (POLLIN | POLLHUP | POLLERR)))
             continue;
+
+        /* The library resynchronizes at once after a batch that pulses the usb reset, and
+           the main loop then rewrites the returns as after any resync. */
+        resyncs = library_resyncs(consumer);
         result = rbm_control_serve(consumer->bridge, control->clients[i]);
+        if (library_resyncs(consumer) != resyncs)
+            fprintf(stderr, "rbm-consume: resynchronized during a control batch\n");
         if (result == RBM_OK) {
             consumer->totals.control_batches++;
             continue;

@@ -208,8 +208,11 @@ long rbm_response_words(const uint32_t *words, size_t count);
  * rbm_control_listen() binds a listening Unix socket. For each readable
  * client, rbm_control_serve() takes one WORDS message, runs it on the bridge
  * as a batch of its own and replies with one WORDS message holding exactly
- * its responses, or REFUSED with a reason. It returns RBM_ERROR_CLOSED when
- * the client has gone; a refused batch is not an error of the server. */
+ * its responses, or REFUSED with a reason. A batch that writes RESET_CONTROL
+ * with the usb reset bit is followed by a resync before the reply; if that
+ * fails, the client is refused and the resync's result returned. It returns
+ * RBM_ERROR_CLOSED when the client has gone; a refused batch is not an error
+ * of the server. */
 int rbm_control_listen(const char *path);
 int rbm_control_serve(struct rbm *bridge, int client);
 

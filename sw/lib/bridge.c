@@ -13,6 +13,7 @@
 #define SEND_CHUNK      4096u
 /* while the device takes no word, read for this long before trying again */
 #define SEND_BACKOFF_NS 20000ull
+#define RESET_CONTROL_USB 0x40u
 
 enum item_kind { ITEM_READ, ITEM_BRACKET, ITEM_MEMORY, ITEM_TRACE, ITEM_RAW };
 
@@ -578,33 +579,66 @@ int rbm_queue_trace_read(struct rbm_batch *batch, uint64_t *entries, size_t coun
     return result;
 }
 
+/* words of the command that begins with `word` and the responses it owes, 0 if undefined */
+static size_t command_size(uint32_t word, long *responses)
+{
+    long length = word & 0xFFFFu;
+
+    *responses = 0;
+    switch (word >> 24) {
+    case RBM_OP_REGISTER_WRITE:
+        return 2;
+    case RBM_OP_REGISTER_READ:
+        *responses = 1;
+        return 1;
+    case RBM_OP_MEMORY_READ:
+        *responses = length;
+        return length == 0 ? 0 : 2;
+    case RBM_OP_MEMORY_WRITE:
+        return length == 0 ? 0 : 2 + (size_t)length;
+    case RBM_OP_TRACE_READ:
+        *responses = 2 * length;
+        return 1;
+    default:
+        return 0;
+    }
+}
+
 long rbm_response_words(const uint32_t *words, size_t count)
 {
     size_t index = 0;
     long responses = 0;
 
     while (index < count) {
-        uint32_t op = words[index] >> 24;
-        uint32_t length = words[index] & 0xFFFFu;
-        switch (op) {
-        case RBM_OP_REGISTER_WRITE: index += 2; break;
-        case RBM_OP_REGISTER_READ: index += 1; responses += 1; break;
-        case RBM_OP_MEMORY_READ:
-            if (length == 0)
-                return RBM_ERROR_PROTOCOL;
-            index += 2;
-            responses += length;
-            break;
-        case RBM_OP_MEMORY_WRITE:
-            if (length == 0)
-                return RBM_ERROR_PROTOCOL;
-            index += 2 + length;
-            break;
-        case RBM_OP_TRACE_READ: index += 1; responses += 2 * (long)length; break;
-        default: return RBM_ERROR_PROTOCOL;
-        }
+        long owed;
+        size_t size = command_size(words[index], &owed);
+
+        if (size == 0)
+            return RBM_ERROR_PROTOCOL;
+        index += size;
+        responses += owed;
     }
     return index == count ? responses : RBM_ERROR_PROTOCOL;
+}
+
+/* a write of RESET_CONTROL with the usb reset bit set */
+static bool pulses_usb_reset(const uint32_t *words, size_t count)
+{
+    size_t index = 0;
+
+    while (index + 1 < count) {
+        long owed;
+        size_t size = command_size(words[index], &owed);
+
+        if (size == 0)
+            return false;
+        if (words[index] >> 24 == RBM_OP_REGISTER_WRITE &&
+            (words[index] & 0xFFFFu) == RBM_REG_RESET_CONTROL &&
+            (words[index + 1] & RESET_CONTROL_USB) != 0)
+            return true;
+        index += size;
+    }
+    return false;
 }
 
 int rbm_queue_raw(struct rbm_batch *batch, const uint32_t *words, size_t count,
@@ -1058,6 +1092,19 @@ int rbm_control_serve(struct rbm *bridge, int client)
         if (refuse(bridge, client, reason) != RBM_OK)
             result = RBM_ERROR_CLOSED;
         goto done;
+    }
+
+    /* The usb reset leaves the parser dropping words until the FT601 has been quiet for
+       1 ms, so resynchronize before the reply rather than let the next batch time out. */
+    if (pulses_usb_reset(words, length / 4)) {
+        result = rbm_resync(bridge, NULL);
+        if (result != RBM_OK) {
+            char reason[RBM_TEXT_SIZE];
+            snprintf(reason, sizeof reason, "resync after the usb reset failed: %.440s",
+                     bridge->text);
+            refuse(bridge, client, reason);
+            goto done;
+        }
     }
     for (long i = 0; i < owed; i++)
         store_le32(answer + 4 * i, responses[i]);

@@ -313,19 +313,19 @@ static inline bool stand_in_open(struct stand_in *stand_in, const char *socket_n
            listen(stand_in->listener, 1) == 0;
 }
 
-/* start the program with its stdout and stderr in the folder */
-static inline bool stand_in_spawn(struct stand_in *stand_in, char *const *arguments)
+/* start a program with its stdout and stderr in NAME.out and NAME.err of the folder */
+static inline pid_t stand_in_start(const struct stand_in *stand_in, const char *name,
+                                   char *const *arguments)
 {
     char out[128];
     char err[128];
+    pid_t pid;
 
-    stand_in_file(stand_in, out, sizeof out, "program.out");
-    stand_in_file(stand_in, err, sizeof err, "program.err");
+    snprintf(out, sizeof out, "%s/%s.out", stand_in->folder, name);
+    snprintf(err, sizeof err, "%s/%s.err", stand_in->folder, name);
     fflush(stdout);
-    stand_in->pid = fork();
-    if (stand_in->pid < 0)
-        return false;
-    if (stand_in->pid == 0) {
+    pid = fork();
+    if (pid == 0) {
         int out_fd = open(out, O_WRONLY | O_CREAT | O_TRUNC, 0644);
         int err_fd = open(err, O_WRONLY | O_CREAT | O_TRUNC, 0644);
 
@@ -334,11 +334,20 @@ static inline bool stand_in_spawn(struct stand_in *stand_in, char *const *argume
         dup2(out_fd, 1);
         dup2(err_fd, 2);
         close(stand_in->listener);
+        if (stand_in->fd >= 0)
+            close(stand_in->fd);
         execv(arguments[0], arguments);
         fprintf(stderr, "cannot run %s: %s\n", arguments[0], strerror(errno));
         _exit(127);
     }
-    return true;
+    return pid;
+}
+
+/* start the program served, with its output in program.out and program.err */
+static inline bool stand_in_spawn(struct stand_in *stand_in, char *const *arguments)
+{
+    stand_in->pid = stand_in_start(stand_in, "program", arguments);
+    return stand_in->pid > 0;
 }
 
 static inline bool stand_in_reap(struct stand_in *stand_in)
@@ -571,10 +580,9 @@ static inline bool marker_time(const char *line, const char *prefix, uint64_t *t
     return strcmp(end, " ns\n") == 0;
 }
 
-/* a value of the program's key = value report */
-/* the text after "key = " on the last such line of the report, without its newline */
-static inline bool report_line(const struct stand_in *stand_in, const char *key, char *value,
-                               size_t size)
+/* the text after "key = " on the last such line of a file in the folder, without its newline */
+static inline bool file_report_line(const struct stand_in *stand_in, const char *name,
+                                    const char *key, char *value, size_t size)
 {
     char path[128];
     char line[256];
@@ -582,7 +590,7 @@ static inline bool report_line(const struct stand_in *stand_in, const char *key,
     bool found = false;
     FILE *report;
 
-    stand_in_file(stand_in, path, sizeof path, "program.out");
+    stand_in_file(stand_in, path, sizeof path, name);
     report = fopen(path, "r");
     if (report == NULL)
         return false;
@@ -594,6 +602,13 @@ static inline bool report_line(const struct stand_in *stand_in, const char *key,
         }
     fclose(report);
     return found;
+}
+
+/* the same on the report of the program served */
+static inline bool report_line(const struct stand_in *stand_in, const char *key, char *value,
+                               size_t size)
+{
+    return file_report_line(stand_in, "program.out", key, value, size);
 }
 
 static inline bool report_value(const struct stand_in *stand_in, const char *key,

@@ -202,6 +202,8 @@ static void test_payload(void)
 #define DEVICE_RETURNS 64
 #define DEVICE_READY_PS 50000000ull
 #define DEVICE_QUIET_PS 1000000000ull
+#define DEVICE_TIMEOUT_PS 10000000000ull
+#define DEVICE_USB_RESET 0x40u
 
 /* A bridge with a register file, the memory of rings 2 and 3, return ring 2 and a few
    buffers, which answers every command at once. */
@@ -219,8 +221,19 @@ struct device {
     bool reset_armed;
     unsigned resets;
     uint32_t returned[DEVICE_RETURNS];
+    uint64_t returned_ps[DEVICE_RETURNS];
     unsigned returned_count;
     unsigned bad_commands;
+
+    /* a usb reset through RESET_CONTROL, and the recovery after it */
+    unsigned usb_resets;
+    uint64_t usb_reset_ps;
+    uint64_t status_read_ps;
+    bool producer_read;
+    uint64_t rewrite_ps;
+    uint32_t rewrite_producer;
+    unsigned consumers_rewritten;
+    uint32_t consumer_rewritten[2];
 
     /* words dropped until none has come for DEVICE_QUIET_PS, as after a usb reset */
     bool discarding;
@@ -275,14 +288,46 @@ static void device_core_reset(struct device *device)
 
 static uint32_t device_read(struct device *device, uint32_t address)
 {
+    if (device->usb_resets > 0 && address == RBM_RR_PRODUCER(2))
+        device->producer_read = true;
+    if (device->usb_resets > 0 && address == RBM_REG_STATUS && device->status_read_ps == 0)
+        device->status_read_ps = device->bridge->now_ps;
     if (address == RBM_REG_STATUS)
         return device->bridge->now_ps >= device->ready_ps ? 1 : 0;
     return *device_register(device, address);
 }
 
+/* The parser restarts and drops every word until the FIFO has been quiet, so the rest of
+   the message that carried the reset is lost as well. */
+static void device_usb_reset(struct device *device)
+{
+    device->usb_resets++;
+    device->usb_reset_ps = device->bridge->now_ps;
+    device->discarding = true;
+    device->last_word_ps = device->bridge->now_ps;
+    device->command_words = 0;
+    device->left = 0;
+}
+
 static void device_write(struct device *device, uint32_t address, uint32_t value)
 {
     const uint32_t mask = ring_index_mask(DEVICE_RING_LOG2);
+
+    /* the reset bits are pulses and read back as 0 */
+    if (address == RBM_REG_RESET_CONTROL) {
+        *device_register(device, address) = value & ~(DEVICE_USB_RESET | 1u);
+        if (value & DEVICE_USB_RESET)
+            device_usb_reset(device);
+        return;
+    }
+
+    /* note the first consumer indexes written after the doorbell of the recovery */
+    for (unsigned r = 0; r < 2; r++)
+        if (address == RBM_CQ_CONSUMER(2 + r) && device->rewrite_ps != 0 &&
+            !(device->consumers_rewritten & 1u << r)) {
+            device->consumers_rewritten |= 1u << r;
+            device->consumer_rewritten[r] = value;
+        }
 
     /* an enabled completion ring is cleared, starts at 0 and is ready */
     for (unsigned r = 0; r < 2; r++)
@@ -303,10 +348,16 @@ static void device_write(struct device *device, uint32_t address, uint32_t value
     if (address == RBM_RR_PRODUCER(2)) {
         uint32_t consumer = *device_register(device, RBM_RR_CONSUMER(2));
 
+        if (device->producer_read && device->rewrite_ps == 0) {
+            device->rewrite_ps = device->bridge->now_ps;
+            device->rewrite_producer = value;
+        }
         for (; consumer != (value & mask); consumer = (consumer + 1) & mask)
-            if (device->returned_count < DEVICE_RETURNS)
+            if (device->returned_count < DEVICE_RETURNS) {
+                device->returned_ps[device->returned_count] = device->bridge->now_ps;
                 device->returned[device->returned_count++] =
                     device->returns[consumer & (DEVICE_RING_ENTRIES - 1)];
+            }
         *device_register(device, RBM_RR_PRODUCER(2)) = value;
         *device_register(device, RBM_RR_CONSUMER(2)) = value & mask;
         return;
@@ -397,8 +448,13 @@ static void device_handle(void *context, uint32_t kind, const uint8_t *payload, 
     }
     device->discarding = false;
     device->out_count = 0;
-    for (uint32_t i = 0; i < length; i += 4)
+    for (uint32_t i = 0; i < length; i += 4) {
+        if (device->discarding) {
+            device->discarded += (length - i) / 4;
+            break;
+        }
         device_take(device, load32(payload + i));
+    }
     if (device->out_count > 0)
         stand_in_send_words(device->bridge, device->out, device->out_count);
 }
@@ -539,10 +595,24 @@ static bool device_open(struct device *device, struct stand_in *bridge, char *bi
     program_path(binary, binary_size, test_path, "rbm-consume");
     if (!CHECK(access(binary, X_OK) == 0))
         return false;
-    if (!CHECK(stand_in_open(bridge, "bridge")))
+    if (!CHECK(stand_in_open(bridge, "bridge"))) {
+        stand_in_close(bridge, false, NULL);
         return false;
+    }
     snprintf(transport, transport_size, "sim:%s", bridge->socket_path);
     return true;
+}
+
+/* rings enabled, then buffers 1 and 2 completed on ring 2 and returned */
+static void take_two(struct device *device)
+{
+    RUN_UNTIL(device, device->enables[0] == 1 && device->enables[1] == 1, 20000);
+    CHECK(device->enables[0] == 1 && device->enables[1] == 1);
+    for (unsigned i = 0; i < 2; i++)
+        device_complete(device, 0, i, 1 + i, 1 + i, 100 + i);
+    device_produce(device, 0, 2);
+    RUN_UNTIL(device, device->returned_count == 2, 2000);
+    CHECK(device->returned_count == 2);
 }
 
 static void test_core_reset(void)
@@ -684,15 +754,8 @@ static void test_idle_after_resync(void)
         stand_in_close(&bridge, true, NULL);
         return;
     }
-    RUN_UNTIL(&device, device.enables[0] == 1 && device.enables[1] == 1, 20000);
-    CHECK(device.enables[0] == 1 && device.enables[1] == 1);
-
     /* buffers 1 and 2 taken and returned, so that nothing is held */
-    for (unsigned i = 0; i < 2; i++)
-        device_complete(&device, 0, i, 1 + i, 1 + i, 100 + i);
-    device_produce(&device, 0, 2);
-    RUN_UNTIL(&device, device.returned_count == 2, 2000);
-    CHECK(device.returned_count == 2);
+    take_two(&device);
     stand_in_run_us(&bridge, 50, device_handle, &device);
 
     /* The next poll batch is dropped, so it times out after 10 ms and the resync
@@ -724,12 +787,138 @@ static void test_idle_after_resync(void)
     stand_in_close(&bridge, failures != failures_before, NULL);
 }
 
+/* a program started beside rbm-consume, reaped without waiting */
+struct client {
+    pid_t pid;
+    bool ended;
+    int exit_status;
+};
+
+static bool client_ended(struct client *client)
+{
+    int status;
+
+    if (client->ended || client->pid <= 0)
+        return true;
+    if (waitpid(client->pid, &status, WNOHANG) != client->pid)
+        return false;
+    client->ended = true;
+    client->exit_status = WIFEXITED(status) ? WEXITSTATUS(status) : 128 + WTERMSIG(status);
+    return true;
+}
+
+static void test_usb_reset_control(void)
+{
+    static const char *const files[] = {"control", "rbmctl.out", "rbmctl.err", NULL};
+    static struct stand_in bridge;
+    static struct device device;
+    struct client client = {.pid = -1};
+    char binary[512];
+    char rbmctl[512];
+    char transport[160];
+    char control[128];
+    char text[256];
+    uint64_t deadline_ps;
+    uint64_t until_ps;
+    int failures_before = failures;
+
+    printf("apps_consume: rbm-consume resynchronizes at once after a usb reset from rbmctl --via\n");
+    if (!device_open(&device, &bridge, binary, sizeof binary, transport, sizeof transport))
+        return;
+    program_path(rbmctl, sizeof rbmctl, test_path, "rbmctl");
+    stand_in_file(&bridge, control, sizeof control, "control");
+
+    char *arguments[] = {binary, "--bridge", transport, "--connections", "0-15",
+                         "--completion-log2", "8", "--return-log2", "8",
+                         "--return-delay-us", "20", "--progress", "1000", "--control", control,
+                         NULL};
+    CHECK(stand_in_spawn(&bridge, arguments));
+    if (!CHECK(stand_in_accept(&bridge)))
+        goto close;
+    /* buffers 1 and 2 taken and returned before the reset */
+    take_two(&device);
+
+    /* send the usb reset from rbmctl through the control socket */
+    char *reset[] = {rbmctl, "--via", control, "reset", "usb", NULL};
+    client.pid = stand_in_start(&bridge, "rbmctl", reset);
+    CHECK(client.pid > 0);
+    RUN_UNTIL(&device, device.usb_resets > 0 || client_ended(&client), 1000000);
+    if (!CHECK(device.usb_resets == 1))
+        goto close;
+    deadline_ps = device.usb_reset_ps + DEVICE_TIMEOUT_PS;
+
+    /* buffer 3 on ring 3, 300 us after the reset */
+    stand_in_run_us(&bridge, 300, device_handle, &device);
+    device_complete(&device, 1, 0, 3, 3, 300);
+    device_produce(&device, 1, 1);
+
+    /* run until buffer 3 is back and rbmctl has ended */
+    until_ps = device.usb_reset_ps + 3 * DEVICE_TIMEOUT_PS;
+    while (bridge.now_ps < until_ps) {
+        bool ended = client_ended(&client);
+
+        if (ended && device.returned_count >= 3)
+            break;
+        if (!stand_in_step(&bridge, device_handle, &device))
+            break;
+    }
+    printf("apps_consume: usb reset at %.1f ms, then the doorbell again after %.1f ms and "
+           "buffer 3 back after %.1f ms\n", (double)device.usb_reset_ps / 1e9,
+           device.rewrite_ps ? (double)(device.rewrite_ps - device.usb_reset_ps) / 1e9 : -1.0,
+           device.returned_count >= 3
+               ? (double)(device.returned_ps[2] - device.usb_reset_ps) / 1e9 : -1.0);
+
+    /* The resync waits out the quiet time, so no word may come in it. A poll batch sent
+       into it would be dropped and run into the batch time-out. */
+    CHECK(device.discarded == 0);
+
+    /* buffer 3 read and returned before the batch time-out would have ended */
+    CHECK(device.returned_count == 3 && device.returned[2] == (1u << 16 | 3));
+    CHECK(device.returned_count == 3 && device.returned_ps[2] < deadline_ps);
+
+    /* RR2_PRODUCER read back, then the doorbell and both consumer indexes written again */
+    CHECK(device.rewrite_ps != 0 && device.rewrite_ps < deadline_ps);
+    CHECK(device.rewrite_producer == 2);
+    CHECK(device.consumers_rewritten == 3 && device.consumer_rewritten[0] == 2 &&
+          device.consumer_rewritten[1] == 0);
+
+    /* rbmctl's status poll answered in time, and its command done */
+    CHECK(device.status_read_ps != 0 && device.status_read_ps < deadline_ps);
+    CHECK(client.ended && client.exit_status == 0);
+    CHECK(file_report_line(&bridge, "rbmctl.out", "usb_reset", text, sizeof text) &&
+          strcmp(text, "done") == 0);
+
+    /* stop, then the report */
+    CHECK(stand_in_signal(&bridge, SIGINT));
+    CHECK(stand_in_until_exit(&bridge, 30000, device_handle, &device));
+    CHECK(bridge.exit_status == 0);
+    CHECK(device.bad_commands == 0);
+    CHECK(report_is(&bridge, "batch_timeouts", 0));
+    CHECK(report_is(&bridge, "resyncs", 1));
+    CHECK(report_is(&bridge, "completions", 3));
+    CHECK(report_is(&bridge, "returns_written", 3));
+    CHECK(report_is(&bridge, "control_refusals", 0));
+    CHECK(report_text(&bridge, "result", "pass"));
+
+close:
+    if (client.pid > 0 && !client_ended(&client)) {
+        kill(client.pid, SIGKILL);
+        waitpid(client.pid, NULL, 0);
+    }
+    if (failures != failures_before) {
+        show_file(&bridge, "rbmctl.out");
+        show_file(&bridge, "rbmctl.err");
+    }
+    stand_in_close(&bridge, failures != failures_before, files);
+}
+
 int main(int argc, char **argv)
 {
     static const struct apps_case cases[] = {
         {"rings", test_rings},       {"decode", test_decode},   {"checks", test_checks},
         {"messages", test_messages}, {"payload", test_payload}, {"core_reset", test_core_reset},
-        {"idle_after_resync", test_idle_after_resync}};
+        {"idle_after_resync", test_idle_after_resync},
+        {"usb_reset_control", test_usb_reset_control}};
 
     return apps_main(argc, argv, __FILE__, cases, sizeof cases / sizeof cases[0]);
 }

@@ -562,8 +562,10 @@ static void test_pause(void)
     program_path(binary, sizeof binary, test_path, "rbm-send");
     if (!CHECK(access(binary, X_OK) == 0))
         return;
-    if (!CHECK(stand_in_open(&port, "port0")))
+    if (!CHECK(stand_in_open(&port, "port0"))) {
+        stand_in_close(&port, false, NULL);
         return;
+    }
     snprintf(transport, sizeof transport, "sim:%s", port.socket_path);
     stand_in_file(&port, log_path, sizeof log_path, "send.log");
 

@@ -27,8 +27,8 @@ SWEEP_INTERVAL = 48
 RUN_FAULTS = ("program_result", "sim_result", "fcs_errors", "frames_to_device", "credit_frames",
               "trace_overflow", "dropped_count", "access_error", "errors_moved", "refused",
               "via_counters", "core_resets", "lost_segment_credit", "rx_reset_sender",
-              "usb_reset_consume", "read_throughput", "reset_split", "sender_pause", "pause_lines",
-              "pause_segments", "restart_sequence", "core_reset_line")
+              "usb_reset_consume", "usb_reset_prompt", "read_throughput", "reset_split", "sender_pause",
+              "pause_lines", "pause_segments", "restart_sequence", "core_reset_line")
 
 # a progress line of rbm-send
 PROGRESS = " segments, "
@@ -680,6 +680,13 @@ def case_recovery(run):
     # traffic with a lost last segment, a usb reset, a second client and an rx reset
     lost = ["--drop-last", "2:1"]
     traffic_phase(run, "traffic", run.arguments.messages + 2, plan, traffic_events, sender_extra=(lost, []))
+
+    # rbm-consume resynchronized right after the usb reset, so none of its batches timed out
+    report = run.reports["consume"]
+    run.checker.expect("usb_reset_prompt", (report.get("batch_timeouts"), report.get("resyncs")),
+                       ("1" if run.run_fault == "usb_reset_prompt" else "0", "1"),
+                       "rbm-consume across the usb reset (batch time-outs, resyncs) %(actual)s, "
+                       "expected %(expected)s")
     report = run.reports["send0"]
     run.checker.expect("lost_segment_credit",
                        (report.get("segments_dropped_by_phy"), report.get("connections_credit_short"),
