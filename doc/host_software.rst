@@ -609,8 +609,9 @@ Target                       Run
 ``cosim-smoke``              4,096 connections, both senders, the emulators and
                              ``rbm-consume``, then the pool, windows, counters,
                              high-water bounds, trace and payload sample
-``cosim-negative``           each smoke check given a wrong expected value
-                             against the state that passed
+``cosim-negative``           the smoke run, whose checks must pass, then each
+                             check given a wrong expected value against the
+                             state that passed; CI runs this one alone
 ``cosim-recovery``           unmapped read, truncated command, second client,
                              ``rbmctl --via`` under traffic, usb reset, lost last
                              segment and rx reset, then a core reset while

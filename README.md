@@ -57,7 +57,7 @@ runs of the top-level scenarios run four at a time.
 | hand-off | `make handoff` | generic Yosys synthesis of `rbm` with the wrappers as black boxes: no latch, memory or FPGA cell outside the wrappers and no flip-flop without reset unless `doc/handoff.rst` gives its reason, each failing on a planted fault; the generated tables against their generator; the block SDC with exactly one delay per port, failing on a removed and a duplicated line |
 | power-up state | `make top-random-reset` | the smoke scenario with every flip-flop starting from a random value (Verilator `--x-initial unique --x-initial-edge`) on four seeds |
 | co-simulation | `make cosim` | `rbm-sim` serving the bridge and both ports; at full size, 4,096 connections on all four consumers brought up by `rbmctl`, both ports driven by `rbm-send`, rings 2 and 3 taken by `rbm-consume`, then the accounting, counters, high-water bounds, a trace upload and a payload sample read over the bridge, every check of which must pass before each is given a wrong expected value, which must fail (`cosim-negative`, the run of `cosim-smoke` with its negative checks) |
-| host software | `make sw` | `librbm`, `rbmctl`, `rbm-consume` and `rbm-send` built with `-Wall -Wextra -Werror`; the library's unit tests against a scripted transport, each check also run with its expected value flipped; the register list against the RTL decode through the bridge, and a planted wrong address |
+| host software | `make sw` | `librbm`, `rbmctl`, `rbm-consume` and `rbm-send` built with `-Wall -Wextra -Werror`; the library's unit tests against a scripted transport and the programs' tests against a stand-in socket, each check also run with its expected value flipped; the register list against the RTL decode through the bridge, and a planted wrong address |
 
 Full-size runs are outside CI. `make -k -j8 release` runs them all and fails
 if any of them fails; `-k` lets every stage finish and report.
@@ -114,7 +114,10 @@ issue 3). Hold rests on an assumed skew allowance (known issue 1). A first
 run of release 1.2 on commit 495d255 routed to the same bitstream byte for
 byte but failed two more stages on faults of a testbench and of
 `rbm-consume` that are fixed in this commit (`runs/2026-12-22-release-1.2`).
-The run records in `runs/` give commands and report excerpts.
+Later commits change only the host software and its tests, the testbench's
+planted-fault runs and the CI order, and the rows that cite them name the
+commit and run. The run records in `runs/` give commands and report
+excerpts.
 
 | Requirement | State | Evidence |
 |---|---|---|
@@ -132,29 +135,25 @@ The run records in `runs/` give commands and report excerpts.
 | Line coverage of the RTL at least 90% | met | `make coverage`: 1,806 of 1,885 lines, 95.8%, over smoke, resets, port_down, credit, stale, trace, bridge, high_water and bridge_recovery, every scenario passing |
 | Netlist smoke run, its checks each seen to fail | met | `make netlist-smoke`: 108 ring entries, 107 payloads matched to what the senders sent and 1 abort; 14 of 14 planted faults caught |
 | No unknown control output after reset (four-state) | met | `make four-state`: 9,999 samples, none unknown |
-| Planted faults caught | met | `make mutants` in CI: 8 of 8 on 1caf3fe (two rows drawn into the bridge's new lines) |
+| Planted faults caught | met | `make mutants` in CI: 8 of 8 in the CI of d8d6097 (two rows drawn into the bridge's new lines, caught by `top-smoke`) |
 | Every check of the unit tests and memory-test seen to fail | met | `make checks`: all 274 unit-test checks fail with their expected value flipped; 29 of 29 planted memory-subsystem faults caught |
 | Every clock met on the committed seed and one other, all four reported | met | `make pnr` and `make timing`: all four seeds routed by router1 and met every clock; core 58.24, 52.89, 52.65 and 54.82 MHz, mem 137.57, 140.88, 150.69 and 161.32 MHz, receive 181.06 to 202.96 MHz, usb 127.29 to 139.92 MHz |
 | Hold | met under the assumed allowance | `tools/check_hold.py` on nextpnr's SDF with the assumed 0.4 ns allowance between tiles: after routing, every seed missed at one or two block RAM inputs (worst -0.172 ns); the flow's repair lengthened every such arc, and every seed then meets hold at all 73,877 endpoints (worst slack 0.028 ns) with its clock figures unchanged; `make hold-cases` in CI (known issue 1) |
 | Every clock crossing listed, synchronized and bounded in the routed delays | met | the crossing check of every seed: 102 checks within their bounds, 41 listed instances found, the bridge's `RXF_N` synchronizer among them; `make crossings` sees it fail on planted faults |
 | Bitstream packs | met | `make bitstream`: `ecppack --compress` of the committed seed 1 |
 | Floorplan | given | `constraints/floorplan.py` (port regions), `doc/floorplan.rst` with the placement of the committed seed 1, `runs/2026-12-21-port-regions` |
-| Bridge recovery: time-out, discard, undefined opcode, bridge registers | met in simulation | `top-bridge_recovery` in CI; `sw-registers` reads every listed and unlisted address through the bridge and fails on a planted wrong address; `make units`: host bridge and register bus 3,201 LUT4, 617 CCU2C, 2,121 flip-flops (4,435 LUT4 equivalents against the estimate of 2,500, known issue 17) |
-| Host software: library, `rbmctl`, `rbm-consume`, `rbm-send`, `rbm-sim` | met against `rbm-sim`; hardware transports untested | `make sw` in CI: the library's 28 test cases against a scripted transport, 162 checks each failing when flipped, and the programs' own tests; `doc/host_software.rst` (known issues 12 and 13) |
-| Co-simulation at full size | met in simulation | `make cosim` in CI: `cosim-smoke` (4,096 connections, both ports, accounting, counters, high-water bounds, trace and payload sample, 44 checks) and its negative runs; `cosim-recovery` in the release, 75 checks; `cosim-recovery-negative`, 29 of 29 planted faults caught by their own checks; `cosim-release`: 59.53 MB/s host reads, 491,579 completions and returns a second in simulated time |
+| Bridge recovery: time-out, discard, undefined opcode, bridge registers | met in simulation | `top-bridge_recovery` in CI; `sw-registers` reads every listed and unlisted address through the bridge and fails on a planted wrong address; `make units`: host bridge and register bus 3,201 LUT4, 617 CCU2C, 2,121 flip-flops (4,435 LUT4 equivalents against the estimate of 2,500, known issue 16) |
+| Host software: library, `rbmctl`, `rbm-consume`, `rbm-send`, `rbm-sim` | met against `rbm-sim`; hardware transports untested | `make sw` in CI: the library's 28 test cases against a scripted transport, 162 checks each failing when flipped; `apps-consume` (144 checks) and `apps-send` (133) run the real programs against a stand-in socket, among them `rbm-send`'s pause and restart, core resets in `rbm-consume`'s entry log, its idle time after a resync and a usb reset through its control socket, each check failing when flipped (d8d6097); `doc/host_software.rst` (known issues 12 and 13) |
+| Co-simulation at full size | met in simulation | `make cosim` in CI: the smoke co-simulation (4,096 connections, both ports, accounting, counters, high-water bounds, trace and payload sample) with 44 checks passing and then 23 wrong expected values each caught, 67 in all (CI of 53e1e25); `cosim-recovery` in the release, 75 checks, and `cosim-recovery-negative`, 29 of 29 planted faults caught by their own checks; on d8d6097, with one `rbm-send` per port paused across the core reset and the prompt resync after a usb reset, 83 checks pass and 35 of 35 planted faults are caught by their own checks (`runs/2026-12-23-recovery-idle`); `cosim-release`: 59.53 MB/s host reads, 491,579 completions and returns a second in simulated time |
 | Block hand-off | given | `doc/handoff.rst`, `constraints/rbm_block.sdc`, `make handoff` in CI and in the release |
 | Each unit a third faster than its clock out of context | partly | `make ooc`: engine 85.80 MHz against 80, bank 82.60, fabric 74.01, port 190.33 and 185.56 MHz receive, 219.49 and 210.17 transmit, emulator 89.96 and 93.79, bridge 83.10 and 87.47 (core) and 144.01 and 143.97 (usb), trace 97.75 and 97.07, SDRAM subsystem 168.92 to 193.80 MHz over four seeds meet; the whole block (49.48 and 50.97 MHz, best 60.68 on an earlier commit) misses (known issue 3) |
 | Per-connection high-water counters, engines grown by less than a tenth, engine at 80 MHz alone | met | `H` and the below bit in the records' spare bits, `CONN_STATE4`, read-and-clear and the clear of every connection; `make units`: engines +7.4% LUT4, +8.1% CCU2C, +6.5% flip-flops, 0% DP16KD against release 1.0; engine alone 85.80 MHz (seed 1), 83.02 to 86.73 MHz on seeds 1 to 4 of the same RTL (`runs/2026-12-22-high-water`); checked by `unit-engine` (with a core reset mid-walk and a clear during the rebuild), `soak`, `top-high_water` and `make model` (known issue 2) |
 
-The CI set passed from a clean clone of commit 83b6b14, which holds the
-fixes named above, with an empty HOME in 33.4 minutes, three stages at a
-time, while the end of the release run loaded the same machine (known issue
-18). It had passed from a clean clone of commit 1caf3fe, whose design and
-tests are those of release 1.2, with an empty HOME in 47 minutes, three
-stages at a time, on a machine loaded with other runs. Most of that time
-went to the planted faults, run one after another, of which the two in the
-bridge each need a top-level testbench build. Commit 495d255 runs them four
-at a time.
+The CI set passed from a clean clone of commit d8d6097 with an empty HOME in
+14.8 minutes (890 s), three stages at a time, beside a `make cosim-long`
+run on the same machine. The planted faults set its length. On 83b6b14,
+whose testbench builds each took about ten minutes and whose top-level fault
+runs went one after another, it took 33.4 minutes (`runs/2026-12-23-ci-time`).
 
 ## Known issues
 
@@ -271,14 +270,7 @@ at a time.
     simulation checks in `conn_engine.sv` then judge random values in that
     pass, so errors stamped at time zero are printed and counted but do not
     fail the run. Every later error does.
-16. **No co-simulation runs one sender across a core reset.** `rbm-send`
-    restarts its connections on `SIGUSR1`, but it cannot pause while it
-    still reads credit frames, so a limit from before the reset can be taken
-    after the restart. `cosim-recovery` therefore ends its senders before
-    the core reset and starts new ones after it, and it finds the reset in
-    `rbm-consume`'s entry log as the first ring slot logged twice, because
-    the log has no line at the reset.
-17. **The host bridge and register bus is over its estimate.** The
+16. **The host bridge and register bus is over its estimate.** The
     per-unit synthesis gives it 4,435 LUT4 equivalents against the
     estimate of 2,500 (3,889 at release 1.0). The unit holds the register
     decode and read multiplexers of the whole shell as well as the bridge.
@@ -286,7 +278,3 @@ at a time.
     time-out, discard and registers (the bridge synthesized alone before
     and after them). The design was neither padded nor cut to match the
     estimate.
-18. **CI takes longer than twenty minutes.** It took 33.4 minutes on
-    83b6b14 beside a release run. The planted bridge faults, the random
-    power-up run and the co-simulation each need a top-level build of their
-    own, and the co-simulation's negative runs take about four minutes.
