@@ -86,8 +86,8 @@ $(TOP_BUILD)/planted/tb_top: $(TOP_RTL) $(TOP_BENCH) $(TOP_INCLUDES) $(TOP_MODEL
 	$(TOP_VERILATOR) -Mdir $(TOP_BUILD)/planted -o tb_top $(TOP_RTL) \
 		$(filter-out %/cell_ram_1r1w.sv,$(CELLS_GENERIC)) $(PLANTED_RAM) $(TOP_BENCH) $(TOP_MODEL)
 
-# The trace scenario is one process whose C++ takes about seven minutes to compile, so it and
-# the bridge scenario have a build of their own.
+# the trace and bridge scenarios, which run only in the release, in a build of their own to keep
+# the builds of CI small
 $(TOP_BUILD)/long/tb_top: $(TOP_RTL) $(TOP_BENCH) $(TOP_INCLUDES) $(TOP_MODEL) $(CELLS_GENERIC)
 	mkdir -p $(TOP_BUILD)/long
 	$(TOP_VERILATOR) -DLONG_SCENARIOS -Mdir $(TOP_BUILD)/long -o tb_top $(TOP_RTL) $(CELLS_GENERIC) \

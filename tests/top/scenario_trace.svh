@@ -835,7 +835,12 @@
     $display("%t trace registers: reset values and round trips checked", $realtime);
   endtask
 
-  task automatic scenario_trace();
+  // what one part of the trace scenario leaves to the next
+  capture_setup_t trace_setup_carried;
+  int trace_withheld_carried;
+  int trace_part;
+
+  task automatic scenario_trace_part1();
     capture_setup_t setup;
     bit [35:0] upload[$];
     bit [31:0] value;
@@ -849,12 +854,6 @@
     int count;
     int withheld;
     int filtered;
-    real armed_at;
-    bit [31:0] malformed;
-    bit [1:0]  malformed_reason;
-    int retried;
-    int attempts;
-    bit refused;
 
     bring_up();
     check_trace_registers();
@@ -966,6 +965,22 @@
     if (upload_has(upload, {4'd9, 4'd0, 12'd4001, 1'b0, 15'd28000}) != 1)
       check_fail("capture 2: the refused window write is not in the trace once");
 
+    // for the next part
+    trace_setup_carried = setup;
+    trace_withheld_carried = withheld;
+  endtask
+
+  task automatic scenario_trace_part2();
+    capture_setup_t setup = trace_setup_carried;
+    bit [35:0] upload[$];
+    bit [31:0] value;
+    bit [31:0] rejects [3];
+    bit [31:0] not_granted;
+    longint fire;
+    int count;
+    int withheld = trace_withheld_carried;
+    real armed_at;
+
     // Capture 3: fill and wrap the buffer, then fire on the first completion of the silent
     // connection, whose source is off, and keep only even limits of port 1's credit updates
     setup.name = "capture 3";
@@ -1042,6 +1057,18 @@
     capture_upload(count, upload);
     check_stopped(setup, upload, count, capture_start(setup.name, upload));
 
+    // for the next part
+    trace_setup_carried = setup;
+  endtask
+
+  task automatic scenario_trace_part3();
+    capture_setup_t setup = trace_setup_carried;
+    bit [35:0] upload[$];
+    bit [31:0] rejects [3];
+    longint fire;
+    bit [31:0] malformed;
+    bit [1:0]  malformed_reason;
+
     // Capture 5: a malformed return from the host is the first return rejected
     setup.name = "capture 5";
     setup.select = 6;
@@ -1117,6 +1144,18 @@
     trace_wait_done(setup, 1.0e6);
     capture_select_check(setup, rejects, upload, fire);
 
+    // for the next part
+    trace_setup_carried = setup;
+  endtask
+
+  task automatic scenario_trace_part4();
+    capture_setup_t setup = trace_setup_carried;
+    bit [35:0] upload[$];
+    bit [31:0] value;
+    bit [31:0] rejects [3];
+    longint fire;
+    int attempts;
+
     // Capture 9: port 0 goes down on a receive reset
     setup.name = "capture 9";
     setup.select = 2;
@@ -1168,6 +1207,20 @@
     $display("%t capture 11: %0d mem resets for a read error", $realtime, attempts);
     trace_wait_done(setup, 1.0e6);
     capture_select_check(setup, rejects, upload, fire);
+
+    // for the next part
+    trace_setup_carried = setup;
+  endtask
+
+  task automatic scenario_trace_part5();
+    capture_setup_t setup = trace_setup_carried;
+    bit [35:0] upload[$];
+    bit [31:0] value;
+    bit [31:0] rejects [3];
+    longint fire;
+    int retried;
+    int attempts;
+    bit refused;
 
     // Capture 12: RETRY, the first capture after the core reset. The bridge drops every word
     // for 1 ms after the reset, long after the 82 us rebuild has filled the prefetch queues, so
@@ -1235,3 +1288,15 @@
     compare_state();
     finish_checks("trace");
   endtask
+
+  // The first part runs in the scenario's own process and each later part in a process of
+  // its own, because the C++ of the whole scenario in one process took minutes to compile.
+  task automatic scenario_trace();
+    scenario_trace_part1();
+    trace_part = 2;
+  endtask
+
+  initial begin wait (trace_part == 2); scenario_trace_part2(); trace_part = 3; end
+  initial begin wait (trace_part == 3); scenario_trace_part3(); trace_part = 4; end
+  initial begin wait (trace_part == 4); scenario_trace_part4(); trace_part = 5; end
+  initial begin wait (trace_part == 5); scenario_trace_part5(); end

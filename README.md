@@ -92,8 +92,7 @@ tool that is missing and the package that brings it.
 
 The other top-level scenarios run with `make -f flow/top.mk top-<name>`:
 `resets`, `port_down`, `credit`, `stale`, `trace` and `bridge` (the last two
-have a testbench build of their own, which takes about seven minutes to
-compile). `make -f flow/crossings.mk crossings hold SEED_DIR=build/device/seed1`
+have a testbench build of their own). `make -f flow/crossings.mk crossings hold SEED_DIR=build/device/seed1`
 checks one seed's crossings and hold.
 
 A stage reruns only when the content of its inputs changes. The build folder
@@ -128,7 +127,7 @@ excerpts.
 | Port down ends the port's messages within 1 ms while the other port runs | met in simulation | `top-port_down`, run in the coverage stage |
 | Each domain reset alone, with an access in the first cycle after it; a mem reset keeps the SDRAM in its limits | met in simulation | `top-resets`, run in the coverage stage, with the SDRAM model flagging tRAS maximum and the refresh interval and judging that every mem reset closes its rows; `memory-test` in CI, which also holds one mem reset per seed for 150 us |
 | Trace capture, host bridge and MDIO at the top level | met in simulation | `top-trace` (every trigger select, every uploaded entry against a replay of the events) and `top-bridge`, run in the coverage stage; `top-bridge_recovery` in CI: the time-out, the discard after usb and pin resets with words streaming, a long read with the host paused, undefined opcodes and the bridge registers, 35 checks each seen to fail |
-| The block does not depend on RAM contents or flip-flop values at power-up | met in simulation | `top-random-ram` in CI: the smoke scenario with every generic RAM starting from random contents; `top-random-reset` in CI: every flip-flop from a random value on four seeds, 30 of 30 seeds passed outside CI (known issue 15); `make handoff`: no flip-flop of the block without reset |
+| The block does not depend on RAM contents or flip-flop values at power-up | met in simulation | `top-random-ram` in CI: the smoke scenario with every generic RAM starting from random contents; `top-random-reset` in CI: every flip-flop from a random value on four seeds, 30 of 30 seeds passed outside CI (known issue 14); `make handoff`: no flip-flop of the block without reset |
 | Protocol model-checked | met at the sizes in `doc/models.rst` | `make model`: seven runs, 112,208 to 957,784 states; `pipeline-engine`, with the high-water marks, 906,924 states in 164 s, the others under a minute |
 | Every pin on a legal site, bank and I/O standard | met | `make pins`, `make pack` |
 | Synthesis fits the device | met | 32,566 LUT4, 4,937 carry cells, 23,916 flip-flops, 143 DP16KD of 208, no multiplier |
@@ -142,8 +141,8 @@ excerpts.
 | Every clock crossing listed, synchronized and bounded in the routed delays | met | the crossing check of every seed: 102 checks within their bounds, 41 listed instances found, the bridge's `RXF_N` synchronizer among them; `make crossings` sees it fail on planted faults |
 | Bitstream packs | met | `make bitstream`: `ecppack --compress` of the committed seed 1 |
 | Floorplan | given | `constraints/floorplan.py` (port regions), `doc/floorplan.rst` with the placement of the committed seed 1, `runs/2026-12-21-port-regions` |
-| Bridge recovery: time-out, discard, undefined opcode, bridge registers | met in simulation | `top-bridge_recovery` in CI; `sw-registers` reads every listed and unlisted address through the bridge and fails on a planted wrong address; `make units`: host bridge and register bus 3,201 LUT4, 617 CCU2C, 2,121 flip-flops (4,435 LUT4 equivalents against the estimate of 2,500, known issue 16) |
-| Host software: library, `rbmctl`, `rbm-consume`, `rbm-send`, `rbm-sim` | met against `rbm-sim`; hardware transports untested | `make sw` in CI: the library's 28 test cases against a scripted transport, 162 checks each failing when flipped; `apps-consume` (144 checks) and `apps-send` (133) run the real programs against a stand-in socket, among them `rbm-send`'s pause and restart, core resets in `rbm-consume`'s entry log, its idle time after a resync and a usb reset through its control socket, each check failing when flipped (d8d6097); `doc/host_software.rst` (known issues 12 and 13) |
+| Bridge recovery: time-out, discard, undefined opcode, bridge registers | met in simulation | `top-bridge_recovery` in CI; `sw-registers` reads every listed and unlisted address through the bridge and fails on a planted wrong address; `make units`: host bridge and register bus 3,201 LUT4, 617 CCU2C, 2,121 flip-flops (4,435 LUT4 equivalents against the estimate of 2,500, known issue 15) |
+| Host software: library, `rbmctl`, `rbm-consume`, `rbm-send`, `rbm-sim` | met against `rbm-sim`; hardware transports untested | `make sw` in CI: the library's 28 test cases against a scripted transport, 162 checks each failing when flipped; `apps-consume` (144 checks) and `apps-send` (133) run the real programs against a stand-in socket, among them `rbm-send`'s pause and restart, core resets in `rbm-consume`'s entry log, its idle time after a resync and a usb reset through its control socket, each check failing when flipped (d8d6097); `doc/host_software.rst` (known issues 11 and 12) |
 | Co-simulation at full size | met in simulation | `make cosim` in CI: the smoke co-simulation (4,096 connections, both ports, accounting, counters, high-water bounds, trace and payload sample) with 44 checks passing and then 23 wrong expected values each caught, 67 in all (CI of 53e1e25); `cosim-recovery` in the release, 75 checks, and `cosim-recovery-negative`, 29 of 29 planted faults caught by their own checks; on d8d6097, with one `rbm-send` per port paused across the core reset and the prompt resync after a usb reset, 83 checks pass and 35 of 35 planted faults are caught by their own checks (`runs/2026-12-23-recovery-idle`); `cosim-release`: 59.53 MB/s host reads, 491,579 completions and returns a second in simulated time |
 | Block hand-off | given | `doc/handoff.rst`, `constraints/rbm_block.sdc`, `make handoff` in CI and in the release |
 | Each unit a third faster than its clock out of context | partly | `make ooc`: engine 85.80 MHz against 80, bank 82.60, fabric 74.01, port 190.33 and 185.56 MHz receive, 219.49 and 210.17 transmit, emulator 89.96 and 93.79, bridge 83.10 and 87.47 (core) and 144.01 and 143.97 (usb), trace 97.75 and 97.07, SDRAM subsystem 168.92 to 193.80 MHz over four seeds meet; the whole block (49.48 and 50.97 MHz, best 60.68 on an earlier commit) misses (known issue 3) |
@@ -243,34 +242,29 @@ runs went one after another, it took 33.4 minutes (`runs/2026-12-23-ci-time`).
     crowded, so a later netlist may need the placement spread there. A seed
     that reaches router1's 40-minute limit is reported as a failure with the
     router's last figures.
-11. **The trace and bridge scenarios take about seven minutes to compile**,
-    because the trace scenario is one process whose C++ the compiler takes
-    most of that time over, so they have a testbench build of their own and
-    run in the coverage stage, not in CI. The other scenarios each run in a
-    process of their own and compile in about two minutes.
-12. **The hardware transports were never run.** No board or FT601 exists
+11. **The hardware transports were never run.** No board or FT601 exists
     here, so `dev:` and `raw:` are built and documented but untested, and
     the host software has run only against `rbm-sim`.
-13. **The co-simulation leaves out the host's latency.** The FT601 model
+12. **The co-simulation leaves out the host's latency.** The FT601 model
     moves words between its FIFOs and the socket without delay, and the
     simulation runs several thousand times slower than the board, so host
     software looks fast to it. Rates that `rbm-consume` reaches in
     simulated time say nothing of a real host.
-14. **Some bridge cases cannot be reached through the pins.** A usb reset
+13. **Some bridge cases cannot be reached through the pins.** A usb reset
     comes only from the pin, which clears the bridge counters, and from
     `RESET_CONTROL`, whose write the parser finishes before the reset
     starts, so the count of a command cut by a usb reset and the zero fill
     of an issued write chunk are never exercised at the top level. A bridge
     `MEMORY_READ` never meets a mem reset, so `BRIDGE_ERRORS` has not been
     seen to count a read with `read_error`.
-15. **The random power-up run does not judge time zero.** Verilator applies
+14. **The random power-up run does not judge time zero.** Verilator applies
     an asynchronous clear that is asserted from time zero only at the
     flip-flop's first clock edge, so `top-random-reset` builds with
     `--x-initial-edge`, which runs every process once at time zero. Three
     simulation checks in `conn_engine.sv` then judge random values in that
     pass, so errors stamped at time zero are printed and counted but do not
     fail the run. Every later error does.
-16. **The host bridge and register bus is over its estimate.** The
+15. **The host bridge and register bus is over its estimate.** The
     per-unit synthesis gives it 4,435 LUT4 equivalents against the
     estimate of 2,500 (3,889 at release 1.0). The unit holds the register
     decode and read multiplexers of the whole shell as well as the bridge.

@@ -22,8 +22,12 @@ lines.
 | `coverage/tb_top`, release run | 3,297 s | 582 s |
 
 The smoke run's block port trace is byte-identical before and after. The
-trace scenario is still one process of 75,514 lines, so the builds with
-`LONG_SCENARIOS` still take about seven minutes (README known issue 11).
+trace scenario was still one process of 75,514 lines, so the build with
+`LONG_SCENARIOS` still took 414 s. It now runs in five processes, one for
+each group of captures, which hand over the capture settings and the
+withheld connection. That build then took 82 s on a lightly loaded machine,
+and `top-trace` printed the same log line for line as the coverage run of
+the release.
 
 ## Stage order and fault runs
 
