@@ -113,9 +113,9 @@ issue 3). Hold rests on an assumed skew allowance (known issue 1). A first
 run of release 1.2 on commit 495d255 routed to the same bitstream byte for
 byte but failed two more stages on faults of a testbench and of
 `rbm-consume` that are fixed in this commit (`runs/2026-12-22-release-1.2`).
-Later commits change only the host software and its tests, the testbench's
-planted-fault runs and the CI order, and the rows that cite them name the
-commit and run. The run records in `runs/` give commands and report
+Later commits change only the host software and its tests, how the
+testbench runs the trace scenario and the planted faults, and the CI order,
+and the rows that cite them name the commit and run. The run records in `runs/` give commands and report
 excerpts.
 
 | Requirement | State | Evidence |

@@ -27,7 +27,9 @@ trace scenario was still one process of 75,514 lines, so the build with
 each group of captures, which hand over the capture settings and the
 withheld connection. That build then took 82 s on a lightly loaded machine,
 and `top-trace` printed the same log line for line as the coverage run of
-the release.
+the release. `make coverage` from a clean clone of fd0ec90 then took 379 s
+in all, every scenario passing and 1,806 of 1,885 lines covered as in the
+release.
 
 ## Stage order and fault runs
 
