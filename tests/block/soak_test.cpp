@@ -93,6 +93,21 @@ enum Meeting { kStepGrant, kGrantStep, kStepReturn, kReturnStep, kMeetings };
 const char* const kMeetingNames[kMeetings] = {"step then grant", "grant then step", "step then return",
                                               "return then step"};
 
+// Read-and-clears are steered next to credit returns of their connection and
+// counted in the same way. The return word waits at the memory port and the
+// command write at the head of the APB queue, and the two are let go so that
+// the engine issues the command kClearEarliest to kClearLatest cycles after
+// the return. A credit return usually issues 10 cycles after its word is
+// delivered, and a command 2 cycles after the setup cycle of its write.
+enum ClearMeeting { kClearReturn, kReturnClear, kClearMeetings };
+const char* const kClearMeetingNames[kClearMeetings] = {"read-and-clear then return",
+                                                        "return then read-and-clear"};
+constexpr int kReturnLatency = 10;
+constexpr int kCommandLatency = 2;
+constexpr int kClearEarliest = -kMeetingSpan - 1;
+constexpr int kClearLatest = kMeetingSpan + 1;
+constexpr uint64_t kClearSearchLimit = 400;
+
 #ifdef SOAK_BLOCK_EVENTS
 constexpr bool kEvents = true;
 #else
@@ -155,6 +170,7 @@ enum Check {
   kCheckClearStep,
   kCheckClearIdle,
   kCheckWalkMeeting,
+  kCheckClearReturnMeeting,
   kCheckDesignAssertion,
   kCheckCount
 };
@@ -173,7 +189,7 @@ const char* const kCheckNames[kCheckCount] = {
     "reset_quiet",       "rebuild_time",        "first_access",       "ready_output",
     "status",            "drain_time",          "prefetch_queue",     "retry_reached",
     "high_water_read",   "high_water_clear",    "clear_status",       "clear_step",
-    "clear_idle",        "walk_meeting",        "design_assertion"};
+    "clear_idle",        "walk_meeting",        "clear_return_meeting", "design_assertion"};
 
 // A check named with --break has its outcome inverted, so that a run shows
 // the check able to fail.
@@ -393,6 +409,19 @@ struct ApbOperation {
   uint16_t address = 0;
   uint32_t data = 0;
   std::function<bool(uint32_t)> done;  // false repeats the access
+  std::function<bool(ApbOperation&)> ready;  // false keeps the access waiting at the head
+};
+
+// A read-and-clear waiting at the APB head and a return word held at the
+// memory port, let go a drawn number of cycles apart
+struct ClearSteer {
+  bool queued = false;
+  uint64_t since = 0;
+  uint64_t word = ~0ull;  // position of the held word among the words delivered
+  int spacing = 0;        // from the return to the command, negative if the command leads
+  bool timed = false;
+  uint64_t word_at = ~0ull;
+  uint64_t command_at = 0;
 };
 
 struct Held {
@@ -435,6 +464,7 @@ struct Totals {
   uint64_t window_writes = 0;
   uint64_t claim_races = 0;
   uint64_t lagging_refusals = 0;
+  uint64_t overtaken_updates = 0;  // credit updates behind one sent on the other port
   uint64_t connection_reads = 0;
   uint64_t read_clears = 0;
   uint64_t clears = 0;
@@ -453,6 +483,8 @@ struct Totals {
   uint64_t steered_segments = 0;    // segments held until the walk neared their record
   uint64_t steered_returns = 0;     // returns held in memory until the walk neared their record
   uint64_t meetings[kMeetings][kMeetingSpan + 1] = {};
+  uint64_t steered_clears = 0;      // read-and-clears let go beside a held return word
+  uint64_t clear_meetings[kClearMeetings][kMeetingSpan + 1] = {};
   uint64_t snapshots = 0;
   uint64_t checkpoints = 0;
   uint64_t completion_full = 0;  // cycles with a completion ring full
@@ -539,13 +571,18 @@ class Soak {
   void apb_read(uint16_t address, std::function<bool(uint32_t)> done, bool urgent = false,
                 bool front = false);
   void config_connection(int connection, const ref::Config& config, bool traffic);
-  void read_connection(int connection, bool drained, bool clear = false);
+  void read_connection(int connection, bool drained, bool clear = false, bool steered = false);
   int busy_connection();
   void hold(int port);
   bool steer_segment(int port, Request& request);
   bool hold_return();
   bool steer_due(const Steer& steer) const;
   void count_meeting(const Operation& operation);
+  void steer_read_clear();
+  bool place_read_clear(ApbOperation& operation, Command& command);
+  bool time_read_clear();
+  bool hold_for_clear();
+  void count_clear_meeting(const Operation& operation);
   void start_clear(bool idle);
   void poll_clear(bool first);
   void take_status(uint32_t value, bool first);
@@ -609,7 +646,7 @@ class Soak {
   // ports and senders
   PortState ports_[kPorts];
   std::vector<Sender> senders_;
-  uint16_t last_update_[kConnections] = {};
+  uint16_t last_update_[kPorts][kConnections] = {};
 
   // model order
   std::deque<Operation> operations_[kEngines];
@@ -689,6 +726,12 @@ class Soak {
   std::vector<uint64_t> met_return_ = std::vector<uint64_t>(kConnections, 0);
   uint64_t steer_word_ = ~0ull;
   Steer steer_return_;
+
+  // read-and-clears steered next to a credit return, and the issue of the
+  // last read-and-clear of each connection
+  ClearSteer clear_steer_;
+  uint64_t next_clear_steer_ = 0;
+  std::vector<uint64_t> met_read_clear_ = std::vector<uint64_t>(kConnections, 0);
   std::vector<std::pair<uint64_t, int>> later_reads_;
 };
 
@@ -716,12 +759,14 @@ void Soak::drive() {
   // STATUS polls while a high-water clear runs
   if (walk_.running && !clear_queued_ && cycle_ >= walk_.next_poll) poll_clear(false);
 
-  // APB master
+  // APB master, whose next access may wait at the head of its queue
+  auto& queue = apb_urgent_.empty() ? apb_normal_ : apb_urgent_;
+  bool start = apb_phase_ == ApbPhase::kIdle && !queue.empty() &&
+               (!queue.front().ready || queue.front().ready(queue.front()));
   if (apb_phase_ == ApbPhase::kSetup) {
     apb_phase_ = ApbPhase::kAccess;
     top.apb_penable = 1;
-  } else if (apb_phase_ == ApbPhase::kIdle && (!apb_urgent_.empty() || !apb_normal_.empty())) {
-    auto& queue = apb_urgent_.empty() ? apb_normal_ : apb_urgent_;
+  } else if (start) {
     apb_current_ = std::move(queue.front());
     queue.pop_front();
     apb_phase_ = ApbPhase::kSetup;
@@ -1004,11 +1049,17 @@ void Soak::sample() {
     int connection = top.credit_connection[port];
     uint16_t limit = top.credit_limit[port];
     last_credit_ = cycle_;
-    checks_.pass(kCheckCreditBackward, ahead(limit, last_update_[connection]),
-                 "connection %d limit %u after %u", connection, limit,
-                 last_update_[connection]);
-    last_update_[connection] = limit;
-    senders_[connection].limit = limit;
+    checks_.pass(kCheckCreditBackward, ahead(limit, last_update_[port][connection]),
+                 "connection %d limit %u on port %d after %u", connection, limit, port,
+                 last_update_[port][connection]);
+    last_update_[port][connection] = limit;
+
+    // An update held in the credit register of a port whose connection then
+    // moves can be overtaken by a newer one on the other port, so the order
+    // is checked on each port and the sender keeps the larger limit.
+    Sender& sender = senders_[connection];
+    if (ahead(limit, sender.limit)) sender.limit = limit;
+    else if (limit != sender.limit) totals_.overtaken_updates++;
     limit_checks_.push_back({cycle_ + 32, {connection, limit}});
     model_.credit_pop(connection);
   }
@@ -1489,6 +1540,7 @@ void Soak::apply(Operation& operation) {
     case Operation::kReturn:
       model_check(kCheckCreditReturn, model_.credit_return(operation.connection));
       count_meeting(operation);
+      count_clear_meeting(operation);
       break;
     case Operation::kRead:
     case Operation::kReadClear:
@@ -1499,7 +1551,10 @@ void Soak::apply(Operation& operation) {
         operation.command->scanning = down == Down::kDown || down == Down::kAborted;
         operation.command->resolved = true;
       }
-      if (operation.kind == Operation::kReadClear) model_.read_and_clear(operation.connection);
+      if (operation.kind == Operation::kReadClear) {
+        model_.read_and_clear(operation.connection);
+        count_clear_meeting(operation);
+      }
       break;
     case Operation::kStep:
       model_.clear_high_water(operation.connection);
@@ -1631,7 +1686,8 @@ void Soak::drive_memory() {
   bool stalled = cycle_ < memory_stall_until_;
   top.memory_cmd_ready = !writing_ && !stalled && random_.chance(personality_.memory_ready);
   top.memory_write_ready = writing_ && random_.chance(personality_.write_ready);
-  bool deliver = !read_words_.empty() && read_words_.front().first <= cycle_ && !hold_return();
+  bool deliver = !read_words_.empty() && read_words_.front().first <= cycle_ && !hold_for_clear() &&
+                 !hold_return();
   top.memory_read_valid = deliver;
   top.memory_read_data = deliver ? read_words_.front().second : random_.bits();
   top.memory_read_error = 0;
@@ -1939,14 +1995,19 @@ void Soak::config_connection(int connection, const ref::Config& config, bool tra
   });
 }
 
-void Soak::read_connection(int connection, bool drained, bool clear) {
+void Soak::read_connection(int connection, bool drained, bool clear, bool steered) {
   auto command = std::make_shared<Command>();
   command->connection = connection;
   command->clear = clear;
   command->traffic = !drained;
   (clear ? totals_.read_clears : totals_.connection_reads)++;
   apb_write(kRegisterConnIndex, static_cast<uint32_t>(connection));
+  if (steered)
+    apb_normal_.back().ready = [this, command](ApbOperation& operation) {
+      return place_read_clear(operation, *command);
+    };
   apb_write(kRegisterConnCommand, clear ? 3 : 2, false, [this, command] { command_ = command; });
+  if (steered) apb_normal_.back().ready = [this](ApbOperation&) { return time_read_clear(); };
   apb_read(kRegisterConnCommand, [](uint32_t value) { return (value >> 31) == 0; });
   for (int word = 0; word < kStateWords; ++word) {
     apb_read(kRegisterConnState0 + 4 * word, [this, command, word, drained](uint32_t value) {
@@ -2044,6 +2105,7 @@ bool Soak::hold_return() {
     held = Steer();
     uint32_t handle = read_words_.front().second;
     if (!walk_.running || walk_.idle || (handle & 0x8000)) return false;
+    if (clear_steer_.word == words_delivered_) return false;
     const ref::Buffer& buffer = model_.buffer(handle & 0x7FFF);
     if (buffer.state != ref::kGranted || buffer.generation != handle >> 16) return false;
     int engine = buffer.owner % kEngines;
@@ -2094,6 +2156,97 @@ void Soak::count_meeting(const Operation& operation) {
       met_grant_[connection] = operation.issue;
       break;
   }
+
+  // read the record soon after an operation close behind a step, which must
+  // keep the step's clear
+  if (operation.kind != Operation::kStep && cycles >= 1 && cycles <= 3 && traffic_)
+    later_reads_.push_back({cycle_ + random_.range(20, 600), connection});
+}
+
+// Queue a read-and-clear whose connection is chosen at the APB head, from
+// the return word then due at the memory port
+void Soak::steer_read_clear() {
+  clear_steer_ = ClearSteer();
+  clear_steer_.queued = true;
+  read_connection(0, false, true, true);
+}
+
+// Hold a return word of a buffer in flight and read and clear its owner. With
+// no such word for a while, the command goes to any connection unsteered.
+bool Soak::place_read_clear(ApbOperation& operation, Command& command) {
+  ClearSteer& steer = clear_steer_;
+  if (!steer.since) {
+    steer.since = cycle_;
+    steer.spacing =
+        static_cast<int>(random_.range(0, kClearLatest - kClearEarliest)) + kClearEarliest;
+  }
+
+  // A return that moves the limit queues its connection, and the credit pop
+  // then usually takes the engine slot four cycles after the return. For a
+  // command due three to five cycles after the return, a word is taken first
+  // from a port whose credit output is stalled, because the engine's pops of
+  // that port then wait behind a full credit register.
+  int connection = -1;
+  bool walk_holds = steer_word_ == words_delivered_ && steer_return_.engine >= 0;
+  if (!read_words_.empty() && read_words_.front().first <= cycle_ && !walk_holds) {
+    uint32_t handle = read_words_.front().second;
+    const ref::Buffer& buffer = model_.buffer(handle & 0x7FFF);
+    bool accepted = !(handle & 0x8000) && buffer.state == ref::kGranted &&
+                    buffer.generation == handle >> 16 &&
+                    std::find(dispatch_.begin(), dispatch_.end(), handle) == dispatch_.end();
+    bool pops = steer.spacing >= 3 && steer.spacing <= 5 && cycle_ < steer.since + 300;
+    if (accepted && pops) {
+      const PortState& port = ports_[model_.connection(buffer.owner).port];
+      accepted = cycle_ + 50 < port.credit_stall_until;
+    }
+    if (accepted) connection = buffer.owner;
+  }
+  if (connection >= 0) {
+    steer.word = words_delivered_;
+    totals_.steered_clears++;
+    later_reads_.push_back({cycle_ + random_.range(20, 600), connection});
+  } else if (cycle_ < steer.since + kClearSearchLimit) {
+    return false;
+  } else {
+    connection = busy_connection();
+  }
+  command.connection = connection;
+  operation.data = static_cast<uint32_t>(connection);
+  return true;
+}
+
+// Once the command write reaches the APB head, let the word and the write go
+// so that the engine issues the two the drawn spacing apart
+bool Soak::time_read_clear() {
+  ClearSteer& steer = clear_steer_;
+  if (steer.word != ~0ull && !steer.timed) {
+    steer.timed = true;
+    int lead = steer.spacing + kReturnLatency - kCommandLatency;
+    steer.word_at = cycle_ + static_cast<uint64_t>(std::max(0, -lead));
+    steer.command_at = cycle_ + static_cast<uint64_t>(std::max(0, lead));
+  }
+  if (cycle_ < steer.command_at) return false;
+  steer.queued = false;
+  return true;
+}
+
+// The held word goes at its time, or after 2,000 cycles if the command is
+// kept back behind other accesses
+bool Soak::hold_for_clear() {
+  const ClearSteer& steer = clear_steer_;
+  return steer.word == words_delivered_ && cycle_ < steer.word_at && cycle_ < steer.since + 2000;
+}
+
+// Count the read-and-clears that meet a credit return of their connection,
+// in the engine's issue order
+void Soak::count_clear_meeting(const Operation& operation) {
+  int connection = operation.connection;
+  bool clear = operation.kind == Operation::kReadClear;
+  uint64_t earlier = clear ? met_return_[connection] : met_read_clear_[connection];
+  uint64_t cycles = operation.issue - earlier;
+  if (earlier && cycles <= kMeetingSpan)
+    totals_.clear_meetings[clear ? kReturnClear : kClearReturn][cycles]++;
+  if (clear) met_read_clear_[connection] = operation.issue;
 }
 
 // Write HIGH_WATER_CLEAR and read STATUS as the very next access. A write
@@ -2527,7 +2680,7 @@ void Soak::core_reset(bool first) {
   // everything in flight is lost
   for (PortState& state : ports_) state = PortState();
   for (Sender& sender : senders_) sender = Sender();
-  std::fill(std::begin(last_update_), std::end(last_update_), 0);
+  for (auto& updates : last_update_) std::fill(std::begin(updates), std::end(updates), 0);
   for (auto& list : operations_) list.clear();
   for (auto& list : verdicts_) list.clear();
   for (auto& list : owners_) list.clear();
@@ -2541,6 +2694,7 @@ void Soak::core_reset(bool first) {
   words_delivered_ = words_taken_ = 0;
   steer_word_ = ~0ull;
   steer_return_ = Steer();
+  clear_steer_ = ClearSteer();
   rejects_expected_.clear();
   rejects_seen_.clear();
   refusals_expected_.clear();
@@ -2750,6 +2904,10 @@ void Soak::traffic_phase(uint64_t target) {
       later_reads_[i] = later_reads_.back();
       later_reads_.pop_back();
     }
+    if (cycle_ >= next_clear_steer_ && room && !clear_steer_.queued && block_ready_) {
+      steer_read_clear();
+      next_clear_steer_ = cycle_ + random_.range(300, 4000);
+    }
     if (cycle_ >= next_clear_ && !walk_.running && !clear_queued_ && block_ready_) {
       start_clear(false);
       next_clear_ = cycle_ + random_.range(2000, 60000);
@@ -2928,14 +3086,32 @@ int Soak::run() {
       checks_.pass(kCheckWalkMeeting, totals_.meetings[kind][cycles] > 0, "no %s by %d cycles",
                    kMeetingNames[kind], cycles);
   }
+
+  // the same for read-and-clears and credit returns of their connection
+  std::printf("high-water meetings: %llu read-and-clears steered next to a return word\n",
+              static_cast<unsigned long long>(totals_.steered_clears));
+  for (int kind = 0; kind < kClearMeetings; ++kind) {
+    std::printf("high-water meetings, %s by 0 to %d cycles:", kClearMeetingNames[kind],
+                kMeetingSpan);
+    for (int cycles = 0; cycles <= kMeetingSpan; ++cycles)
+      std::printf(" %llu", static_cast<unsigned long long>(totals_.clear_meetings[kind][cycles]));
+    std::printf("\n");
+    checks_.pass(kCheckClearReturnMeeting, totals_.clear_meetings[kind][0] == 0, "%s in one cycle",
+                 kClearMeetingNames[kind]);
+    for (int cycles = 1; cycles <= kMeetingSpan; ++cycles)
+      checks_.pass(kCheckClearReturnMeeting, totals_.clear_meetings[kind][cycles] > 0,
+                   "no %s by %d cycles", kClearMeetingNames[kind], cycles);
+  }
   std::printf("segments waiting through a rebuild %llu (%llu answered RETRY), claim races %llu, "
-              "refusals by the lagging sum %llu, connection reads %llu, snapshots %llu, checkpoints %llu, "
+              "refusals by the lagging sum %llu, credit updates overtaken on the other port %llu, "
+              "connection reads %llu, snapshots %llu, checkpoints %llu, "
               "duplicates %llu, stale %llu, malformed %llu, garbage %llu written, cycles with a "
               "completion ring full %llu, with a return ring full %llu\n",
               static_cast<unsigned long long>(totals_.openings),
               static_cast<unsigned long long>(totals_.opening_retries),
               static_cast<unsigned long long>(totals_.claim_races),
               static_cast<unsigned long long>(totals_.lagging_refusals),
+              static_cast<unsigned long long>(totals_.overtaken_updates),
               static_cast<unsigned long long>(totals_.connection_reads),
               static_cast<unsigned long long>(totals_.snapshots),
               static_cast<unsigned long long>(totals_.checkpoints),
