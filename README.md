@@ -146,7 +146,7 @@ excerpts.
 | Co-simulation at full size | met in simulation | `make cosim` in CI: the smoke co-simulation (4,096 connections, both ports, accounting, counters, high-water bounds, trace and payload sample) with 44 checks passing and then 23 wrong expected values each caught, 67 in all (CI of 53e1e25); `cosim-recovery` in the release, 75 checks, and `cosim-recovery-negative`, 29 of 29 planted faults caught by their own checks; on d8d6097, with one `rbm-send` per port paused across the core reset and the prompt resync after a usb reset, 83 checks pass and 35 of 35 planted faults are caught by their own checks (`runs/2026-12-23-recovery-idle`); `cosim-release`: 59.53 MB/s host reads, 491,579 completions and returns a second in simulated time |
 | Block hand-off | given | `doc/handoff.rst`, `constraints/rbm_block.sdc`, `make handoff` in CI and in the release |
 | Each unit a third faster than its clock out of context | partly | `make ooc`: engine 85.80 MHz against 80, bank 82.60, fabric 74.01, port 190.33 and 185.56 MHz receive, 219.49 and 210.17 transmit, emulator 89.96 and 93.79, bridge 83.10 and 87.47 (core) and 144.01 and 143.97 (usb), trace 97.75 and 97.07, SDRAM subsystem 168.92 to 193.80 MHz over four seeds meet; the whole block (49.48 and 50.97 MHz, best 60.68 on an earlier commit) misses (known issue 3) |
-| Per-connection high-water counters, engines grown by less than a tenth, engine at 80 MHz alone | met | `H` and the below bit in the records' spare bits, `CONN_STATE4`, read-and-clear and the clear of every connection; `make units`: engines +7.4% LUT4, +8.1% CCU2C, +6.5% flip-flops, 0% DP16KD against release 1.0; engine alone 85.80 MHz (seed 1), 83.02 to 86.73 MHz on seeds 1 to 4 of the same RTL (`runs/2026-12-22-high-water`); checked by `unit-engine` (with a core reset mid-walk and a clear during the rebuild), `soak`, `top-high_water` and `make model` (known issue 2) |
+| Per-connection high-water counters, engines grown by less than a tenth, engine at 80 MHz alone | met | `H` and the below bit in the records' spare bits, `CONN_STATE4`, read-and-clear and the clear of every connection; `make units`: engines +7.4% LUT4, +8.1% CCU2C, +6.5% flip-flops, 0% DP16KD against release 1.0; engine alone 85.80 MHz (seed 1), 83.02 to 86.73 MHz on seeds 1 to 4 of the same RTL (`runs/2026-12-22-high-water`); checked by `unit-engine` (with a core reset mid-walk and a clear during the rebuild), `soak` (with read-and-clears steered next to credit returns of their connection from 152d6b2 on, a planted fault that only they catch, `runs/2026-12-23-soak-clear-return`), `top-high_water` and `make model` (known issue 2) |
 
 The CI set passed from a clean clone of commit d8d6097 with an empty HOME in
 14.8 minutes (890 s), three stages at a time, beside a `make cosim-long`
@@ -170,16 +170,17 @@ runs went one after another, it took 33.4 minutes (`runs/2026-12-23-ci-time`).
    Which inputs need the repair changes with the netlist and the placement.
    Two clean checkouts of one commit give the same placement, routing, repair
    and bitstream byte for byte (`runs/2026-12-22-routing-repeat`).
-2. **One high-water case is reached only at random.** The soak does not
-   steer a read-and-clear next to a credit return of its connection, so that
-   meeting comes by chance at block level; the engine unit test covers it at
-   spacings 0 to 6. Steps of the clear are steered next to grants and
-   returns of their own record, and every spacing from 1 to 6 cycles in both
-   orders must occur (`walk_meeting`), though the return-then-step bin at 4
-   cycles is thin in the CI soak (2 meetings on seed 1). The engine test
-   resets the core at six points of a walk and starts the clear at six
-   points of the rebuild. The pipeline model still leaves out the walk's
-   order and core resets (`doc/models.rst`).
+2. **One walk meeting is thin in the CI soak.** Steps of the high-water
+   clear are steered next to grants and returns of their own record, and
+   read-and-clears next to credit returns of their own connection, and every
+   spacing from 1 to 6 cycles in both orders must occur (`walk_meeting`,
+   `clear_return_meeting`). The return-then-step bin at 4 cycles is thin in
+   the CI soak (1 meeting on seed 1), because a return that moves the limit
+   queues a credit pop that takes the engine's slot 4 cycles later. The
+   release seeds fill every bin of both checks. The engine test resets the
+   core at six points of a walk and starts the clear at six points of the
+   rebuild. The pipeline model still leaves out the walk's order and core
+   resets (`doc/models.rst`).
 3. **The whole block misses its out-of-context target.** It reaches 49.48
    and 50.97 MHz against 67 on the release 1.1 commit (54.09 and 49.18 MHz
    at release 1.0, best 60.68 MHz on an earlier commit). Three
