@@ -148,11 +148,13 @@ excerpts.
 | Each unit a third faster than its clock out of context | partly | `make ooc`: engine 85.80 MHz against 80, bank 82.60, fabric 74.01, port 190.33 and 185.56 MHz receive, 219.49 and 210.17 transmit, emulator 89.96 and 93.79, bridge 83.10 and 87.47 (core) and 144.01 and 143.97 (usb), trace 97.75 and 97.07, SDRAM subsystem 168.92 to 193.80 MHz over four seeds meet; the whole block (49.48 and 50.97 MHz, best 60.68 on an earlier commit) misses (known issue 3) |
 | Per-connection high-water counters, engines grown by less than a tenth, engine at 80 MHz alone | met | `H` and the below bit in the records' spare bits, `CONN_STATE4`, read-and-clear and the clear of every connection; `make units`: engines +7.4% LUT4, +8.1% CCU2C, +6.5% flip-flops, 0% DP16KD against release 1.0; engine alone 85.80 MHz (seed 1), 83.02 to 86.73 MHz on seeds 1 to 4 of the same RTL (`runs/2026-12-22-high-water`); checked by `unit-engine` (with a core reset mid-walk and a clear during the rebuild), `soak` (with read-and-clears steered next to credit returns of their connection from 152d6b2 on, a planted fault that only they catch, `runs/2026-12-23-soak-clear-return`), `top-high_water` and `make model` (known issue 2) |
 
-The CI set passed from a clean clone of commit d8d6097 with an empty HOME in
-14.8 minutes (890 s), three stages at a time, beside a `make cosim-long`
-run on the same machine. The planted faults set its length. On 83b6b14,
-whose testbench builds each took about ten minutes and whose top-level fault
-runs went one after another, it took 33.4 minutes (`runs/2026-12-23-ci-time`).
+The CI set passed from a clean clone of commit 152d6b2 with an empty HOME in
+18.1 minutes (1,088 s), three stages at a time, beside the release soak and
+its planted faults on the same machine, and from one of d8d6097 in 14.8
+minutes beside a `make cosim-long` run. The planted faults set its length.
+On 83b6b14, whose testbench builds each took about ten minutes and whose
+top-level fault runs went one after another, it took 33.4 minutes
+(`runs/2026-12-23-ci-time`).
 
 ## Known issues
 

@@ -62,3 +62,4 @@ top-level build that catches them.
 | 01ff57e | 17.2 min | beside up to six co-simulation runs |
 | 53e1e25 | 14.4 min | beside one `cosim-long` run |
 | d8d6097 | 14.8 min | beside one `cosim-long` run |
+| 152d6b2 | 18.1 min | beside `soak-release` and `soak-plant` |
