@@ -13,7 +13,6 @@
 #define SEND_CHUNK      4096u
 /* while the device takes no word, read for this long before trying again */
 #define SEND_BACKOFF_NS 20000ull
-#define RESET_CONTROL_USB 0x40u
 
 enum item_kind { ITEM_READ, ITEM_BRACKET, ITEM_MEMORY, ITEM_TRACE, ITEM_RAW };
 
@@ -634,7 +633,7 @@ static bool pulses_usb_reset(const uint32_t *words, size_t count)
             return false;
         if (words[index] >> 24 == RBM_OP_REGISTER_WRITE &&
             (words[index] & 0xFFFFu) == RBM_REG_RESET_CONTROL &&
-            (words[index + 1] & RESET_CONTROL_USB) != 0)
+            (words[index + 1] & RESET_USB) != 0)
             return true;
         index += size;
     }

@@ -14,9 +14,6 @@
 #define MDIO_START        0x80000000u
 #define MDIO_READ         0x40000000u
 #define MDIO_BUSY         0x80000000u
-#define RESET_HELD_BITS   0x3Eu
-#define RESET_CORE        0x1u
-#define RESET_USB         0x40u
 
 /* Reads of CONN_COMMAND behind each command. A register access through
    the bridge takes about three core cycles and a command about ten, so the

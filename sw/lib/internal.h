@@ -12,6 +12,11 @@
 
 #define RBM_TEXT_SIZE 512
 
+/* RESET_CONTROL bits */
+#define RESET_HELD_BITS 0x3Eu
+#define RESET_CORE      0x1u
+#define RESET_USB       0x40u
+
 /* Socket messages */
 
 struct rbm_stream {

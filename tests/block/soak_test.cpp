@@ -583,6 +583,8 @@ class Soak {
   bool time_read_clear();
   bool hold_for_clear();
   void count_clear_meeting(const Operation& operation);
+  void report_meetings(Check check, const char* name, const uint64_t (&bins)[kMeetingSpan + 1]);
+  bool granted_now(uint32_t handle) const;
   void start_clear(bool idle);
   void poll_clear(bool first);
   void take_status(uint32_t value, bool first);
@@ -2033,9 +2035,8 @@ int Soak::returning_connection(int port) {
   int checked = 0;
   for (uint32_t handle : dispatch_) {
     if (++checked > 64) break;
-    const ref::Buffer& buffer = model_.buffer(handle & 0x7FFF);
-    if (buffer.state != ref::kGranted || buffer.generation != handle >> 16) continue;
-    int connection = buffer.owner;
+    if (!granted_now(handle)) continue;
+    int connection = model_.buffer(handle & 0x7FFF).owner;
     const ref::Connection& record = model_.connection(connection);
     const Sender& sender = senders_[connection];
     bool credit = wrap(sender.limit - sender.next) != 0 && ahead(sender.limit, sender.next);
@@ -2106,8 +2107,8 @@ bool Soak::hold_return() {
     uint32_t handle = read_words_.front().second;
     if (!walk_.running || walk_.idle || (handle & 0x8000)) return false;
     if (clear_steer_.word == words_delivered_) return false;
+    if (!granted_now(handle)) return false;
     const ref::Buffer& buffer = model_.buffer(handle & 0x7FFF);
-    if (buffer.state != ref::kGranted || buffer.generation != handle >> 16) return false;
     int engine = buffer.owner % kEngines;
     int record = buffer.owner / kEngines;
     int distance = record - walk_.steps[engine];
@@ -2191,8 +2192,7 @@ bool Soak::place_read_clear(ApbOperation& operation, Command& command) {
   if (!read_words_.empty() && read_words_.front().first <= cycle_ && !walk_holds) {
     uint32_t handle = read_words_.front().second;
     const ref::Buffer& buffer = model_.buffer(handle & 0x7FFF);
-    bool accepted = !(handle & 0x8000) && buffer.state == ref::kGranted &&
-                    buffer.generation == handle >> 16 &&
+    bool accepted = !(handle & 0x8000) && granted_now(handle) &&
                     std::find(dispatch_.begin(), dispatch_.end(), handle) == dispatch_.end();
     bool pops = steer.spacing >= 3 && steer.spacing <= 5 && cycle_ < steer.since + 300;
     if (accepted && pops) {
@@ -2235,6 +2235,25 @@ bool Soak::time_read_clear() {
 bool Soak::hold_for_clear() {
   const ClearSteer& steer = clear_steer_;
   return steer.word == words_delivered_ && cycle_ < steer.word_at && cycle_ < steer.since + 2000;
+}
+
+// Print the meetings of one order by spacing. Every spacing from 1 to 6
+// cycles must have come up, and 0 cannot occur.
+void Soak::report_meetings(Check check, const char* name,
+                           const uint64_t (&bins)[kMeetingSpan + 1]) {
+  std::printf("high-water meetings, %s by 0 to %d cycles:", name, kMeetingSpan);
+  for (int cycles = 0; cycles <= kMeetingSpan; ++cycles)
+    std::printf(" %llu", static_cast<unsigned long long>(bins[cycles]));
+  std::printf("\n");
+  checks_.pass(check, bins[0] == 0, "%s in one cycle", name);
+  for (int cycles = 1; cycles <= kMeetingSpan; ++cycles)
+    checks_.pass(check, bins[cycles] > 0, "no %s by %d cycles", name, cycles);
+}
+
+// The handle names the current grant of its buffer
+bool Soak::granted_now(uint32_t handle) const {
+  const ref::Buffer& buffer = model_.buffer(handle & 0x7FFF);
+  return buffer.state == ref::kGranted && buffer.generation == handle >> 16;
 }
 
 // Count the read-and-clears that meet a credit return of their connection,
@@ -3075,33 +3094,15 @@ int Soak::run() {
   std::printf("high-water meetings: %llu segments and %llu returns steered next to the walk\n",
               static_cast<unsigned long long>(totals_.steered_segments),
               static_cast<unsigned long long>(totals_.steered_returns));
-  for (int kind = 0; kind < kMeetings; ++kind) {
-    std::printf("high-water meetings, %s by 0 to %d cycles:", kMeetingNames[kind], kMeetingSpan);
-    for (int cycles = 0; cycles <= kMeetingSpan; ++cycles)
-      std::printf(" %llu", static_cast<unsigned long long>(totals_.meetings[kind][cycles]));
-    std::printf("\n");
-    checks_.pass(kCheckWalkMeeting, totals_.meetings[kind][0] == 0,
-                 "%s in one cycle", kMeetingNames[kind]);
-    for (int cycles = 1; cycles <= kMeetingSpan; ++cycles)
-      checks_.pass(kCheckWalkMeeting, totals_.meetings[kind][cycles] > 0, "no %s by %d cycles",
-                   kMeetingNames[kind], cycles);
-  }
+  for (int kind = 0; kind < kMeetings; ++kind)
+    report_meetings(kCheckWalkMeeting, kMeetingNames[kind], totals_.meetings[kind]);
 
   // the same for read-and-clears and credit returns of their connection
   std::printf("high-water meetings: %llu read-and-clears steered next to a return word\n",
               static_cast<unsigned long long>(totals_.steered_clears));
-  for (int kind = 0; kind < kClearMeetings; ++kind) {
-    std::printf("high-water meetings, %s by 0 to %d cycles:", kClearMeetingNames[kind],
-                kMeetingSpan);
-    for (int cycles = 0; cycles <= kMeetingSpan; ++cycles)
-      std::printf(" %llu", static_cast<unsigned long long>(totals_.clear_meetings[kind][cycles]));
-    std::printf("\n");
-    checks_.pass(kCheckClearReturnMeeting, totals_.clear_meetings[kind][0] == 0, "%s in one cycle",
-                 kClearMeetingNames[kind]);
-    for (int cycles = 1; cycles <= kMeetingSpan; ++cycles)
-      checks_.pass(kCheckClearReturnMeeting, totals_.clear_meetings[kind][cycles] > 0,
-                   "no %s by %d cycles", kClearMeetingNames[kind], cycles);
-  }
+  for (int kind = 0; kind < kClearMeetings; ++kind)
+    report_meetings(kCheckClearReturnMeeting, kClearMeetingNames[kind],
+                    totals_.clear_meetings[kind]);
   std::printf("segments waiting through a rebuild %llu (%llu answered RETRY), claim races %llu, "
               "refusals by the lagging sum %llu, credit updates overtaken on the other port %llu, "
               "connection reads %llu, snapshots %llu, checkpoints %llu, "

@@ -34,6 +34,16 @@ RUN_FAULTS = ("program_result", "sim_result", "fcs_errors", "frames_to_device", 
 PROGRESS = " segments, "
 
 
+def segments_per_connection(sent):
+    """Segments per connection of (connection, message, segment, sequence, length, dropped)
+    tuples, less those the PHY dropped."""
+    per_connection = {}
+    for connection, _message, _segment, _sequence, _length, dropped in sent:
+        if not dropped:
+            per_connection[connection] = per_connection.get(connection, 0) + 1
+    return per_connection
+
+
 def parse_report(text):
     report = {}
     for line in text.splitlines():
@@ -209,7 +219,6 @@ class Run:
 
     def sent_segments(self, name="send"):
         """Segments per connection from the senders' logs, less those the PHY dropped."""
-        per_connection = {}
         sent = []
         for port in (0, 1):
             with open(self.path("%s%d.segments" % (name, port))) as log:
@@ -221,9 +230,7 @@ class Run:
                         continue
                     connection, message, segment, sequence, length, first, last, dropped = map(int, fields[:8])
                     sent.append((connection, message, segment, sequence, length, dropped))
-                    if not dropped:
-                        per_connection[connection] = per_connection.get(connection, 0) + 1
-        return per_connection, sent
+        return segments_per_connection(sent), sent
 
     def segment_log(self, name):
         """A sender's log split at its markers: the segments above the first pause, those between
@@ -286,11 +293,8 @@ class Run:
                 dropped = accounting.report_value(checker, report, "segments_dropped_by_phy", "rbm-send %d" % port)
                 granted += (segments or 0) - (dropped or 0)
         else:
-            per_connection = {}
-            for connection, _message, _segment, _sequence, _length, dropped in sent:
-                if not dropped:
-                    per_connection[connection] = per_connection.get(connection, 0) + 1
-                    granted += 1
+            per_connection = segments_per_connection(sent)
+            granted = sum(per_connection.values())
         accounting.check_connections(checker, device, plan, per_connection)
 
         consume = self.reports["consume"]
