@@ -127,6 +127,14 @@ high and its receive clock runs again out of reset, then drops
 ``port_down[p]``, and the block drops ``abort_done[p]``. The whole sequence
 ends within about 365 us, within the 1 ms limit.
 
+A frame that has arrived whole but has not yet reached the port's core side
+when the receive clock stops (it needs about len / 8 + 15 receive clock cycles
+after its end) stays in the frame buffer until the clock returns. It is then
+handled as an arriving frame: dropped and counted in ``PORTp_RX_DOWN_DROPS``
+while the port is down, passed on once it is up. A receive reset flushes it
+uncounted. A frame cut by a stopped receive clock ends when the clock returns
+and is counted in ``PORTp_RX_CRC_ERRORS``.
+
 Block status and event outputs
 ------------------------------
 
@@ -226,11 +234,13 @@ Host bridge
 The host sends commands as 32-bit words in the format of the
 `Host bridge protocol <microarchitecture.rst#host-bridge-protocol>`_, and the
 responses come back in command order. Memory reads are split into commands of
-at most 64 words within one 2 KB page and paced to at most 60 MB/s. Memory
-writes are split the same way, and a chunk is issued only when all of its
-words have arrived. The bridge keeps taking command words while it sends
-responses, so a long read never stalls the command stream for more than one
-64-word burst.
+at most 64 words within one 2 KB page. They are paced by a token bucket that
+holds one 64-word command and refills at 60 MB/s. Memory writes are split the
+same way, and a chunk is issued only when all of its words have arrived.
+Commands run in order, so a command behind a ``MEMORY_READ`` runs once the
+whole read has been issued (a 2,048-word read takes about 135 us at
+60 MB/s). Meanwhile the bridge takes up to 512 command words into its FIFO,
+after which the host waits.
 
 The parser's time-out and discard work as follows, with ``T`` = 50,000 core
 cycles (1 ms):

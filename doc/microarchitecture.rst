@@ -140,6 +140,8 @@ Data formats
 A buffer handle is 32 bits: generation in bits 31:16, reserved bit 15 (must be
 zero), buffer ID in bits 14:0. Buffer ``b`` lives in bank ``b mod 8`` at index
 ``b / 8``. Its 2 KB buffer starts at SDRAM byte address ``b * 2048``.
+Payload byte ``i`` of a segment is bits ``8(i mod 4) + 7`` to ``8(i mod 4)`` of
+the 32-bit word at byte address ``b * 2048 + (i & ~3)`` (little endian).
 
 A completion entry is two 32-bit words, written in this order to the ring:
 
@@ -156,10 +158,10 @@ Word   Bits      Field
 1      31        phase: 1 on the first pass of the ring, toggled on each wrap
 =====  ========  ===============================================================
 
-Status 1 and 2 entries carry a null handle and end the open message of the
-connection. Status 3 carries a real handle whose payload is not valid (the
-port lost the frame to a receive reset after the grant); the consumer must
-return the handle.
+Status 1 and 2 entries carry a zero handle, length 0, first 0 and last 1, and
+end the open message of the connection. Status 3 carries a real handle whose
+payload is not valid (the port lost the frame to a receive reset after the
+grant); the consumer must return the handle.
 
 A return entry is one 32-bit handle.
 
@@ -271,7 +273,8 @@ handled in this order:
    open message is aborted (``abort_previous`` on this segment's completion
    descriptor, or on the drop response if the segment is dropped).
 #. The message check: a first segment opens a message (an open one is aborted
-   first); a later segment must match the open message number and
+   first) with ``next_index`` set to its own index plus one, whatever that
+   index is; a later segment must match the open message number and
    ``next_index`` (both compared on their low 12 bits). A mismatch, or a
    later segment with no open message, is dropped and counted (orphan): ``E``
    moves to ``s + 1`` and an open message is aborted.
@@ -588,7 +591,9 @@ Address  Name                 Acc  Meaning
 0x010    FREE_TOTAL           RO   free buffers at the last snapshot
 0x014    INFLIGHT_TOTAL       RO   in-flight buffers at the last snapshot
 0x018    WINDOW_SUM           RO   sum of committed credit over connections
-0x01C    SWEEP_INTERVAL       RW   core cycles between sweep steps, reset 48,828
+0x01C    SWEEP_INTERVAL       RW   core cycles between sweep steps, reset 48,828.
+                                   A new value takes effect when the interval
+                                   in progress ends
 0x020    HIGH_WATER_CLEAR     WO   0: write 1 to set H = O on every connection
 0x040    CONN_INDEX           RW   11:0 connection
 0x044    CONN_CONFIG          RW   0 enable, 1 port, 3:2 consumer, 30:16 window
@@ -613,7 +618,9 @@ Address  Name                 Acc  Meaning
 0x120    SEG_ORPHAN           RO   counter
 0x124    SEG_RETRY            RO   counter
 0x128    SEG_GRANTED          RO   counter
-0x12C    SYNC_RECEIVED        RO   counter
+0x12C    SYNC_RECEIVED        RO   every sync that reaches the block, including
+                                   those then dropped as late, overrun or
+                                   wrong port
 0x130    GAPS                 RO   counter
 0x134    MESSAGES_ABORTED     RO   counter
 0x138    PORT_ABORTS          RO   counter
@@ -651,11 +658,14 @@ Reset   Effect alone
 core    The block, arbiter, emulators, trace and the core side of every FIFO.
         Tables rebuild (4,096 cycles), handles from before are stale, ring
         enables clear. The shell's dual-clock FIFOs flush on both sides, so
-        no credit frame built before the reset is sent after it. A frame in
-        transmission at that moment is cut short without its FCS and the far
-        end drops it; limits are cumulative, so nothing is lost. The far-end
-        senders must restart their connections, because every record
-        restarts at ``E = L = 0``.
+        no credit frame built before the reset is sent after it. The
+        transmitter cuts a frame only at a word boundary once the flushed
+        FIFO shows empty. A frame whose last data word it has already taken
+        therefore ends normally with its FCS, up to about 8 transmit clock
+        cycles after the reset, and any other frame in transmission ends
+        without its FCS and the far end drops it. Limits are cumulative, so
+        nothing is lost. The far-end senders must restart their connections,
+        because every record restarts at ``E = L = 0``.
 mem     SDRAM controller command path. The burst in progress is ended, every
         bank is closed and refresh goes on, so the SDRAM needs no new
         initialization. Commands in its FIFOs are discarded, outstanding
@@ -774,8 +784,8 @@ Opcode  Name             Words from the host                             Respons
 ======  ===============  ==============================================  ==================
 
 A register access that gets ``pslverr`` reads as 0xBADACCE5. Memory reads are
-split into commands of at most 64 words and paced so that host reads never
-take more than 60 MB/s of SDRAM bandwidth.
+split into commands of at most 64 words, paced by a token bucket that holds
+one 64-word command and refills at 60 MB/s.
 
 Any other opcode, 0x00 and 0x06 to 0xFF, is undefined. Its word is dropped
 alone and counted in ``BRIDGE_DROPPED``, and the next word is taken as a new
@@ -835,9 +845,14 @@ Address  Name                    Acc  Meaning
 0x1058   CLOCK_CAPTURE           RO   ``mem_capture_clk`` cycles in the last
                                       window
 0x105C   CLOCK_CORE              RO   core cycles in the last window (50,000)
-0x1100   PORT0_LINK              RO   0 up, 1 down, 2 abort done
-0x1104   PORT0_RX_FRAMES         RO   good frames published
-0x1108   PORT0_RX_CRC_ERRORS     RO   frames with a bad CRC
+0x1100   PORT0_LINK              RO   bit 0 up, bit 1 down, bit 2 abort done
+0x1104   PORT0_RX_FRAMES         RO   good frames taken from the frame buffer,
+                                      credit frames among them, and those
+                                      then dropped while the port is down or
+                                      by the header checks. Frames dropped for
+                                      overflow are not counted
+0x1108   PORT0_RX_CRC_ERRORS     RO   frames with a bad CRC or with ``RX_ER``
+                                      raised inside them
 0x110C   PORT0_RX_OVERFLOW       RO   frames dropped because the frame buffer
                                       was full
 0x1110   PORT0_RX_DOWN_DROPS     RO   frames dropped while the port was down

@@ -458,9 +458,11 @@ mem          Resets the command path of the SDRAM controller. The SDRAM stays
              written whose acknowledge was still queued among them), and
              ``MEMORY_STATUS`` bit 0 is set until a core reset. Return words lost this way are not
              reclaimed, so software must follow a mem reset with a core reset.
-rx p         Acts as port down for port ``p``. The frame buffer is flushed, a
-             granted frame's payload is padded and completed with status 3,
-             then the abort scan runs. The port drops and counts arriving
+rx p         Acts as port down for port ``p``. Frames waiting in the frame
+             buffer are flushed uncounted. The frame that the port is handling
+             is padded and completed with status 3 if it was granted, and
+             counted in ``PORTp_RX_DOWN_DROPS`` if it had not yet reached the
+             block or was answered RETRY. Then the abort scan runs. The port drops and counts arriving
              frames until the scan is done and the receive clock is back.
 tx p         Flushes the credit frame FIFO of port ``p``. A frame in
              transmission is cut short without its FCS, and the far end drops

@@ -227,7 +227,7 @@ struct rbm_status {
     uint32_t reset_status;
     bool pll_locked;
     bool memory_fault;
-    uint32_t port_link[2];       /* 0 up, 1 down, 2 abort done */
+    uint32_t port_link[2];       /* bit 0 up, bit 1 down, bit 2 abort done */
     uint32_t core_resets;        /* BRIDGE_CORE_RESETS */
 };
 
