@@ -80,21 +80,68 @@ fits with either side at its limit. The figures used are these:
 
 .. include:: handoff_tables.inc
    :start-after: .. _handoff-figures:
-   :end-before: .. _handoff-ports:
+   :end-before: .. _handoff-hold:
 
 Your library must give a level of the generic netlist, with its wire, in
 that time or less. The RAM macros' clock-to-output and setup times will
 differ from a flip-flop's, so you check the RAM paths, which start and end at
 the wrappers, against the macro data sheets.
 
+Every port also has a minimum delay, so that you can check hold at the
+boundary. The block's neighbours are synchronous logic on the same clock
+trees as ``clk``, and none of them is known to put logic or wire between its
+flip-flop and the port. An input can therefore change as early as the
+driving flip-flop's fastest clock to output after the launching edge, and an
+output must stay stable for the receiving flip-flop's hold time after the
+edge. With a minimum clock to output ``Tcq,min``, a minimum wire ``Wmin``, a
+hold time ``Th`` and a minimum logic delay ``Lmin`` in front of the
+receiving flip-flop, the minimum delays are
+
+    input ``Tcq,min + Wmin``, output ``Wmin + Lmin - Th``
+
+and the figures are these:
+
+.. include:: handoff_tables.inc
+   :start-after: .. _handoff-hold:
+   :end-before: .. _handoff-ports:
+
+Every figure is assumed, because no library has been chosen. The minimum
+clock to output is a fast-corner figure, a third of the one used for setup. The wire and the logic are zero because abutted neighbours guarantee
+none. The same figures hold for every interface, since no neighbour is known
+to guarantee more. ``rst_n`` comes from the last flip-flop of its
+synchronizer, so its minimum is a clock to output as well, and the removal
+of every flip-flop that it clears is checked from it. ``test_mode`` is tied
+low for functional timing, so its figures matter in test mode only. Do not
+raise a minimum delay above what the neighbour can guarantee, because that
+hides a hold violation instead of fixing it.
+
+Hold takes the 0.1 ns hold uncertainty of the SDC (assumed, pre-layout) and
+no skew of its own. An input that reaches a flip-flop through no logic
+(shortest path 0 in the port tables) arrives 0.1 ns after the edge against a
+requirement of 0.2 ns, the hold time plus the uncertainty. An output taken
+straight from a flip-flop is short by the same 0.1 ns. Both are expected to
+fail until the hold repair of your flow adds delay to them. After clock tree
+synthesis you time the block with propagated clocks. A flip-flop behind one
+of the twelve clock gates then gets its clock later than the neighbours by
+the gate's insertion delay, which adds to the hold requirement of every path
+into it. The port tables below end with the number of port bits wired with
+no logic to or from a register behind a gate, and the reset table gives the
+number of flip-flops behind the gates that ``rst_n`` clears.
+
+The SDC has no load, driving cell or input transition on any port. You add
+them (``set_load``, ``set_driving_cell``, ``set_input_transition``) once the
+library is chosen, because they are taken from its cells.
+
 Ports
 -----
 
 The ports are listed by interface. Unpacked arrays of ports (such as
 ``segment[p]`` of ``segment_t``) are flattened into one bus in the generic
-netlist, and the SDC names each by its base name with ``[*]``. "Block ns" is
-the part of the cycle left to the block, and "Delay ns" is the input or
-output delay in the SDC.
+netlist, and the SDC names each by its base name with ``[*]``. "Shortest" is
+the fewest levels between the port and a flip-flop or wrapper (zero for
+``rst_n``, which clears flip-flops directly), "Block ns" is the part of the
+cycle left to the block, and "Max ns" and "Min ns" are the maximum and
+minimum input or output delays in the SDC.
 
 .. include:: handoff_tables.inc
    :start-after: .. _handoff-ports:
@@ -111,19 +158,36 @@ SDC
 
 ``constraints/rbm_block.sdc`` holds the constraints of the block alone,
 arranged by clock and interface. It creates ``core_clk`` on ``clk`` at 20 ns
-with 1.0 ns of setup uncertainty (assumed), sets the input and output delays
-of the tables above, and ties ``test_mode`` low for functional timing. The
-block has no divided clock and so no generated clock. The clock gates pass
+with 1.0 ns of setup and 0.1 ns of hold uncertainty (both assumed), sets the
+maximum and minimum input and output delays of the tables above, each on a
+line of its own, and ties ``test_mode`` low for functional timing. The block
+has no divided clock and so no generated clock. The clock gates pass
 ``core_clk`` on, and their enables are timed by a clock-gating check against
 the rising edge.
 
-``make handoff`` runs ``tools/check_sdc.py``, which fails when a port has no
-input or output delay, has two, has a delay of the wrong kind or one that
-differs from the table, or when a line uses a command that it does not know.
-It must also fail on two planted copies of the SDC listed in
-``tests/cases/handoff_sdc_faults.txt``, one with the output delay of
-``completion_ready`` removed and one with the input delay of ``apb_paddr``
-written twice.
+``make handoff`` runs ``tools/check_sdc.py`` on the SDC and on every planted
+copy in ``tests/cases/handoff_sdc_faults.txt`` (a ``sed`` script and the
+message expected of each). The check fails on each case in this table, and
+every planted copy must fail with its own message:
+
+==============================  ===================================================
+The check fails on              Planted copy
+==============================  ===================================================
+a missing ``-max`` or ``-min``  ``-max`` of ``completion_ready`` removed, ``-min``
+                                of ``segment`` removed
+two figures of one kind         ``-max`` of ``apb_paddr`` written twice
+one value for both              ``port_down`` on a single line without ``-max`` or
+                                ``-min``
+``-min`` above ``-max``         ``-min`` of ``completion`` at 9.0, above its 8.5
+a figure off the port table     ``-min`` of ``rst_n`` at 2.0, ``-min`` of
+                                ``abort_done`` at 0.5
+an exception on ``rst_n``       ``set_false_path -from [get_ports rst_n]`` added,
+                                which would drop its recovery and removal checks
+a delay of the wrong kind
+a delay on an undefined clock
+a pattern that names no port
+an unknown command or option
+==============================  ===================================================
 
 Memories
 --------
@@ -171,9 +235,11 @@ in 4,096 cycles plus the pipeline depth and then raises ``ready``.
 The gate inputs fed by ``rst_n`` are the clock gate enables of the engines
 and banks, which are also the enables of every register behind them. The
 release is therefore timed twice: as recovery and removal at the flip-flops,
-and as a data path of up to the levels given in the port table. The SDC sets
-one input delay on ``rst_n`` that covers both and leaves half of the cycle
-for the reset tree.
+and as a data path of up to the levels given in the port table. The maximum
+input delay of ``rst_n`` covers both and leaves half of the cycle for the
+reset tree. Its minimum is the synchronizer's clock to output, against
+which removal is checked. Removal is tightest at the flip-flops behind the
+clock gates, whose clock comes later by the gate's insertion delay.
 
 Power-up state
 --------------

@@ -10,6 +10,7 @@ HANDOFF_SOURCES := $(BLOCK_SOURCES) $(CELLS_GENERIC)
 HANDOFF_SCRIPT := tools/handoff_synth.ys
 HANDOFF_TABLES := doc/handoff_tables.inc
 HANDOFF_SDC    := constraints/rbm_block.sdc
+HANDOFF_SDC_FAULTS := tests/cases/handoff_sdc_faults.txt
 HANDOFF_FAULTS := latch array primitive unreset
 
 .PHONY: handoff handoff-synth handoff-check handoff-faults handoff-tables handoff-update handoff-sdc \
@@ -90,21 +91,21 @@ handoff-update: $(HANDOFF_BUILD)/handoff_tables.inc
 
 # SDC
 
-# Each planted case removes or duplicates the first line that matches its pattern.
+# Each planted case is a sed script on a copy of the SDC, which must change it.
 handoff-sdc: $(HANDOFF_BUILD)/budget.txt
 	python3 tools/check_sdc.py $(HANDOFF_SDC) $(HANDOFF_BUILD)/budget.txt
-	@missed=0; mkdir -p $(HANDOFF_BUILD)/sdc; \
-	while IFS='|' read -r name action pattern message; do \
-	  copy=$(HANDOFF_BUILD)/sdc/$$name.sdc; \
-	  awk -v action="$$action" -v pattern="$$pattern" \
-	    '!done && $$0 ~ pattern { done = 1; if (action == "duplicate") print; if (action == "remove") next } \
-	     { print } END { exit !done }' $(HANDOFF_SDC) > $$copy \
-	    || { echo "MISSED $$name: no line matches $$pattern"; missed=$$((missed + 1)); continue; }; \
+	@missed=0; cases=0; mkdir -p $(HANDOFF_BUILD)/sdc; \
+	while IFS='|' read -r name script message; do \
+	  cases=$$((cases + 1)); copy=$(HANDOFF_BUILD)/sdc/$$name.sdc; \
+	  if ! sed -e "$$script" $(HANDOFF_SDC) > $$copy || cmp -s $(HANDOFF_SDC) $$copy; then \
+	    echo "MISSED $$name: the script '$$script' does not change the SDC"; missed=$$((missed + 1)); continue; \
+	  fi; \
 	  python3 tools/check_sdc.py $$copy $(HANDOFF_BUILD)/budget.txt > $$copy.log 2>&1; status=$$?; \
-	  if [ $$status -ne 0 ] && grep -qF "$$message" $$copy.log; then \
-	    echo "caught $$name: $$(grep -m1 -F "$$message" $$copy.log)"; \
+	  if [ $$status -ne 0 ] && grep -qwF -- "$$message" $$copy.log; then \
+	    echo "caught $$name: $$(grep -m1 -wF -- "$$message" $$copy.log)"; \
 	  else \
 	    echo "MISSED $$name: exit $$status, no '$$message' in $$copy.log"; missed=$$((missed + 1)); \
 	  fi; \
-	done < tests/cases/handoff_sdc_faults.txt; \
-	test $$missed -eq 0 && echo "handoff: every planted SDC fault was caught"
+	done < $(HANDOFF_SDC_FAULTS); \
+	test $$cases -gt 0 || { echo "handoff: FAIL: no planted SDC fault in $(HANDOFF_SDC_FAULTS)"; exit 1; }; \
+	test $$missed -eq 0 && echo "handoff: all $$cases planted SDC faults were caught"

@@ -22,6 +22,16 @@ STEP = 0.5
 # half the cycle for the reset tree, which a generic netlist does not show.
 RESET_INPUT_DELAY = 10.0
 
+# Hold figures, all assumed. Every neighbour of the block is taken as a flip-flop on the
+# same clock tree with no logic and no wire between it and the port, because that is the
+# most it can be relied on to give.
+CLOCK_TO_OUTPUT_MIN = 0.1
+WIRE_MIN = 0.0
+HOLD = 0.1
+LOGIC_MIN = 0.0
+INPUT_DELAY_MIN = CLOCK_TO_OUTPUT_MIN + WIRE_MIN
+OUTPUT_DELAY_MIN = WIRE_MIN + LOGIC_MIN - HOLD
+
 GATES = {"$_AND_", "$_NAND_", "$_OR_", "$_NOR_", "$_XOR_", "$_XNOR_", "$_MUX_", "$_NOT_",
          "$_ANDNOT_", "$_ORNOT_", "$_BUF_"}
 CLOCK_PINS = {"clk", "write_clk", "read_clk"}
@@ -263,6 +273,20 @@ class Levels:
                 previous[output] = best
         return level, previous
 
+    def shortest(self, sources):
+        level = {bit: 0 for bit in sources}
+        frontier = list(sources)
+        while frontier:
+            following = []
+            for bit in frontier:
+                for index in self.fanout.get(bit, ()):
+                    output = self.gates[index][1]
+                    if output not in level:
+                        level[output] = level[bit] + 1
+                        following.append(output)
+            frontier = following
+        return level
+
     def path(self, previous, bit):
         names = [bit]
         while bit in previous:
@@ -274,6 +298,7 @@ class Levels:
 def analyse_ports(netlist, levels):
     registers = levels.propagate(list(levels.starts))
     register_level, register_previous = registers
+    register_shortest = levels.shortest(list(levels.starts))
 
     deepest = (-1, None)
     for bit in levels.endpoints:
@@ -289,6 +314,8 @@ def analyse_ports(netlist, levels):
         bits = [bit for bit in port["bits"] if isinstance(bit, int)]
         level, _ = levels.propagate(bits)
         to_endpoint = [level[bit] for bit in level if bit in levels.endpoints]
+        nearest = levels.shortest(bits)
+        to_nearest = [nearest[bit] for bit in nearest if bit in levels.endpoints]
         reached = {}
         for output, port_out in netlist.ports.items():
             if port_out["direction"] == "output":
@@ -296,9 +323,12 @@ def analyse_ports(netlist, levels):
                 if found:
                     reached[output] = max(found)
         resets = sum(levels.reset_pins.get(bit, 0) for bit in bits)
+        if resets:
+            to_nearest.append(0)
         inputs[name] = {
             "bits": len(port["bits"]),
             "levels": max(to_endpoint) if to_endpoint else None,
+            "shortest": min(to_nearest) if to_nearest else None,
             "through": reached,
             "resets": resets,
             "clocks": any(bit in levels.clock_bits for bit in level),
@@ -310,9 +340,11 @@ def analyse_ports(netlist, levels):
             continue
         bits = [bit for bit in port["bits"] if isinstance(bit, int)]
         found = [register_level[bit] for bit in bits if bit in register_level]
+        nearest = [register_shortest[bit] for bit in bits if bit in register_shortest]
         outputs[name] = {
             "bits": len(port["bits"]),
             "levels": max(found) if found else None,
+            "shortest": min(nearest) if nearest else None,
             "constant": len(bits) < len(port["bits"]),
         }
     return deepest, register_previous, inputs, outputs
@@ -328,12 +360,12 @@ def budget(deepest, inputs, outputs):
     for name, port in inputs.items():
         logic = (port["levels"] or 0) * level_time
         share = round_up(UNCERTAINTY + SETUP + logic)
-        delays[name] = ["input", CYCLE - share]
+        delays[name] = ["input", CYCLE - share, INPUT_DELAY_MIN]
     delays["rst_n"][1] = min(delays["rst_n"][1], RESET_INPUT_DELAY)
     for name, port in outputs.items():
         logic = (port["levels"] or 0) * level_time
         share = round_up(UNCERTAINTY + CLOCK_TO_OUTPUT + logic)
-        delays[name] = ["output", CYCLE - share]
+        delays[name] = ["output", CYCLE - share, OUTPUT_DELAY_MIN]
 
     # split a path from an input to an output evenly between the two delays
     for name, port in inputs.items():
@@ -572,6 +604,19 @@ def write_tables(arguments):
     trail = levels.path(previous, deepest_bit)
     out.append(f"The deepest path starts at ``{trail[0]}`` and ends at ``{trail[-1]}``.\n")
 
+    out.append(".. _handoff-hold:\n")
+    out.append(table(["Figure", "Value", "Source"], [
+        ["Clock to output of the driving flip-flop, minimum", f"{CLOCK_TO_OUTPUT_MIN:.1f} ns",
+         "assumed, fast corner"],
+        ["Wire between a port and its neighbour, minimum", f"{WIRE_MIN:.1f} ns",
+         "assumed, abutted"],
+        ["Hold of the receiving flip-flop", f"{HOLD:.1f} ns", "assumed"],
+        ["Logic in front of the receiving flip-flop, minimum", f"{LOGIC_MIN:.1f} ns",
+         "assumed, none guaranteed"],
+        ["Input delay, minimum", f"{INPUT_DELAY_MIN:.1f} ns", "derived"],
+        ["Output delay, minimum", f"{OUTPUT_DELAY_MIN:.1f} ns", "derived"],
+    ]) + "\n")
+
     out.append(".. _handoff-ports:\n")
     for group, _ in PORT_GROUPS:
         rows = []
@@ -579,7 +624,7 @@ def write_tables(arguments):
             if port_group(name) != group:
                 continue
             if name == "clk":
-                rows.append([f"``{name}``", "in", port_bits(port), "clock", "", ""])
+                rows.append([f"``{name}``", "in", port_bits(port), "clock", "", "", "", ""])
                 continue
             if port["direction"] == "input":
                 info = inputs[name]
@@ -601,12 +646,31 @@ def write_tables(arguments):
                     timing = "registered"
                 else:
                     timing = f"{info['levels']} levels"
-            direction, delay = delays[name]
+            direction, delay, minimum = delays[name]
             share = CYCLE - delay
+            shortest = "" if info["shortest"] is None else info["shortest"]
             rows.append([f"``{name}``", "in" if direction == "input" else "out", port_bits(port), timing,
-                         f"{share:.1f}", f"{delay:.1f}"])
+                         shortest, f"{share:.1f}", f"{delay:.1f}", f"{minimum:.1f}"])
         out.append(f"{group}:\n")
-        out.append(table(["Port", "Dir", "Bits", "Timing", "Block ns", "Delay ns"], rows) + "\n")
+        out.append(table(["Port", "Dir", "Bits", "Timing", "Shortest", "Block ns", "Max ns", "Min ns"],
+                         rows) + "\n")
+
+    # count port bits wired straight to a register behind a clock gate
+    gated = {cell["connections"]["gated_clk"][0] for cell in netlist.cells.values()
+             if cell["type"].startswith("cell_clock_gate")}
+
+    def behind_gate(name):
+        connections = netlist.cells[name]["connections"]
+        return any(connections.get(pin, [None])[0] in gated for pin in ("C",) + tuple(CLOCK_PINS))
+
+    straight = 0
+    for name, port in netlist.ports.items():
+        for bit in port["bits"]:
+            if port["direction"] == "input":
+                straight += any(behind_gate(cell) for cell, _ in levels.endpoints.get(bit, ()))
+            elif bit in levels.starts:
+                straight += behind_gate(levels.starts[bit])
+    out.append(f"Port bits wired with no logic to or from a register behind a clock gate: {straight}.\n")
 
     out.append(".. _handoff-memories:\n")
     rows = [[f"``{row['path']}``", row["wrapper"], row["words"], row["bits"], row["ports"],
@@ -631,12 +695,16 @@ def write_tables(arguments):
                  and cell["connections"].get("R", cell["connections"].get("S")) == [reset_bit])
     other = sum(1 for cell in flops if has_async_reset(cell)) - direct
     logic = sum(1 for inputs_, _ in levels.gates if reset_bit in inputs_)
+    behind_gates = sum(1 for cell in flops if has_async_reset(cell)
+                       and cell["connections"].get("R", cell["connections"].get("S")) == [reset_bit]
+                       and cell["connections"]["C"][0] in gated)
     rows = [
         ["Flip-flops", len(flops)],
         ["Cleared to 0 by ``rst_n``", cleared],
         ["Set to 1 by ``rst_n``", direct - cleared],
         ["Reset by another net", other],
         ["Without reset", len(flops) - direct - other],
+        ["Reset by ``rst_n`` behind a clock gate", behind_gates],
         ["Gate inputs fed by ``rst_n``", logic],
     ]
     out.append(table(["Reset", "Count"], rows) + "\n")
@@ -651,8 +719,8 @@ def write_tables(arguments):
 
     Path(arguments.output).write_text("\n".join(out))
     with open(arguments.budget, "w") as handle:
-        for name, (direction, delay) in delays.items():
-            handle.write(f"{name} {direction} {delay:.1f}\n")
+        for name, (direction, delay, minimum) in delays.items():
+            handle.write(f"{name} {direction} {delay:.1f} {minimum:.1f}\n")
     print(f"handoff: deepest path {deepest} levels, {level_time:.3f} ns a level")
     print(f"handoff: wrote {arguments.output} and {arguments.budget}")
 
