@@ -127,6 +127,19 @@ are checked from the routed delays of the nets named in the tables below, by
 ``make -f flow/crossings.mk crossings SEED_DIR=<seed folder>``. The delay of
 each path is the arrival time that nextpnr reports at its destination pin,
 which includes the source's clock-to-output delay and any logic on the way.
+Clock networks count as zero delay, as they do in nextpnr's report.
+
+The check sums the storage path of a FIFO in LUT RAM itself, because nextpnr
+times a LUT RAM output from its read address only and has no arc from the
+write clock. The path starts at the write clock edge on the RAM and ends at the
+data pin of the read-side output register, directly or through the read
+multiplexer. Its delay is the write clock to output delay of the RAM plus
+the net and LUT delays of the slowest path to that pin in the SDF that nextpnr
+writes with the routed design. The first figure is the largest WCK to F delay
+of cell SDPRAME in the installed Project Trellis timing database for the
+speed grade that the seed was routed for (0.823 ns at grade 7). The check
+uses the SDF only if it gives the same read-side arrival as nextpnr's report,
+within 5 ps, at every such register pin, so that both come from one routing.
 
 Memory subsystem (``rbm_top.u_memory``):
 

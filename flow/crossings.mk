@@ -11,22 +11,26 @@ SEED            ?= 1
 SEED_DIR        ?= build/device/seed$(SEED)
 CROSSINGS_BUILD ?= build/crossings
 CROSSINGS_LOG   := $(CROSSINGS_BUILD)/$(subst /,_,$(SEED_DIR)).txt
-CROSSINGS_CHECK := python3 -u tools/check_crossings.py $(SEED_DIR)/report.json $(SEED_DIR)/routed.json
+CROSSINGS_CHECK := python3 -u tools/check_crossings.py $(SEED_DIR)/report.json $(SEED_DIR)/routed.json \
+                   --sdf $(SEED_DIR)/rbm_top.sdf
 
 .PHONY: crossings crossings-negative hold hold-check hold-repair io io-limits io-cases io-pairing \
         io-check-negative
 
 # Check every crossing of doc/clocks.rst against the routed delays
-crossings:
+crossings: $(SEED_DIR)/rbm_top.sdf
 	mkdir -p $(CROSSINGS_BUILD)
 	$(CROSSINGS_CHECK) --clocks doc/clocks.rst | tee $(CROSSINGS_LOG)
 
 # Plant faults in a copy of doc/clocks.rst. The check must fail with every
 # message listed for them, and for no reason but a crossing problem (exit 1).
+# Then give it the SDF of another seed, which it must refuse (exit 2).
 CROSSINGS_FAULTS := tests/cases/crossings_faults
 CROSSINGS_NEGATIVE_LOG := $(CROSSINGS_BUILD)/negative_$(subst /,_,$(SEED_DIR)).txt
+CROSSINGS_OTHER_DIR ?= $(dir $(SEED_DIR))seed$(if $(filter %seed2,$(SEED_DIR)),1,2)
+CROSSINGS_PAIRING_LOG := $(CROSSINGS_BUILD)/other_sdf_$(subst /,_,$(SEED_DIR)).txt
 
-crossings-negative:
+crossings-negative: $(SEED_DIR)/rbm_top.sdf
 	mkdir -p $(CROSSINGS_BUILD)
 	sed -f $(CROSSINGS_FAULTS).sed doc/clocks.rst > $(CROSSINGS_BUILD)/clocks_faults.rst
 	$(CROSSINGS_CHECK) --clocks $(CROSSINGS_BUILD)/clocks_faults.rst > $(CROSSINGS_NEGATIVE_LOG); \
@@ -41,6 +45,14 @@ crossings-negative:
 	done < <(grep -v '^#' $(CROSSINGS_FAULTS).txt); \
 	if [ $$missed -ne 0 ]; then echo "FAIL: $$missed planted faults missed"; exit 1; fi; \
 	echo "PASS: every planted crossing fault failed the check"
+	@echo "crossings-negative: SDF of $(CROSSINGS_OTHER_DIR)"
+	python3 -u tools/check_crossings.py $(SEED_DIR)/report.json $(SEED_DIR)/routed.json \
+	  --sdf $(CROSSINGS_OTHER_DIR)/rbm_top.sdf > $(CROSSINGS_PAIRING_LOG); \
+	  status=$$?; tail -1 $(CROSSINGS_PAIRING_LOG); \
+	  test $$status -eq 2 || { echo "FAIL: the check ended with $$status, not 2"; exit 1; }
+	@grep -q "^FAIL: cannot run: the SDF and the report differ at " $(CROSSINGS_PAIRING_LOG) \
+	  || { echo "FAIL: the check did not refuse the SDF of $(CROSSINGS_OTHER_DIR)"; exit 1; }
+	@echo "PASS: the check refused the SDF of another seed"
 
 # Check hold on the seed's SDF. A seed routed before flow/pnr.sh wrote the SDF,
 # or routed again since, gets one by loading its routed netlist back into

@@ -6,6 +6,7 @@ import collections
 import json
 import os
 import re
+import shutil
 import sys
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -13,6 +14,8 @@ SEQUENTIAL = ("TRELLIS_FF", "IOLOGIC", "SIOLOGIC", "DP16KD")
 DATA_PORTS = ("M", "DI")
 SYNC_SOURCE = "cell_sync.sv"
 LOGIC_DEPTH = 12
+LUT_RAM_CELL = "SDPRAME"
+PAIRING_TOLERANCE = 0.005
 
 
 class Unreadable(Exception):
@@ -112,6 +115,7 @@ def read_document(path):
 
     chain_bound = None
     related_margin = None
+    storage_margin = None
     entries = []
     for number, heading, header, body in read_tables(section, problems, first):
 
@@ -130,6 +134,14 @@ def read_document(path):
                         chain_bound = ("at most", float(absolute.group(1)))
                     else:
                         problems.append(f"line {row['line']}: no chain bound for Level")
+                if "FIFO" in kinds:
+                    storage = re.search(r"Storage to the read-side output register: at most "
+                                        r"(?:one read clock period|the read clock period less "
+                                        r"(\d+(?:\.\d+)?) ns)", text)
+                    if storage:
+                        storage_margin = float(storage.group(1) or 0.0)
+                    else:
+                        problems.append(f"line {row['line']}: no storage bound for FIFO")
                 if "Related" in kinds:
                     margin = re.search(r"less (\d+(?:\.\d+)?) ns", text)
                     if margin:
@@ -183,9 +195,11 @@ def read_document(path):
         problems.append("no Level chain bound in the kinds table")
     if related_margin is None and any(related(entry) for entry in entries):
         problems.append("no Related bound in the kinds table")
+    if storage_margin is None and any("FIFO" in entry["kinds"] for entry in entries):
+        problems.append("no FIFO storage bound in the kinds table")
     if not entries:
         problems.append("no crossing table found")
-    return entries, chain_bound, related_margin, problems
+    return entries, chain_bound, related_margin, storage_margin, problems
 
 
 # routed netlist
@@ -199,6 +213,7 @@ class Netlist:
         if len(modules) != 1:
             raise Unreadable(f"{path}: expected one flattened module, found {len(modules)}")
         top = next(iter(modules.values()))
+        self.settings = top.get("settings", {})
         self.cells = top["cells"]
         self.names = {}
         self.net_bits = {}
@@ -435,14 +450,80 @@ def read_delays(path):
     if "detailed_net_timings" not in report:
         raise Unreadable(f"{path}: no detailed_net_timings (run nextpnr with --detailed-timing-report)")
     delays = {}
+    arrivals = {}
     for net in report["detailed_net_timings"]:
         for endpoint in net["endpoints"]:
             delays[(net["driver"], endpoint["cell"], endpoint["port"])] = max(endpoint["delay"])
+            pin = (endpoint["cell"], endpoint["port"])
+            arrivals[pin] = max(arrivals.get(pin, 0.0), max(endpoint["delay"]))
     periods = {}
     for clock, value in report.get("fmax", {}).items():
         if value.get("constraint"):
             periods[clock] = 1000.0 / value["constraint"]
-    return delays, periods
+    return delays, arrivals, periods
+
+
+def database_folder():
+    program = shutil.which("ecppack")
+    if program is None:
+        return None
+    return os.path.join(os.path.dirname(os.path.dirname(os.path.realpath(program))),
+                        "share", "trellis", "database")
+
+
+def lut_ram_write_delay(settings, database):
+    """Slowest write clock to output arc of a LUT RAM in the Trellis timing database, in ns."""
+    speed = str(settings.get("arch.speed", "")).strip()
+    if not speed:
+        raise Unreadable("the routed netlist names no speed grade (arch.speed)")
+    if database is None:
+        raise Unreadable("no ecppack on the PATH to find the Trellis database by, give --trellis-database")
+    suffix = "_5G" if str(settings.get("arch.type", "")).startswith("lfe5um5g") else ""
+    path = os.path.join(database, "ECP5", "timing", f"speed_{speed}{suffix}", "cells.json")
+    if not os.path.isfile(path):
+        raise Unreadable(f"missing file {path}")
+    arcs = [arc for arc in json.load(open(path)).get(LUT_RAM_CELL, [])
+            if arc.get("type") == "IOPath" and arc.get("from_pin") == "WCK"
+            and re.fullmatch(r"F\d", arc.get("to_pin", ""))]
+    if not arcs:
+        raise Unreadable(f"{path}: no WCK to F arc of {LUT_RAM_CELL}")
+    return max(max(arc["rising"] + arc["falling"]) for arc in arcs) / 1000.0, path
+
+
+def latest_arrival(timing, end, starts):
+    """Latest arrival at a pin of the SDF from the start pins, through net and cell arcs.
+
+    The walk goes back from the end through every arc, but not past a start,
+    and returns None when no start reaches the end.
+    """
+    arrival = {}
+    state = {}
+    stack = [end]
+    while stack:
+        pin = stack[-1]
+        if pin not in state:
+            state[pin] = "open"
+            if pin not in starts:
+                for previous in timing.in_edges[pin]:
+                    if previous not in state:
+                        stack.append(previous)
+                    elif state[previous] == "open":
+                        raise Unreadable(f"combinational loop through {timing.pin_names[previous]}")
+            continue
+        stack.pop()
+        if state[pin] == "done":
+            continue
+        state[pin] = "done"
+        best = starts.get(pin)
+        if pin not in starts:
+            for previous in set(timing.in_edges[pin]):
+                if arrival.get(previous) is None:
+                    continue
+                delay = max(high for target, _, high, _ in timing.out_edges[previous] if target == pin)
+                if best is None or arrival[previous] + delay > best:
+                    best = arrival[previous] + delay
+        arrival[pin] = best
+    return arrival.get(end)
 
 
 # matching and checks
@@ -513,20 +594,31 @@ def main():
     parser.add_argument("report")
     parser.add_argument("routed", nargs="?")
     parser.add_argument("--clocks", default=os.path.join(REPOSITORY, "doc", "clocks.rst"))
+    parser.add_argument("--sdf", help="SDF of the routed netlist (rbm_top.sdf beside the report)")
+    parser.add_argument("--trellis-database", default=database_folder(),
+                        help="Project Trellis database (found from ecppack)")
     parser.add_argument("--verbose", action="store_true")
     arguments = parser.parse_args()
-    routed = arguments.routed or os.path.join(os.path.dirname(arguments.report), "routed.json")
+    folder = os.path.dirname(arguments.report)
+    routed = arguments.routed or os.path.join(folder, "routed.json")
+    sdf = arguments.sdf or os.path.join(folder, "rbm_top.sdf")
 
-    # load the three inputs
+    # load the four inputs and the LUT RAM figure
     try:
+        from check_hold import read_sdf  # here, because check_hold imports this module
         print(f"crossings: reading {arguments.clocks}")
-        entries, chain_bound, related_margin, problems = read_document(arguments.clocks)
+        entries, chain_bound, related_margin, storage_margin, problems = read_document(arguments.clocks)
         print(f"crossings: {len(entries)} listed instances")
         print(f"crossings: reading {arguments.report}")
-        delays, periods = read_delays(arguments.report)
+        delays, arrivals, periods = read_delays(arguments.report)
         print(f"crossings: reading {routed}")
         netlist = Netlist(routed)
-    except (Unreadable, OSError, json.JSONDecodeError, KeyError) as error:
+        print(f"crossings: reading {sdf}")
+        timing = read_sdf(sdf)
+        lut_ram_delay, database = lut_ram_write_delay(netlist.settings, arguments.trellis_database)
+        print(f"crossings: LUT RAM write clock to output {lut_ram_delay:.3f} ns "
+              f"({LUT_RAM_CELL} WCK to F in {database})")
+    except (Unreadable, OSError, json.JSONDecodeError, KeyError, ImportError) as error:
         print(f"FAIL: cannot run: {error}")
         return 2
 
@@ -538,7 +630,6 @@ def main():
     ports = sorted({int(index) for name in netlist.cells for index in re.findall(r"g_port\[(\d+)\]", name)})
     hits = collections.defaultdict(set)
     groups = collections.OrderedDict()
-    notes = []
     windows = {}
 
     def delay_of(source, destination, port, what):
@@ -546,6 +637,41 @@ def main():
         if value is None:
             failures.append(f"{what}: no routed delay for {source} -> {destination}.{port}")
         return value
+
+    # A LUT RAM output changes on its write clock, but nextpnr has no arc for
+    # that and times it only from the read address. Its storage read is summed
+    # from the database figure and the SDF arcs to the read register instead.
+    launch_arcs = {}
+    for _, output, _, high in timing.launches:
+        launch_arcs[output] = max(launch_arcs.get(output, 0.0), high)
+    paired = {}
+
+    def storage_delay(source, source_port, destination, port, what):
+        output = timing.pin_id.get(f"{source}/{source_port}")
+        end = timing.pin_id.get(f"{destination}/{port}")
+        if netlist.cells[source]["type"] == "TRELLIS_COMB":
+            launch = lut_ram_delay
+        else:
+            launch = launch_arcs.get(output)
+        if output is None or end is None or launch is None:
+            failures.append(f"{what}: no SDF arcs for {source}.{source_port} -> {destination}.{port}")
+            return None
+        try:
+            value = latest_arrival(timing, end, {output: launch})
+
+            # keep the read-side arrival to compare with the report
+            if end not in paired:
+                paired[end] = (latest_arrival(timing, end, launch_arcs), arrivals.get((destination, port)),
+                               f"{destination}.{port}")
+        except Unreadable as error:
+            failures.append(f"{what}: {error}")
+            return None
+        if value is None:
+            failures.append(f"{what}: no path in the SDF from {source}.{source_port} to {destination}.{port}")
+        return value
+
+    def storage_bound(clock):
+        return periods[clock] - storage_margin if periods.get(clock) and storage_margin is not None else None
 
     def record(key, entry, concrete, check, bound, value, source_clock, clock, arc):
         group = groups.setdefault(key, {
@@ -623,17 +749,18 @@ def main():
             record((concrete, "bus"), entry, concrete, "bus", entry["bound"], value,
                    crossing["source_clock"], crossing["clock"], arc)
         elif "FIFO" in entry["kinds"] and netlist.cells[source]["type"] in ("TRELLIS_COMB", "DP16KD"):
-            value = delay_of(source, destination, crossing["port"], concrete)
+            if netlist.cells[source]["type"] == "TRELLIS_COMB":
+                value = storage_delay(source, crossing["source"][1], destination, crossing["port"], concrete)
+            else:
+                value = delay_of(source, destination, crossing["port"], concrete)
             record((concrete, "storage"), entry, concrete, "storage",
-                   periods.get(crossing["clock"]), value,
+                   storage_bound(crossing["clock"]), value,
                    crossing["source_clock"], crossing["clock"], arc)
         else:
             failures.append(f"crossing into a plain register without a synchronizer in "
                             f"{entry['label']}: {arc} ({clocks})")
 
-    # Storage read through a LUT RAM mux is allowed, but its delay includes
-    # logic that the net report does not give, so it is listed as unchecked.
-    unchecked = collections.Counter()
+    # check storage read through a LUT RAM mux or other logic
     for crossing in through_logic:
         source, destination = crossing["source"][0], crossing["destination"]
         found = bus_entry(entries, source, destination)
@@ -642,7 +769,10 @@ def main():
         storage = netlist.cells[source]["type"] in ("TRELLIS_COMB", "DP16KD")
         if found and "FIFO" in found[0]["kinds"] and storage:
             hits[id(found[0])].add(found[1])
-            unchecked[(found[1], clocks)] += 1
+            value = storage_delay(source, crossing["source"][1], destination, crossing["port"], found[1])
+            record((found[1], "storage"), found[0], found[1], "storage",
+                   storage_bound(crossing["clock"]), value,
+                   crossing["source_clock"], crossing["clock"], arc)
         elif found and related(found[0]):
             hits[id(found[0])].add(found[1])
             failures.append(f"{found[0]['label']}: path through logic between related clocks, "
@@ -650,9 +780,22 @@ def main():
         else:
             failures.append(f"crossing through logic without a synchronizer: {arc} "
                             f"({clocks}, {crossing['depth']} logic levels)")
-    for (instance, clocks), count in sorted(unchecked.items()):
-        notes.append(f"NOTE: {instance}: {count} storage read paths ({clocks}) pass through "
-                     f"a LUT RAM mux and are not bounded by this check")
+
+    # The SDF must time the read registers exactly as the report does, or it
+    # belongs to another routing.
+    unpaired = [(name, sdf_value, report_value) for sdf_value, report_value, name in paired.values()
+                if sdf_value is None or report_value is None
+                or abs(sdf_value - report_value) > PAIRING_TOLERANCE]
+    if unpaired:
+        name, sdf_value, report_value = unpaired[0]
+        text = lambda value: "none" if value is None else f"{value:.3f} ns"
+        print(f"FAIL: cannot run: the SDF and the report differ at {len(unpaired)} of {len(paired)} "
+              f"register inputs (first {name}: SDF {text(sdf_value)}, report {text(report_value)}), "
+              f"so they are not from one routing")
+        return 2
+    if paired:
+        print(f"crossings: the SDF gives the report's arrival at all {len(paired)} register inputs "
+              f"that read storage through it")
 
     # check each related bound against the routed PLL phases
     for concrete, window in sorted(windows.items()):
@@ -700,8 +843,6 @@ def main():
             print(f"    worst: {group['worst_arc']}")
     print()
 
-    for note in notes:
-        print(note)
     for failure in failures:
         print(f"FAIL: {failure}")
     if failures:
@@ -713,4 +854,6 @@ def main():
 
 
 if __name__ == "__main__":
+    # let the SDF reader of check_hold raise this module's Unreadable
+    sys.modules.setdefault("check_crossings", sys.modules[__name__])
     sys.exit(main())

@@ -12,3 +12,6 @@ s/next mem clock edge less 0\.6 ns/next mem clock edge less 7.0 ns/
 # list a pulse synchronizer that the design does not have
 /^``u_counter_pair`` /i\
 ``u_spare_pulse``            core         mem          Pulse      spare pulse                 5.8 ns
+
+# leave 1 ns of the read clock period to storage, less than a LUT RAM read through its mux takes
+s/register: at most one read clock period\./register: at most the read clock period less 7 ns./
