@@ -44,26 +44,6 @@ UNITS.append(("u_memory.u_arbiter.", "memory_arbiter"))
 for name, (x0, y0, x1, y1) in REGIONS.items():
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
 
-# constrain every cell of a unit
-counts = {name: 0 for name in REGIONS}
-for cell_name, cell in ctx.cells:
-    for prefix, region in UNITS:
-        if cell_name.startswith(prefix):
-            ctx.constrainCellToRegion(cell_name, region)
-            counts[region] += 1
-            break
-
-for name, count in counts.items():
-    print(f"floorplan: {count} cells in region {name}")
-
-# Hold the DQ write registers beside their pins. The right-edge PIO column
-# meets the fabric through a routing column, so the region takes the two
-# logic columns left of it and the three rows of the pin's I/O tiles.
-DQ_PIN = re.compile(r"sdram_dq\[(\d+)\]")
-DQ_WIDTH = 32
-DQ_COLUMNS = (123, 124)
-DQ_ROWS = 3
-
 
 def net_of(cell, port):
     for item in list(cell.ports):
@@ -85,6 +65,49 @@ def input_luts(register):
     """The LUT in front of a register, when it feeds only that register."""
     lut = driver_of(register, "DI", "TRELLIS_COMB")
     return [lut] if lut is not None else []
+
+
+# assign every cell of a unit to its region
+assigned = {}
+for cell_name, cell in ctx.cells:
+    for prefix, region in UNITS:
+        if str(cell_name).startswith(prefix):
+            assigned[str(cell_name)] = region
+            break
+
+# A LUT and the one flip-flop that it feeds are packed as one pair, so both
+# must lie in one region. Synthesis names some cells after the nets of another
+# unit, and a pair whose names point to two regions could never be legalized.
+# Such a pair is left free.
+freed = 0
+for cell_name, cell in ctx.cells:
+    cell_name = str(cell_name)
+    if cell.type != "TRELLIS_FF" or cell_name not in assigned:
+        continue
+    lut = driver_of(cell, "DI", "TRELLIS_COMB")
+    lut_name = str(lut.name) if lut is not None else None
+    if lut_name not in assigned or assigned[lut_name] == assigned[cell_name]:
+        continue
+    del assigned[cell_name]
+    del assigned[lut_name]
+    freed += 2
+
+counts = {name: 0 for name in REGIONS}
+for cell_name, region in assigned.items():
+    ctx.constrainCellToRegion(cell_name, region)
+    counts[region] += 1
+
+for name, count in counts.items():
+    print(f"floorplan: {count} cells in region {name}")
+print(f"floorplan: {freed} cells of LUT and flip-flop pairs named for two regions left free")
+
+# Hold the DQ write registers beside their pins. The right-edge PIO column
+# meets the fabric through a routing column, so the region takes the two
+# logic columns left of it and the three rows of the pin's I/O tiles.
+DQ_PIN = re.compile(r"sdram_dq\[(\d+)\]")
+DQ_WIDTH = 32
+DQ_COLUMNS = (123, 124)
+DQ_ROWS = 3
 
 
 # find each DQ pad's site, its data path and its enable path
