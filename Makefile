@@ -2,17 +2,18 @@
 
 .PHONY: test lint ref-test unit top-smoke top-compare soak soak-release synth pack pins mutants hold-cases \
         release pnr timing bitstream crossings checks units ooc model rates coverage netlist-smoke \
-        four-state release-tools ram-order handoff top-random-reset sw cosim cosim-long clean
+        four-state release-tools ram-order handoff top-random-reset sw cosim cosim-long reset-crossings clean
 
 # Continuous integration set, about twenty minutes. The longest stages come first, because make
 # starts the prerequisites in this order as job slots free up.
 test: mutants top-smoke cosim handoff unit synth top-random-reset top-compare sw soak ref-test lint pack \
-      pins hold-cases ram-order
+      pins hold-cases ram-order reset-crossings
 	@echo "test: every CI stage passed"
 
 # Keep apart the stages that share a build, so that the set can run in parallel
 top-compare: top-smoke
 pack: synth
+reset-crossings: synth
 
 lint:
 	$(MAKE) -f flow/block.mk block-lint
@@ -62,6 +63,10 @@ mutants:
 # the 36-bit RAM tiles against Yosys's own mapping, and faults planted in a copy
 ram-order:
 	$(MAKE) -f flow/ram_order.mk ram-order
+
+# the reset-domain crossings of the synthesized netlist, after the planted cases that the check must catch
+reset-crossings:
+	$(MAKE) -f flow/resets.mk reset-crossings-cases reset-crossings
 
 # the hold check and the hold repair on their small routed cases
 hold-cases:

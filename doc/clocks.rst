@@ -284,6 +284,46 @@ All pulse sources are spaced far enough apart. CRC errors, overflows and sent
 credit frames come at most once per frame (64 or more source cycles), and a
 counter clear at most once per APB write.
 
+Reset crossings
+~~~~~~~~~~~~~~~
+
+A path between two registers on one clock is unsafe when a reset that clears
+the first one, and not the second, can assert between two clock edges. The
+second register then captures a value that changes inside its setup window,
+and registers that should change together can end up apart. Zero-delay
+simulation cannot show this, so ``make reset-crossings`` checks the
+synthesized netlist with ``tools/check_reset_crossings.py``.
+
+The check traces each asynchronous reset back to its origins. These are the
+flip-flops and pins in the reset's logic cone and, through each such
+flip-flop's own reset, the origins of that reset too, because a
+``reset_sync`` asserts as soon as its input does. A flip-flop is reported
+when its reset has an origin on another clock, or a pin, and it feeds the
+data, clock enable or synchronous reset of an element on its own clock
+through LUTs, carry chains, muxes or a LUT RAM read address, and that
+element's reset does not share the origin. Elements with no reset at all
+(data registers, RAM write ports, output DDR registers) are reported as well.
+The check leaves out the following:
+
+- paths between two clocks, which are the crossings of the tables above, and
+  any synchronizer flip-flop (``cell_sync``) as a destination, because it is
+  built to take an input that changes at any time,
+- origins on the destination's own clock, which assert on a clock edge (the
+  bridge registers above),
+- origins that assert every reset of the design (the reset pin and PLL lock),
+  because they leave the whole design as it is at power-up.
+
+The report groups its findings by clock and by the reset synchronizers behind
+each side, and names each flip-flop by its cell name in the netlist. A cell
+type that the check does not model, or a clock that comes from neither a pin
+nor a PLL output, stops the check with exit status 2. The planted cases of
+``tests/cases/reset_crossings.txt`` run first, and each one must give its
+listed result. Three small designs must fail: a FIFO's valid feeding a state
+machine that only its own domain resets, a reset taken from the AND of two
+resets, and a path through a LUT RAM read. A fourth small design must pass.
+An edit of the synthesized design that resets one core register from the mem
+reset must fail, and so must a netlist with an unknown cell type.
+
 Hold
 ----
 
