@@ -74,17 +74,20 @@ Kinds used below:
 FIFO
    ``cdc_fifo``: Gray pointers through two-flop chains, storage written on
    the write clock and read on the read clock. Either reset clears both sides,
-   each side from its own synchronized copy, and each side stays closed until
-   it has seen the other leave reset.
+   and each side stays closed until it has seen the other leave reset. A side
+   takes the other side's reset at once or, when it is clocked, on its own
+   clock (see `Resets at the crossings`_).
 Level
    ``cell_sync``: two-flop chain for a level that holds for many destination
    cycles, or a toggle.
 Pulse
-   ``cdc_pulse``: a toggle through a two-flop chain. Source pulses must be at
-   least three destination cycles apart.
+   ``cdc_pulse``: a toggle through a two-flop chain, three flops into a
+   clocked destination. Source pulses must be at least three destination
+   cycles apart.
 Handshake
-   ``cdc_handshake``: request and acknowledge toggles through two-flop chains,
-   with the data bus held stable from request to acknowledge.
+   ``cdc_handshake``: request and acknowledge toggles through two-flop chains
+   (three flops into a clocked destination), with the data bus held stable
+   from request to acknowledge and never reset.
 Reset
    ``reset_sync``: asserted at once, released after two destination clock
    edges.
@@ -193,20 +196,19 @@ Instance                   From         To           Kind       What crosses    
                                                                 (``u_write_gray``)
 ``u_frame_buffer``         core         rx           FIFO       Gray read pointer           8 ns
                                                                 (``u_read_gray``)
-``u_frame_buffer``         rx, core     core, rx     Reset,     peer ready (``u_rx_peer``,  5.8 ns
-                                                     Level      ``u_core_peer``); the
-                                                                shared reset's own
-                                                                synchronizers are merged
-                                                                by synthesis with
-                                                                identical ones of the
-                                                                port
+``u_frame_buffer``         rx, core     core, rx     Reset,     peer ready, and the         5.8 ns
+                                                     Level      receive reset seen on the
+                                                                core clock, which the link
+                                                                monitor takes too; reset
+                                                                synchronizers identical to
+                                                                those of the port's pulse
+                                                                cells can be merged into
+                                                                them by synthesis
 ``u_crc_error``            rx           core         Pulse      frame with a bad CRC        17.8 ns
 ``u_overflow``             rx           core         Pulse      frame dropped for space     17.8 ns
 ``u_link_monitor``         rx           core         Level      bit 4 of a receive-clock    17.8 ns
 (``u_toggle``)                                                  counter, toggling every
                                                                 16 receive cycles
-``u_link_monitor``         rx reset     core         Level      receive reset asserted      17.8 ns
-(``u_rx_reset``)
 ``u_tx_ready``             tx           core         Level      transmit side out of reset  17.8 ns
 ``u_credit_fifo``          core         tx           FIFO       credit frame words, 40      8 ns
                                                                 bits x 32
@@ -227,8 +229,10 @@ Instance                   From         To           Kind       What crosses    
                                                                 bits x 512
 ``u_response_fifo``        core         usb          FIFO       response words, 32 bits     10 ns
                                                                 x 512
-``u_link_reset``           usb reset    core         Reset      drop of the command in      17.8 ns
-                                                                progress, then the discard
+``u_link_reset``           usb reset    core         Level      usb reset, sampled          17.8 ns
+                                                                inverted: drop of the
+                                                                command in progress, then
+                                                                the discard
 ``u_rxf_sync``             usb          core         Level      ``RXF_N`` as the bus        17.8 ns
                                                                 samples it, for the
                                                                 time-out and the quiet
@@ -277,8 +281,10 @@ Instance                   From         To           Kind       What crosses    
 
 Each ``cdc_fifo`` holds two reset synchronizers, two level synchronizers of
 the other side's state and two Gray pointer chains. Each ``cdc_pulse`` and
-``cdc_handshake`` holds two reset synchronizers and its toggle chains. Their
-bounds are those of the kinds above.
+``cdc_handshake`` holds two reset synchronizers and its toggle chains. A
+clocked side also holds a level synchronizer of the other side's reset, and
+its reset synchronizer has three flops. Their bounds are those of the kinds
+above.
 
 All pulse sources are spaced far enough apart. CRC errors, overflows and sent
 credit frames come at most once per frame (64 or more source cycles), and a
@@ -476,4 +482,110 @@ At power-up the sequence is the following:
 
 Every dual-clock FIFO and every pulse and handshake cell resets as a whole
 when either of its domains is reset. A reset of one side never replays old
-entries or makes a pulse.
+entries or makes a pulse. A clocked side enters reset up to three of its own
+cycles after the other side, so in those cycles it can still hand on, once,
+an entry or a pulse from before the reset.
+
+Resets at the crossings
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset clears its flip-flops at any moment in the clock cycle. A flip-flop
+that takes such an output through logic, and whose own reset does not assert
+with it, can see the change inside its capture window, so the bits of its
+next state can take different values. In the usb side of the bridge this
+could leave ``bus_state`` out of ``BUS_WRITE`` with the bus still driven, and
+zero-delay simulation cannot show it. Every crossing cell therefore gives the
+reset that it applies to each side as an output (``write_side_rst_n`` and
+``read_side_rst_n``, ``source_side_rst_n`` and ``destination_side_rst_n``),
+and every place where one reset clears a flip-flop that another reset's
+flip-flops read is made safe in one of four ways:
+
+Shared reset
+   The logic that reads a side takes that side's reset, so it is cleared in
+   the same instant as the outputs it reads. The side takes the other
+   domain's reset at once, through a ``reset_sync`` of both resets.
+Clocked side
+   The side takes the other domain's reset through a two-flop chain of its
+   inverse and a three-flop ``reset_sync`` on its own clock, so it enters
+   reset just after one of its own edges, two or three edges after the other
+   reset starts, and its outputs change only after its edges. Only its own
+   reset clears it at once. The pointers or toggle that the other reset
+   clears pass their own chains and reach the side's registers on its third
+   edge at the earliest, and its outputs only after that, by which time the
+   side is in reset. A chain into a clocked destination of ``cdc_pulse`` or
+   ``cdc_handshake`` has a third flop for this reason. The third flop of the
+   ``reset_sync`` keeps the side in reset when it leaves its own reset while
+   the chain of the other reset is still filling.
+Synchronizer
+   The only reader is the first flop of a ``cell_sync`` chain, which is built
+   to take an input that changes at any time.
+Gated
+   The reader ignores its input while the reset that clears the source is
+   requested. The request comes from a flip-flop of the reader's own reset,
+   rises on the edge that starts the reset and falls two edges before the
+   release.
+
+A clocked side needs the other reset to last three cycles of its own clock.
+Every domain reset lasts at least four core cycles (80 ns), because a hold bit
+of ``RESET_CONTROL`` changes at most once per register write, which takes
+four core cycles, the core and usb pulses last 16, and the reset pin and PLL
+lock reset every domain. A reset of a receive domain whose clock has stopped
+stays asserted until the clock runs again.
+
+=====================================  ====  ========  ============================================
+Place                                  Side  Way       Logic that reads it
+=====================================  ====  ========  ============================================
+``u_bridge.u_command_fifo``            usb   shared    ``command_room``, on the FIFO's
+                                                       ``write_side_rst_n``
+``u_bridge.u_response_fifo``           usb   shared    the bus state machine, staged word, strobe
+                                                       copies and the FT601 I/O cells, on the
+                                                       FIFO's ``read_side_rst_n``
+                                                       (``usb_bus_rst_n``)
+``u_bridge.u_command_fifo``,           core  clocked   the parser, which must not take the usb
+``u_bridge.u_response_fifo``                           reset, because its effect on a command in
+                                                       progress is specified
+``u_bridge.u_link_reset``              core  synchr.   the parser's drop, a level synchronizer of
+                                                       the inverted usb reset
+bridge registers, ``RESET_CONTROL``    core  gated     counters and scratch of the bridge, and the
+                                                       hold and pulse registers, on the system
+                                                       reset, reading event flip-flops and the APB
+                                                       bus on the core reset
+``u_memory.u_command_fifo``,           core  clocked   the arbiter, which must not take the mem
+``u_entry_fifo``, ``u_response_fifo``                  reset. It takes no response once
+                                                       ``memory_online`` is low, so the words that
+                                                       the response FIFO still shows for a few
+                                                       cycles after a mem reset count as lost
+``u_memory.u_command_fifo``,           mem   clocked   the controller's command path and its
+``u_entry_fifo``, ``u_response_fifo``                  sequencer, whose own reset is the power
+                                                       reset alone. The mem side's own reset is the
+                                                       command path's reset, the mem and core
+                                                       resets sampled by ``u_reset_sample``, so
+                                                       this side too enters reset on a mem edge
+``u_memory.u_clear_pulse``             mem   clocked   the cycle counters, on the mem reset
+``u_memory.u_counter_pair``            core  clocked   the published counts, on the core reset.
+                                                       The held bus has no reset, so a mem reset
+                                                       never changes it under the core side
+``u_memory.u_mem_reset_seen``,         core  synchr.   ``u_memory_online_sync`` and the
+``u_memory.u_link_reset``, ``mem``                     controller's ``u_reset_sample`` only
+``g_port[p].u_port.u_credit_fifo``     core  clocked   the credit framer
+``g_port[p].u_port.u_credit_fifo``     tx    clocked   the transmit MAC, which keeps running
+                                                       through a core reset
+``u_crc_error``, ``u_overflow``,       core  clocked   the port counters, which keep running
+``u_credit_sent``                                      through receive and transmit resets
+``g_port[p].u_port.u_frame_buffer``    core  clocked   the frame dispatch, which pads and
+                                                       completes a granted frame after a receive
+                                                       reset
+``g_port[p].u_port.u_frame_buffer``    rx    shared    the frame buffer's receive side only. Its
+                                                       overflow flag feeds ``u_overflow``, whose
+                                                       source side takes both resets at once
+``u_clocks``, ``u_resets`` status,     core  synchr.   ``cell_sync`` chains only
+``u_link_monitor``, ``u_tx_ready``
+=====================================  ====  ========  ============================================
+
+The SDRAM controller's command path reads the sequencer and the sequencer
+reads the command path. The command path's reset is sampled on the mem clock
+by ``u_reset_sample``, which the power reset clears, so it enters and leaves
+reset on a mem edge. The transmit logic of each port takes ``tx_rst_n``
+retimed by one flop, and the credit FIFO's transmit side takes ``tx_rst_n``
+itself, so both assert from the same source. The source sides of
+``cdc_pulse`` and ``cdc_handshake`` have no output that logic reads.

@@ -509,6 +509,17 @@ start again from zero. ``rbm-consume`` then waits for ``STATUS`` bit 0 and sets
 up and enables its rings again, because the core reset disables them.
 Traffic of the connections of rings 2 and 3 stalls until that is done.
 
+``rbm-consume`` does not ride through a mem reset. While the mem side is
+offline the bridge answers the payload and entry reads of a poll batch with
+zeros and drops its return writes, and ``BRIDGE_ERRORS`` moves, so the batch
+fails with ``RBM_ERROR_ACCESS``. ``rbm-consume`` then reports ``poll batch
+failed: access error`` with the library's text, takes nothing from the
+batch, prints its report with ``result = fail`` and exits with status 1,
+without returning the handles that it holds. It cannot tell which returns
+reached the ring, and a mem reset must be followed by a core reset in any
+case, after which you start it again. The bridge itself stays usable, so the
+write that ends the mem reset runs even when it is queued behind the batch.
+
 After any resynchronization by the library, whether in its own batch or in a
 control batch, ``rbm-consume`` reads ``RR2_PRODUCER`` back, writes its returns
 again from that index up to its own producer index from a copy it keeps, rings
@@ -1001,7 +1012,10 @@ ends with a read of ``BRIDGE_ERRORS``. If the two differ, ``rbm_run`` fails with
 ``RBM_ERROR_ACCESS``, ``rbm_batch_errors`` gives the difference and the error
 text names the reads that answered 0xBADACCE5. Because both reads are part of
 the batch, the rule holds through ``rbm-consume`` too, where other batches run
-between yours. A batch of memory writes alone gets no bracket.
+between yours. A batch of memory writes alone gets no bracket, so it cannot
+see writes that the bridge dropped while the mem side was offline. Add a
+register read to such a batch when you need to know, as the self-test's
+pattern batches do.
 
 The library keeps count of the response words it is owed. If nothing moves
 for 10 ms of transport time while a batch is in progress, it resynchronizes as

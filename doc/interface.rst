@@ -16,7 +16,9 @@ Handshakes and resets
 
 Every interface inside one clock domain is a valid/ready handshake, and a
 transfer happens on a rising edge where both are high. A source holds
-``valid`` and its payload until the transfer. Streams marked *no
+``valid`` and its payload until the transfer, with one exception: the host
+bridge withdraws a memory command that the arbiter has not taken when the mem
+side goes offline, as described under `Host bridge`_. Streams marked *no
 back-pressure* (segment responses, arbiter read data) have no ``ready`` and
 the sink takes one item on every cycle.
 
@@ -273,6 +275,31 @@ ready for a new command, whatever it sent before, because a command it could
 not finish takes 1 ms to time out and the quiet time then starts again. After
 a usb or core reset a gap of more than 1 ms is enough.
 
+The bridge never waits on the arbiter while the mem side is offline, that is
+while ``memory_online`` is low: from a mem reset until the controller serves
+commands again, and during the SDRAM power-up sequence. Each chunk is judged
+when it is due to be issued, and a chunk that the bridge has presented but
+the arbiter has not taken is withdrawn when the flag falls.
+
+* A ``MEMORY_READ`` chunk that the arbiter has not taken is not issued. Once
+  the words owed to earlier chunks have come back, each of its words is
+  answered in order with zero, as a word with ``read_error`` would be. These
+  words are not paced, and they enter the response FIFO only when it has room.
+* A ``MEMORY_WRITE`` chunk that the arbiter has not taken is dropped. Its
+  words are taken from the command FIFO once all of them have arrived, as for
+  an issued chunk, and thrown away.
+* Either command counts once in ``BRIDGE_ERRORS``, however many of its chunks
+  fail. A later chunk of the same command is issued normally if the mem side
+  is online again by then.
+* Chunks that the arbiter took before the mem reset end as the mem reset
+  rules of the arbiter port say. Their read words come back with
+  ``read_error`` and zero data, and their write words are discarded and
+  counted in ``MEMORY_LOST_WRITES``.
+
+The commands behind such a chunk therefore run, so a ``REGISTER_WRITE`` of
+``RESET_CONTROL`` that ends a mem reset takes effect however many memory
+commands wait ahead of it.
+
 The bridge registers (0x1020 to 0x1030) are reset only at power-up, by the
 reset pin or loss of PLL lock, so they keep counting across core and usb
 resets. A command cut by the reset pin is therefore not seen in them.
@@ -283,9 +310,11 @@ follows:
   first word is taken, including commands dropped later. A read of
   ``BRIDGE_COMMANDS`` counts itself.
 * ``BRIDGE_ERRORS`` counts each register access that ends with ``pslverr``
-  (a read then answers 0xBADACCE5, a write is ignored) and each
-  ``MEMORY_READ`` in which at least one word came back with ``read_error``
-  (those words read as zero).
+  (a read then answers 0xBADACCE5, a write is ignored), each
+  ``MEMORY_READ`` in which at least one word came back with ``read_error`` or
+  was answered with zero while the mem side was offline (those words read as
+  zero), and each ``MEMORY_WRITE`` with a chunk dropped while the mem side was
+  offline. A memory command counts once.
 * ``BRIDGE_DROPPED`` counts undefined opcodes, commands dropped by the
   time-out and commands cut by a usb reset.
 * ``BRIDGE_CORE_RESETS`` counts core resets started by ``RESET_CONTROL`` bit 0.
@@ -580,6 +609,11 @@ Where requests meet
        The two gigabit ports share port 0, and the two emulators port 2, by the
        same rule. Inside the block the completion writer and the reclaim unit
        alternate.
+   * - A bridge memory chunk and a mem reset
+     - A chunk that the arbiter took before ``memory_online`` fell ends under
+       the arbiter's mem reset rules. A chunk that it had not taken is
+       answered with zeros or dropped by the bridge, as `Host bridge`_ says.
+       The commands behind it are never held up.
    * - A doorbell and its ring writes
      - The doorbell comes only after the last entry word is accepted, so the
        reclaim read that it triggers is ordered behind the entries.

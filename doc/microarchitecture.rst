@@ -121,11 +121,20 @@ with Gray pointers. It has ``write_clk``, ``write_rst_n``, ``write_valid``,
 ``write_ready``, ``write_data``, ``read_clk``, ``read_rst_n``, ``read_valid``,
 ``read_ready``, ``read_data`` (first-word fall-through), and
 ``write_level``/``read_level``. It is reset as a whole when either domain is
-reset: each side takes its own synchronized copy of the other side's reset,
-and the write side shows not ready and the read side not valid until both
-sides are out of reset, so a reset of one side never replays old entries.
-``cdc_pulse`` (toggle synchronizer) and ``cdc_handshake`` (request and
-acknowledge with a data bus held stable) complete the set.
+reset, and the write side shows not ready and the read side not valid until
+both sides are out of reset, so a reset of one side never replays old
+entries. Each side's reset is an output (``write_side_rst_n``,
+``read_side_rst_n``). By default a side takes the other side's reset at once,
+so logic that reads that side's outputs through gates must take the same
+reset. With ``WRITE_SIDE_CLOCKED`` or ``READ_SIDE_CLOCKED`` set, that side
+takes the other side's reset through a two-flop chain on its own clock and
+enters reset on one of its edges, so logic that must keep running through the
+other reset can read it. ``cdc_pulse`` (toggle synchronizer) and
+``cdc_handshake`` (request and acknowledge with a data bus held stable)
+complete the set, each with its side resets as outputs and
+``DESTINATION_CLOCKED`` for the same choice on the destination side.
+`clocks.rst <clocks.rst#resets-at-the-crossings>`_ gives the rules and each
+instance's choice.
 
 With ``RAM_OUTPUT_REGISTER`` set, the FIFO keeps its entries in a
 ``cell_ram_dual_clock``, so the read data leaves the RAM from its output
@@ -665,12 +674,15 @@ core    The block, arbiter, emulators, trace and the core side of every FIFO.
         cycles after the reset, and any other frame in transmission ends
         without its FCS and the far end drops it. Limits are cumulative, so
         nothing is lost. The far-end senders must restart their connections,
-        because every record restarts at ``E = L = 0``.
+        because every record restarts at ``E = L = 0``. The FT601 bus side of
+        the bridge restarts with the bridge FIFOs and releases the bus.
 mem     SDRAM controller command path. The burst in progress is ended, every
         bank is closed and refresh goes on, so the SDRAM needs no new
         initialization. Commands in its FIFOs are discarded, outstanding
         reads are answered with ``read_error``, unacknowledged write words are counted,
         and a sticky memory fault is raised that only a core reset clears.
+        Bridge memory chunks not yet taken by the arbiter are answered with
+        zeros or dropped by the bridge, which never waits for the mem side.
 rx p    Acts as port down for port ``p``: frame buffer flushed, payload write
         of a granted frame padded and completed with status 3, abort scan.
 tx p    Transmit side of port ``p``. Credit updates stay pending in the
@@ -826,9 +838,13 @@ Address  Name                    Acc  Meaning
 0x1018   MEMORY_BUSY_CYCLES      RO   mem cycles with a command or data beat
 0x101C   MEMORY_TOTAL_CYCLES     RO   mem cycles since the last write of 0x1018
 0x1020   BRIDGE_COMMANDS         RO   commands taken with a defined opcode
-0x1024   BRIDGE_ERRORS           RO   register accesses that got ``pslverr``, and
+0x1024   BRIDGE_ERRORS           RO   register accesses that got ``pslverr``,
                                       ``MEMORY_READ`` commands with at least
-                                      one word answered with ``read_error``
+                                      one word answered with ``read_error`` or
+                                      with zero while the mem side was
+                                      offline, and ``MEMORY_WRITE`` commands
+                                      with a chunk dropped while it was
+                                      offline
 0x1028   BRIDGE_DROPPED          RO   undefined opcodes, commands dropped by the
                                       time-out, and commands cut by a usb reset
 0x102C   BRIDGE_CORE_RESETS      RO   core resets requested through
@@ -870,7 +886,9 @@ Address  Name                    Acc  Meaning
 0x120C   EMU0_SEED               RW   random seed
 0x1210   EMU0_RETURNED           RO   good returns written
 0x1214   EMU0_DUPLICATES         RO   duplicates written
-0x1218   EMU0_STALE              RO   stale replays written
+0x1218   EMU0_STALE              RO   stale replays written (a replay due
+                                      before a handle is stored is skipped
+                                      and not counted)
 0x121C   EMU0_MALFORMED          RO   malformed returns written
 0x1220   EMU0_COMPLETIONS        RO   completions read
 0x1240+  EMU1_*                  --   same layout
@@ -1010,3 +1028,13 @@ the doorbell after the write is accepted. With injection enabled it also
 writes duplicates of handles it has just returned, replays of handles that it
 returned long ago (stale), and handles with the reserved bit set, at the
 configured rates. It can keep up with the full segment rate of both ports.
+
+For the stale replays the emulator keeps every 64th handle that it returns,
+starting with the first, in a store of 512 entries, and a replay writes the
+oldest handle in the store. The store counts as empty after a reset, and a
+replay that falls due before a stored handle can be read is skipped and not
+counted in ``EMUx_STALE``. Because the injection phases start at zero, the
+first replay falls due at the second return at the earliest, by which time
+the first handle has been stored and read, so in practice none is skipped.
+After 32,768 returns the store is full, and its oldest handle is then 32,768
+returns old.

@@ -444,9 +444,11 @@ core         Rebuilds every bank and clears every connection record
              keeps its contents and is not initialized again. The sticky memory
              fault clears. Senders must restart their connections from sequence
              number 0, because the block's ``E`` and ``L`` are reset. The
-             bridge parser discards words until the FT601 has been empty for
-             1 ms, and ``BRIDGE_CORE_RESETS`` counts the reset. The bridge
-             registers and ``RESET_CONTROL`` keep their values.
+             FT601 bus side of the bridge restarts with the bridge FIFOs, so
+             the bus is released and a word on it is lost. The bridge parser
+             discards words until the FT601 has been empty for 1 ms, and
+             ``BRIDGE_CORE_RESETS`` counts the reset. The bridge registers and
+             ``RESET_CONTROL`` keep their values.
 mem          Resets the command path of the SDRAM controller. The SDRAM stays
              initialized, because the controller ends the burst in progress,
              closes every bank, keeps CKE high and goes on refreshing for as
@@ -458,12 +460,18 @@ mem          Resets the command path of the SDRAM controller. The SDRAM stays
              written whose acknowledge was still queued among them), and
              ``MEMORY_STATUS`` bit 0 is set until a core reset. Return words lost this way are not
              reclaimed, so software must follow a mem reset with a core reset.
+             The host bridge does not wait for the arbiter while the mem side
+             is offline. It answers a ``MEMORY_READ`` chunk that the arbiter
+             has not taken with zeros and drops such a ``MEMORY_WRITE`` chunk,
+             and counts the command in ``BRIDGE_ERRORS``, so the commands
+             behind it, among them the write that ends the reset, still run.
 rx p         Acts as port down for port ``p``. Frames waiting in the frame
              buffer are flushed uncounted. The frame that the port is handling
              is padded and completed with status 3 if it was granted, and
              counted in ``PORTp_RX_DOWN_DROPS`` if it had not yet reached the
-             block or was answered RETRY. Then the abort scan runs. The port drops and counts arriving
-             frames until the scan is done and the receive clock is back.
+             block or was answered RETRY. Then the abort scan runs. The port
+             drops and counts arriving frames until the scan is done and the
+             receive clock is back.
 tx p         Flushes the credit frame FIFO of port ``p``. A frame in
              transmission is cut short without its FCS, and the far end drops
              it. The frame being queued is sent again from its first word

@@ -40,7 +40,7 @@ memory-test: $(MEMORY_TEST_BUILD)/clean/tb_memory
 
 # Planted faults, each in a copy of one RTL file: the file, the edit, the check
 # that must count errors and, where given, a line that the log must hold.
-FAULTS := fifo_one_side_reset fifo_binary_pointer fifo_stale_pointer fifo_never_full fifo_read_bit \
+FAULTS := fifo_one_side_reset fifo_write_side_deaf fifo_binary_pointer fifo_stale_pointer fifo_never_full fifo_read_bit \
 	fifo_write_side_pointer fifo_late_full fifo_empty_fetch \
 	arbiter_read_word arbiter_error_data arbiter_no_error_words arbiter_lost_count arbiter_no_fault \
 	arbiter_offline_accept arbiter_fault_kept arbiter_lost_kept arbiter_recovery_waits \
@@ -50,8 +50,15 @@ FAULTS := fifo_one_side_reset fifo_binary_pointer fifo_stale_pointer fifo_never_
 	subsystem_online_slow subsystem_online_tied subsystem_link_core_only
 
 fifo_one_side_reset_FILE := rtl/common/cdc_fifo.sv
-fifo_one_side_reset_EDIT := s/(u_read_reset \(\n\s+\.clk\s+\(read_clk\),\n\s+\.async_rst_n \()both_rst_n/$${1}read_rst_n/
+fifo_one_side_reset_EDIT := s/(u_write_reset_seen \(\n\s+\.clk\s+\(read_clk\),\n\s+\.rst_n \(read_rst_n\),\n\s+\.d\s+\()!write_rst_n/$${1}1\x27b0/
 fifo_one_side_reset_CHECK := fifo
+fifo_one_side_reset_CATCH := read side still out of reset
+
+# write side of a clocked FIFO never sees the read side's reset
+fifo_write_side_deaf_FILE := rtl/common/cdc_fifo.sv
+fifo_write_side_deaf_EDIT := s/(u_read_reset_seen \(\n\s+\.clk\s+\(write_clk\),\n\s+\.rst_n \(write_rst_n\),\n\s+\.d\s+\()!read_rst_n/$${1}1\x27b0/
+fifo_write_side_deaf_CHECK := fifo
+fifo_write_side_deaf_CATCH := write side still out of reset
 
 fifo_binary_pointer_FILE := rtl/common/cdc_fifo.sv
 fifo_binary_pointer_EDIT := s/return value \^ \(value >> 1\);/return value;/

@@ -8,7 +8,13 @@ module cdc_fifo #(
   parameter bit REGISTERED_READY = 1'b0,
 
   // storage in a cell_ram_dual_clock, read through its output register
-  parameter bit RAM_OUTPUT_REGISTER = 1'b0
+  parameter bit RAM_OUTPUT_REGISTER = 1'b0,
+
+  // A side marked clocked takes the other side's reset through a two-flop
+  // chain on its own clock, so that only its own reset clears it at once.
+  // Use it where the logic around that side must not share the other reset.
+  parameter bit WRITE_SIDE_CLOCKED = 1'b0,
+  parameter bit READ_SIDE_CLOCKED  = 1'b0
 ) (
   input  logic                write_clk,
   input  logic                write_rst_n,
@@ -16,13 +22,15 @@ module cdc_fifo #(
   output logic                write_ready,
   input  logic [WIDTH-1:0]    write_data,
   output logic [DEPTH_LOG2:0] write_level,
+  output logic                write_side_rst_n,
 
   input  logic                read_clk,
   input  logic                read_rst_n,
   output logic                read_valid,
   input  logic                read_ready,
   output logic [WIDTH-1:0]    read_data,
-  output logic [DEPTH_LOG2:0] read_level
+  output logic [DEPTH_LOG2:0] read_level,
+  output logic                read_side_rst_n
 );
 
   localparam int DEPTH = 1 << DEPTH_LOG2;
@@ -41,24 +49,66 @@ module cdc_fifo #(
     return result;
   endfunction
 
-  // reset both sides together
-  logic both_rst_n;
-  logic write_side_rst_n;
-  logic read_side_rst_n;
+  // Reset both sides together. A clocked side enters reset at most three of
+  // its edges after the other side's reset starts, and a pointer that reset
+  // tears is loaded on the third edge at the earliest and is seen at the
+  // outputs only after it, by when the side is in reset. The other reset must
+  // therefore last three cycles of this side's clock. The third stage of a
+  // clocked side's synchronizer keeps it in reset when it leaves its own
+  // reset while the chain beside it is still learning of the other one.
+  if (WRITE_SIDE_CLOCKED) begin : g_write_clocked
+    logic read_in_reset;
 
-  assign both_rst_n = write_rst_n & read_rst_n;
+    cell_sync u_read_reset_seen (
+      .clk   (write_clk),
+      .rst_n (write_rst_n),
+      .d     (!read_rst_n),
+      .q     (read_in_reset)
+    );
 
-  reset_sync u_write_reset (
-    .clk         (write_clk),
-    .async_rst_n (both_rst_n),
-    .sync_rst_n  (write_side_rst_n)
-  );
+    reset_sync #(.STAGES(3)) u_write_reset (
+      .clk         (write_clk),
+      .async_rst_n (write_rst_n & !read_in_reset),
+      .sync_rst_n  (write_side_rst_n)
+    );
+  end else begin : g_write_at_once
+    logic both_rst_n;
 
-  reset_sync u_read_reset (
-    .clk         (read_clk),
-    .async_rst_n (both_rst_n),
-    .sync_rst_n  (read_side_rst_n)
-  );
+    assign both_rst_n = write_rst_n & read_rst_n;
+
+    reset_sync u_write_reset (
+      .clk         (write_clk),
+      .async_rst_n (both_rst_n),
+      .sync_rst_n  (write_side_rst_n)
+    );
+  end
+
+  if (READ_SIDE_CLOCKED) begin : g_read_clocked
+    logic write_in_reset;
+
+    cell_sync u_write_reset_seen (
+      .clk   (read_clk),
+      .rst_n (read_rst_n),
+      .d     (!write_rst_n),
+      .q     (write_in_reset)
+    );
+
+    reset_sync #(.STAGES(3)) u_read_reset (
+      .clk         (read_clk),
+      .async_rst_n (read_rst_n & !write_in_reset),
+      .sync_rst_n  (read_side_rst_n)
+    );
+  end else begin : g_read_at_once
+    logic both_rst_n;
+
+    assign both_rst_n = write_rst_n & read_rst_n;
+
+    reset_sync u_read_reset (
+      .clk         (read_clk),
+      .async_rst_n (both_rst_n),
+      .sync_rst_n  (read_side_rst_n)
+    );
+  end
 
   // open each side once the other has left reset
   logic write_up;

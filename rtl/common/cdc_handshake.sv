@@ -1,25 +1,29 @@
 // Handshake synchronizer
 
 module cdc_handshake #(
-  parameter int WIDTH = 32
+  parameter int WIDTH = 32,
+
+  // take the source reset through a chain on the destination clock, so that
+  // only the destination reset clears the destination side at once
+  parameter bit DESTINATION_CLOCKED = 1'b0
 ) (
   input  logic             source_clk,
   input  logic             source_rst_n,
   input  logic             source_valid,
   output logic             source_ready,
   input  logic [WIDTH-1:0] source_data,
+  output logic             source_side_rst_n,
 
   input  logic             destination_clk,
   input  logic             destination_rst_n,
   output logic             destination_valid,
   input  logic             destination_ready,
-  output logic [WIDTH-1:0] destination_data
+  output logic [WIDTH-1:0] destination_data,
+  output logic             destination_side_rst_n
 );
 
   // reset both sides together
   logic both_rst_n;
-  logic source_side_rst_n;
-  logic destination_side_rst_n;
 
   assign both_rst_n = source_rst_n & destination_rst_n;
 
@@ -29,11 +33,28 @@ module cdc_handshake #(
     .sync_rst_n  (source_side_rst_n)
   );
 
-  reset_sync u_destination_reset (
-    .clk         (destination_clk),
-    .async_rst_n (both_rst_n),
-    .sync_rst_n  (destination_side_rst_n)
-  );
+  if (DESTINATION_CLOCKED) begin : g_destination_clocked
+    logic source_in_reset;
+
+    cell_sync u_source_reset_seen (
+      .clk   (destination_clk),
+      .rst_n (destination_rst_n),
+      .d     (!source_rst_n),
+      .q     (source_in_reset)
+    );
+
+    reset_sync #(.STAGES(3)) u_destination_reset (
+      .clk         (destination_clk),
+      .async_rst_n (destination_rst_n & !source_in_reset),
+      .sync_rst_n  (destination_side_rst_n)
+    );
+  end else begin : g_destination_at_once
+    reset_sync u_destination_reset (
+      .clk         (destination_clk),
+      .async_rst_n (both_rst_n),
+      .sync_rst_n  (destination_side_rst_n)
+    );
+  end
 
   // open the source once the destination has left reset
   logic destination_up;
@@ -61,13 +82,14 @@ module cdc_handshake #(
   assign source_ready = source_open && request == acknowledge_synced;
 
   always_ff @(posedge source_clk or negedge source_side_rst_n) begin
-    if (!source_side_rst_n) begin
-      request   <= 1'b0;
-      held_data <= '0;
-    end else if (source_valid && source_ready) begin
-      request   <= ~request;
-      held_data <= source_data;
-    end
+    if (!source_side_rst_n)                 request <= 1'b0;
+    else if (source_valid && source_ready)  request <= ~request;
+  end
+
+  // The held bus has no reset, so that a source reset never changes it while
+  // the destination may be taking it. It is loaded before the first request.
+  always_ff @(posedge source_clk) begin
+    if (source_valid && source_ready) held_data <= source_data;
   end
 
   cell_sync u_acknowledge_sync (
@@ -78,7 +100,11 @@ module cdc_handshake #(
   );
 
   // destination side
-  cell_sync u_request_sync (
+  //
+  // A clocked destination enters reset up to three edges after the source
+  // reset clears the request, so its chain has a third flop to keep that
+  // change from raising valid before then.
+  cell_sync #(.STAGES(DESTINATION_CLOCKED ? 3 : 2)) u_request_sync (
     .clk   (destination_clk),
     .rst_n (destination_side_rst_n),
     .d     (request),

@@ -461,21 +461,36 @@ module consumer_emulator #(
   end
 
   // Keep one handle every STALE_SPACING returns for stale replays
+  //
+  // The store has no reset, so a replay is written only once the handle
+  // register holds a stored entry. Until the store has wrapped the oldest
+  // entry is the first, and after that the one to be written next.
   logic [STALE_WIDTH-1:0] stale_pointer;
+  logic [STALE_WIDTH-1:0] stale_oldest;
   logic [5:0]             spacing;
   logic [31:0]            stale_store [STALE_ENTRIES];
   logic [31:0]            stale_handle;
   logic                   stale_write;
+  logic                   stale_stored;
+  logic                   stale_wrapped;
+  logic                   stale_loaded;
 
-  assign stale_write = release_slot && spacing == '0;
+  assign stale_write  = release_slot && spacing == '0;
+  assign stale_oldest = stale_wrapped ? stale_pointer : '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stale_pointer <= '0;
       spacing       <= '0;
+      stale_stored  <= 1'b0;
+      stale_wrapped <= 1'b0;
     end else if (release_slot) begin
       spacing <= spacing == 6'(STALE_SPACING - 1) ? '0 : spacing + 1'b1;
-      if (stale_write) stale_pointer <= stale_pointer + 1'b1;
+      if (stale_write) begin
+        stale_pointer <= stale_pointer + 1'b1;
+        stale_stored  <= 1'b1;
+        if (stale_pointer == STALE_WIDTH'(STALE_ENTRIES - 1)) stale_wrapped <= 1'b1;
+      end
     end
   end
 
@@ -483,9 +498,14 @@ module consumer_emulator #(
     if (stale_write) stale_store[stale_pointer] <= release_handle;
   end
 
-  // The oldest entry is the one written next, read when not written.
+  // read the oldest entry whenever none is written
   always_ff @(posedge clk) begin
-    if (!stale_write) stale_handle <= stale_store[stale_pointer];
+    if (!stale_write) stale_handle <= stale_store[stale_oldest];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)            stale_loaded <= 1'b0;
+    else if (!stale_write) stale_loaded <= stale_stored;
   end
 
   // Spread injections evenly over each 256 returns
@@ -513,11 +533,15 @@ module consumer_emulator #(
   logic [QUEUE_LOG2-1:0] queue_head;
   logic [QUEUE_LOG2-1:0] queue_tail;
 
+  // A stale replay due before the first stored handle is skipped
   always_comb begin
     queue_push = 1'b1;
     if (release_slot)       queue_data = {KIND_GOOD, release_handle};
     else if (duplicate_due) queue_data = {KIND_DUPLICATE, injected_handle};
-    else if (stale_due)     queue_data = {KIND_STALE, stale_handle};
+    else if (stale_due) begin
+      queue_push = stale_loaded;
+      queue_data = {KIND_STALE, stale_handle};
+    end
     else if (malformed_due) queue_data = {KIND_MALFORMED, injected_handle | 32'h0000_8000};
     else begin
       queue_push = 1'b0;

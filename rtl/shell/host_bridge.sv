@@ -19,6 +19,7 @@ module host_bridge #(
   output logic        usb_rd_n_next,
   output logic        usb_oe_n_next,
   output logic        usb_siwu_n_next,
+  output logic        usb_bus_rst_n,
 
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -50,6 +51,7 @@ module host_bridge #(
   input  logic        memory_read_valid,
   input  logic [31:0] memory_read_data,
   input  logic        memory_read_error,
+  input  logic        memory_online,
 
   output logic        trace_read_valid,
   input  logic        trace_read_ready,
@@ -85,18 +87,25 @@ module host_bridge #(
   //
   // The registers of one I/O cell share its clock enable and reset, so none of
   // them has an enable. Each hold is folded into the next value here, and the
-  // bridge keeps its own copies of the strobes and the bus enable.
-
+  // bridge keeps its own copies of the strobes.
+  //
+  // The usb side runs on the reset that the FIFOs apply to their usb sides,
+  // which a core reset asserts as well as a usb reset, and so do the FT601
+  // I/O cells (usb_bus_rst_n). A core reset that clears the response FIFO's
+  // read side therefore clears every register that takes its outputs in the
+  // same instant, and the bus is released.
+  logic bus_rst_n;
+  logic command_side_rst_n;
   logic rd_n;
   logic wr_n;
-  logic oe_n;
-  logic drive;
   logic rd_sample;
   logic wr_sample;
 
+  assign usb_bus_rst_n = bus_rst_n;
+
   // Sample the strobes as the pins carry them
-  always_ff @(posedge usb_clk or negedge usb_rst_n) begin
-    if (!usb_rst_n) begin
+  always_ff @(posedge usb_clk or negedge bus_rst_n) begin
+    if (!bus_rst_n) begin
       rd_sample <= 1'b1;
       wr_sample <= 1'b1;
     end else begin
@@ -121,10 +130,10 @@ module host_bridge #(
   // Register the room flag to keep the level arithmetic off the bus state
   // path. Up to four more words can arrive after it clears, one more than
   // with a direct flag, so the limit is one word lower.
-  always_ff @(posedge usb_clk or negedge usb_rst_n) begin
-    if (!usb_rst_n) command_room <= 1'b0;
-    else            command_room <= command_push_ready &&
-                                    command_push_level <= (COMMAND_LOG2 + 1)'(COMMAND_DEPTH - 5);
+  always_ff @(posedge usb_clk or negedge command_side_rst_n) begin
+    if (!command_side_rst_n) command_room <= 1'b0;
+    else                     command_room <= command_push_ready &&
+                                             command_push_level <= (COMMAND_LOG2 + 1)'(COMMAND_DEPTH - 5);
   end
 
   // Response words toward the host
@@ -160,47 +169,31 @@ module host_bridge #(
   assign write_wanted = staged || response_pop_valid;
 
   always_comb begin
-    bus_next       = bus_state;
-    burst_next     = burst;
-    usb_oe_n_next  = oe_n;
-    usb_rd_n_next  = rd_n;
-    usb_wr_n_next  = 1'b1;
-    usb_drive_next = drive;
-    strobe_next    = 1'b0;
+    bus_next      = bus_state;
+    burst_next    = burst;
+    usb_wr_n_next = 1'b1;
+    strobe_next   = 1'b0;
 
     case (bus_state)
       BUS_IDLE: begin
         burst_next = '0;
-        if (write_wanted && !usb_txe_sample) begin
-          usb_drive_next = 1'b1;
-          bus_next       = BUS_WRITE;
-        end else if (read_wanted) begin
-          usb_oe_n_next = 1'b0;
-          bus_next      = BUS_READ_ENABLE;
-        end
+        if (write_wanted && !usb_txe_sample) bus_next = BUS_WRITE;
+        else if (read_wanted)                bus_next = BUS_READ_ENABLE;
       end
 
-      BUS_READ_ENABLE: begin
-        usb_rd_n_next = 1'b0;
-        bus_next      = BUS_READ;
-      end
+      BUS_READ_ENABLE: bus_next = BUS_READ;
 
       BUS_READ: begin
         if (command_push) burst_next = burst + 1'b1;
         // give the bus up after a burst when a response waits
-        if (!read_wanted || (write_wanted && burst >= 7'(BURST_WORDS))) begin
-          usb_rd_n_next = 1'b1;
-          usb_oe_n_next = 1'b1;
-          bus_next      = BUS_TURN;
-        end
+        if (!read_wanted || (write_wanted && burst >= 7'(BURST_WORDS))) bus_next = BUS_TURN;
       end
 
       BUS_WRITE: begin
         // strobe a word only when the previous strobe's result is known
         if (!strobe) begin
           if (!write_wanted || read_wanted && (usb_txe_sample || burst >= 7'(BURST_WORDS))) begin
-            usb_drive_next = 1'b0;
-            bus_next       = BUS_TURN;
+            bus_next = BUS_TURN;
           end else if (staged && !written || response_pop) begin
             strobe_next   = 1'b1;
             usb_wr_n_next = 1'b0;
@@ -213,14 +206,19 @@ module host_bridge #(
     endcase
   end
 
-  always_ff @(posedge usb_clk or negedge usb_rst_n) begin
-    if (!usb_rst_n) begin
+  // Decode the bus enable and the read strobes from the next state alone, so
+  // that no state code, used or not, can leave the FPGA driving the bus while
+  // OE_N is low.
+  assign usb_drive_next = bus_next == BUS_WRITE;
+  assign usb_oe_n_next  = !(bus_next == BUS_READ_ENABLE || bus_next == BUS_READ);
+  assign usb_rd_n_next  = bus_next != BUS_READ;
+
+  always_ff @(posedge usb_clk or negedge bus_rst_n) begin
+    if (!bus_rst_n) begin
       bus_state   <= BUS_IDLE;
       burst       <= '0;
-      oe_n        <= 1'b1;
       rd_n        <= 1'b1;
       wr_n        <= 1'b1;
-      drive       <= 1'b0;
       strobe      <= 1'b0;
       staged      <= 1'b0;
       staged_word <= '0;
@@ -235,10 +233,8 @@ module host_bridge #(
 
       bus_state <= bus_next;
       burst     <= burst_next;
-      oe_n      <= usb_oe_n_next;
       rd_n      <= usb_rd_n_next;
       wr_n      <= usb_wr_n_next;
-      drive     <= usb_drive_next;
       strobe    <= strobe_next;
     end
   end
@@ -255,22 +251,28 @@ module host_bridge #(
   logic [31:0]           command_data;
   logic [COMMAND_LOG2:0] command_level;
 
+  // The parser must not take the usb reset, whose effect on a command in
+  // progress is its own, so the core sides take it on the core clock.
+  /* verilator lint_off PINCONNECTEMPTY */
   cdc_fifo #(
-    .WIDTH      (32),
-    .DEPTH_LOG2 (COMMAND_LOG2)
+    .WIDTH             (32),
+    .DEPTH_LOG2        (COMMAND_LOG2),
+    .READ_SIDE_CLOCKED (1'b1)
   ) u_command_fifo (
-    .write_clk   (usb_clk),
-    .write_rst_n (usb_rst_n),
-    .write_valid (command_push),
-    .write_ready (command_push_ready),
-    .write_data  (command_word),
-    .write_level (command_push_level),
-    .read_clk    (core_clk),
-    .read_rst_n  (core_rst_n),
-    .read_valid  (command_valid),
-    .read_ready  (command_ready),
-    .read_data   (command_data),
-    .read_level  (command_level)
+    .write_clk        (usb_clk),
+    .write_rst_n      (usb_rst_n),
+    .write_valid      (command_push),
+    .write_ready      (command_push_ready),
+    .write_data       (command_word),
+    .write_level      (command_push_level),
+    .write_side_rst_n (command_side_rst_n),
+    .read_clk         (core_clk),
+    .read_rst_n       (core_rst_n),
+    .read_valid       (command_valid),
+    .read_ready       (command_ready),
+    .read_data        (command_data),
+    .read_level       (command_level),
+    .read_side_rst_n  ()
   );
 
   logic                   response_valid;
@@ -280,37 +282,45 @@ module host_bridge #(
   logic [RESPONSE_LOG2:0] response_pop_level;
 
   cdc_fifo #(
-    .WIDTH      (32),
-    .DEPTH_LOG2 (RESPONSE_LOG2)
+    .WIDTH              (32),
+    .DEPTH_LOG2         (RESPONSE_LOG2),
+    .WRITE_SIDE_CLOCKED (1'b1)
   ) u_response_fifo (
-    .write_clk   (core_clk),
-    .write_rst_n (core_rst_n),
-    .write_valid (response_valid),
-    .write_ready (response_ready),
-    .write_data  (response_data),
-    .write_level (response_level),
-    .read_clk    (usb_clk),
-    .read_rst_n  (usb_rst_n),
-    .read_valid  (response_pop_valid),
-    .read_ready  (response_pop),
-    .read_data   (response_pop_word),
-    .read_level  (response_pop_level)
+    .write_clk        (core_clk),
+    .write_rst_n      (core_rst_n),
+    .write_valid      (response_valid),
+    .write_ready      (response_ready),
+    .write_data       (response_data),
+    .write_level      (response_level),
+    .write_side_rst_n (),
+    .read_clk         (usb_clk),
+    .read_rst_n       (usb_rst_n),
+    .read_valid       (response_pop_valid),
+    .read_ready       (response_pop),
+    .read_data        (response_pop_word),
+    .read_level       (response_pop_level),
+    .read_side_rst_n  (bus_rst_n)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
-  // The usb reset reaches the core side as a drop of the command in progress
-  logic link_rst_n;
+  // The usb reset reaches the core side as a drop of the command in progress.
+  // It is sampled inverted, so that the first cycles after a core reset read
+  // "not in reset", and through a synchronizer rather than a reset, so that
+  // the parser sees it change only on a core edge.
+  logic link_in_reset;
   logic cut;
   logic dropping;
 
-  reset_sync u_link_reset (
-    .clk         (core_clk),
-    .async_rst_n (usb_rst_n),
-    .sync_rst_n  (link_rst_n)
+  cell_sync u_link_reset (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (!usb_rst_n),
+    .q     (link_in_reset)
   );
 
   // Hold the drop until the parser is back in IDLE, because a usb pulse is
   // shorter than the zero fill of a 64-word chunk or an arbiter wait.
-  assign dropping = !link_rst_n || cut;
+  assign dropping = link_in_reset || cut;
 
   // Bring the FT601 flag as the bus samples it to the core clock. The chain
   // clears to a waiting word, so no quiet time runs until it has the pin.
@@ -333,10 +343,12 @@ module host_bridge #(
     RESPOND,
     READ_ADDRESS,
     READ_ISSUE,
+    READ_FILL,
     READ_DRAIN,
     WRITE_ADDRESS,
     WRITE_ISSUE,
     WRITE_STREAM,
+    WRITE_SKIP,
     TRACE_REQUEST,
     TRACE_WAIT,
     TRACE_LOW,
@@ -352,7 +364,7 @@ module host_bridge #(
   logic [35:0]    entry;
   logic           presented;
   logic           reads_unwanted;
-  logic           read_failed;
+  logic           command_failed;
   logic [RESPONSE_LOG2:0] outstanding;
   logic [9:0]     tokens;
 
@@ -418,6 +430,23 @@ module host_bridge #(
   assign parsing      = !dropping && (!discarding || quiet_done);
   assign word_taken   = command_valid && command_ready;
 
+  // Never wait on the arbiter while the mem side is offline, because the
+  // command that releases a mem reset may be queued behind this one. A read
+  // chunk is answered with zeros in order, after the words that earlier
+  // chunks still owe, and a write chunk's words are taken and dropped once
+  // they have all arrived. A chunk presented then is withdrawn first.
+  logic fill_start;
+  logic fill_word;
+  logic skip_start;
+  logic memory_failed;
+
+  assign fill_start = state == READ_ISSUE && !presented && !dropping && !memory_online;
+  assign fill_word  = state == READ_FILL && outstanding == '0 && !memory_read_valid && !dropping;
+  assign skip_start = state == WRITE_ISSUE && !presented && !dropping && !timed_out && !memory_online &&
+                      command_level >= (COMMAND_LOG2 + 1)'(chunk);
+
+  assign memory_failed = memory_read_valid && memory_read_error || fill_start || skip_start;
+
   // Decoder outputs
   assign apb_psel    = state == REGISTER_SETUP || state == REGISTER_ACCESS;
   assign apb_penable = state == REGISTER_ACCESS;
@@ -438,6 +467,7 @@ module host_bridge #(
     case (state)
       IDLE, REGISTER_DATA, READ_ADDRESS, WRITE_ADDRESS: command_ready = 1'b1;
       WRITE_STREAM: command_ready = memory_write_ready && !dropping;
+      WRITE_SKIP:   command_ready = !dropping;
       default: ;
     endcase
   end
@@ -452,6 +482,7 @@ module host_bridge #(
     end else if (!dropping) begin
       case (state)
         RESPOND:    response_valid = 1'b1;
+        READ_FILL:  begin response_valid = fill_word; response_data = '0; end
         TRACE_LOW:  begin response_valid = 1'b1; response_data = entry[31:0]; end
         TRACE_HIGH: begin response_valid = 1'b1; response_data = {28'h0, entry[35:32]}; end
         default: ;
@@ -470,22 +501,24 @@ module host_bridge #(
       entry          <= '0;
       presented      <= 1'b0;
       reads_unwanted <= 1'b0;
-      read_failed    <= 1'b0;
+      command_failed <= 1'b0;
       cut            <= 1'b0;
       apb_pwrite     <= 1'b0;
       apb_paddr      <= '0;
       apb_pwdata     <= '0;
     end else begin
-      if (state == IDLE)    cut <= 1'b0;
-      else if (!link_rst_n) cut <= 1'b1;
+      if (state == IDLE)      cut <= 1'b0;
+      else if (link_in_reset) cut <= 1'b1;
 
       // drop the read words still owed to a dropped command
       if (state == IDLE) reads_unwanted <= 1'b0;
-      else if (dropping && (state == READ_ISSUE || state == READ_DRAIN)) reads_unwanted <= 1'b1;
+      else if (dropping && (state == READ_ISSUE || state == READ_FILL || state == READ_DRAIN)) begin
+        reads_unwanted <= 1'b1;
+      end
 
-      // note a read word answered with an error, once per command
-      if (state == IDLE) read_failed <= 1'b0;
-      else if (memory_read_valid && memory_read_error) read_failed <= 1'b1;
+      // note a memory command that failed, once per command
+      if (state == IDLE)      command_failed <= 1'b0;
+      else if (memory_failed) command_failed <= 1'b1;
 
       case (state)
         IDLE: begin
@@ -554,11 +587,29 @@ module host_bridge #(
               words_left   <= words_left - 16'(chunk);
               word_address <= word_address + 25'(chunk);
               if (words_left == 16'(chunk) || dropping) state <= READ_DRAIN;
+            end else if (!memory_online) begin
+              presented <= 1'b0;
             end
           end else if (dropping) begin
             state <= READ_DRAIN;
+          end else if (fill_start) begin
+            chunk_left <= chunk;
+            state      <= READ_FILL;
           end else if (read_paced && read_room) begin
             presented <= 1'b1;
+          end
+        end
+
+        READ_FILL: begin
+          if (dropping) begin
+            state <= READ_DRAIN;
+          end else if (fill_word && response_ready) begin
+            chunk_left <= chunk_left - 1'b1;
+            if (chunk_left == 7'd1) begin
+              words_left   <= words_left - 16'(chunk);
+              word_address <= word_address + 25'(chunk);
+              state        <= words_left == 16'(chunk) ? IDLE : READ_ISSUE;
+            end
           end
         end
 
@@ -584,9 +635,14 @@ module host_bridge #(
               presented  <= 1'b0;
               chunk_left <= chunk;
               state      <= WRITE_STREAM;
+            end else if (!memory_online) begin
+              presented <= 1'b0;
             end
           end else if (dropping || timed_out) begin
             state <= IDLE;
+          end else if (skip_start) begin
+            chunk_left <= chunk;
+            state      <= WRITE_SKIP;
           end else if (command_level >= (COMMAND_LOG2 + 1)'(chunk)) begin
             presented <= 1'b1;
           end
@@ -600,6 +656,19 @@ module host_bridge #(
             if (chunk_left == 7'd1) begin
               state <= words_left == 16'd1 || dropping ? IDLE : WRITE_ISSUE;
             end
+          end
+        end
+
+        // The words wait in the command FIFO, which a usb reset flushes, so a
+        // drop ends the command at once.
+        WRITE_SKIP: begin
+          if (dropping) begin
+            state <= IDLE;
+          end else if (command_valid) begin
+            chunk_left   <= chunk_left - 1'b1;
+            words_left   <= words_left - 1'b1;
+            word_address <= word_address + 1'b1;
+            if (chunk_left == 7'd1) state <= words_left == 16'd1 ? IDLE : WRITE_ISSUE;
           end
         end
 
@@ -715,7 +784,7 @@ module host_bridge #(
       dropping_seen <= dropping;
       command_event <= state == IDLE && command_valid && parsing && opcode_defined;
       error_event   <= state == REGISTER_ACCESS && apb_pready && apb_pslverr ||
-                       memory_read_valid && memory_read_error && !read_failed;
+                       memory_failed && !command_failed;
       dropped_event <= state == IDLE && command_valid && parsing && !opcode_defined ||
                        timeout_drop ||
                        dropping && !dropping_seen && command_cut;

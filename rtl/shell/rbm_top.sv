@@ -532,6 +532,8 @@ module rbm_top
   logic        usb_rd_n_next;
   logic        usb_oe_n_next;
   logic        usb_siwu_n_next;
+  logic        usb_bus_rst_n;
+  logic        memory_online;
   logic        trace_read_valid;
   logic        trace_read_ready;
   logic        trace_data_valid;
@@ -551,6 +553,7 @@ module rbm_top
     .usb_rd_n_next      (usb_rd_n_next),
     .usb_oe_n_next      (usb_oe_n_next),
     .usb_siwu_n_next    (usb_siwu_n_next),
+    .usb_bus_rst_n      (usb_bus_rst_n),
     .core_clk           (core_clk),
     .core_rst_n         (core_rst_n),
     .system_rst_n       (system_rst_n),
@@ -578,18 +581,20 @@ module rbm_top
     .memory_read_valid  (host_read_valid),
     .memory_read_data   (host_read_data),
     .memory_read_error  (host_read_error),
+    .memory_online      (memory_online),
     .trace_read_valid   (trace_read_valid),
     .trace_read_ready   (trace_read_ready),
     .trace_data_valid   (trace_data_valid),
     .trace_data         (trace_data)
   );
 
-  // FT601 pins, each with its registers in its own I/O cell
+  // FT601 pins, each with its registers in its own I/O cell, on the reset of
+  // the bridge's bus side
   io_register_inout #(
     .WIDTH (32)
   ) u_usb_data (
     .clk        (usb_clk),
-    .rst_n      (usb_rst_n),
+    .rst_n      (usb_bus_rst_n),
     .out_data   (usb_data_next),
     .out_enable ({32{usb_drive_next}}),
     .in_data    (usb_data_sample),
@@ -601,7 +606,7 @@ module rbm_top
     .OUTPUT_RESET (4'hF)
   ) u_usb_be (
     .clk        (usb_clk),
-    .rst_n      (usb_rst_n),
+    .rst_n      (usb_bus_rst_n),
     .out_data   (usb_be_next),
     .out_enable ({4{usb_drive_next}}),
     .in_data    (usb_be_sample),
@@ -613,7 +618,7 @@ module rbm_top
     .RESET_VALUE (2'b11)
   ) u_usb_flags (
     .clk   (usb_clk),
-    .rst_n (usb_rst_n),
+    .rst_n (usb_bus_rst_n),
     .pad   ({usb_txe_n, usb_rxf_n}),
     .data  ({usb_txe_sample, usb_rxf_sample})
   );
@@ -623,7 +628,7 @@ module rbm_top
     .RESET_VALUE (4'hF)
   ) u_usb_strobes (
     .clk   (usb_clk),
-    .rst_n (usb_rst_n),
+    .rst_n (usb_bus_rst_n),
     .data  ({usb_wr_n_next, usb_rd_n_next, usb_oe_n_next, usb_siwu_n_next}),
     .pad   ({usb_wr_n, usb_rd_n, usb_oe_n, usb_siwu_n})
   );
@@ -704,6 +709,7 @@ module rbm_top
     .apb_pready           (slave_pready[2]),
     .apb_pslverr          (slave_pslverr[2]),
     .memory_fault         (memory_fault),
+    .memory_online        (memory_online),
     .sdram_clk            (sdram_clk),
     .sdram_cke            (sdram_cke),
     .sdram_cs_n           (sdram_cs_n),

@@ -69,7 +69,11 @@ module reset_controller #(
   logic                    usb_release_n;
   logic                    write_control;
 
-  assign write_control = apb_psel && apb_penable && apb_pwrite && apb_paddr == ADDRESS_CONTROL;
+  // The bus comes from core flip-flops, which a core reset clears at once, so
+  // writes are ignored while a core reset is requested, as in the bridge
+  // registers. The write that requests it is taken on the edge before.
+  assign write_control = apb_psel && apb_penable && apb_pwrite && apb_paddr == ADDRESS_CONTROL &&
+                         core_release_n;
 
   always_ff @(posedge core_clk or negedge system_rst_n) begin
     if (!system_rst_n) begin

@@ -220,12 +220,16 @@ module memory_arbiter #(
   logic       deliver;
   logic       deliver_last;
 
-  assign response_ready = !recovering;
+  // Take no response once the mem side is seen offline. The response FIFO's
+  // core side takes the mem reset on the core clock and can still show words
+  // for a few cycles after that, and they are answered as lost like every
+  // acknowledge still queued at a mem reset.
+  assign response_ready = !recovering && memory_online;
   assign deliver        = recovering ? (tag_valid && !tag[10]) :
-                                       (response_valid && !response_data[32]);
+                                       (response_ready && response_valid && !response_data[32]);
   assign deliver_last   = words_done + 1'b1 == tag[9:0];
   assign tag_pop        = tag_valid && (recovering ? (tag[10] || deliver_last) :
-                                        (response_valid && (response_data[32] || deliver_last)));
+                                        (response_ready && response_valid && (response_data[32] || deliver_last)));
   assign lost_in_queue  = (recovering && tag_valid && tag[10]) ? 32'(tag[9:0]) : '0;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -86,6 +86,7 @@ module memory_subsystem #(
   output logic        apb_pslverr,
 
   output logic        memory_fault,
+  output logic        memory_online,
 
   // SDRAM pins
   output logic        sdram_clk,
@@ -162,7 +163,6 @@ module memory_subsystem #(
   // The ports stay closed until the controller has initialized the SDRAM
   logic controller_ready_mem;
   logic controller_ready;
-  logic memory_online;
 
   cell_sync u_controller_ready_sync (
     .clk   (core_clk),
@@ -176,6 +176,7 @@ module memory_subsystem #(
   // core reset also drops the commands held by the controller
   logic link_rst_n;
   logic sequencer_rst_n;
+  logic command_rst_n;
 
   reset_sync u_sequencer_reset (
     .clk         (mem_clk),
@@ -248,54 +249,81 @@ module memory_subsystem #(
   logic        mem_response_ready;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // Every side takes the other side's reset on its own clock. The core side
+  // must not take the mem reset, and the mem side must enter reset on a mem
+  // edge, with the controller's command path, because the sequencer reads
+  // its outputs and is reset only at power-up.
   /* verilator lint_off PINCONNECTEMPTY */
-  cdc_fifo #(.WIDTH(36), .DEPTH_LOG2(4)) u_command_fifo (
-    .write_clk   (core_clk),
-    .write_rst_n (core_rst_n),
-    .write_valid (command_valid),
-    .write_ready (command_ready),
-    .write_data  (command_data),
-    .write_level (),
-    .read_clk    (mem_clk),
-    .read_rst_n  (mem_rst_n),
-    .read_valid  (mem_command_valid),
-    .read_ready  (mem_command_ready),
-    .read_data   (mem_command_data),
-    .read_level  ()
+  cdc_fifo #(
+    .WIDTH              (36),
+    .DEPTH_LOG2         (4),
+    .WRITE_SIDE_CLOCKED (1'b1),
+    .READ_SIDE_CLOCKED  (1'b1)
+  ) u_command_fifo (
+    .write_clk        (core_clk),
+    .write_rst_n      (core_rst_n),
+    .write_valid      (command_valid),
+    .write_ready      (command_ready),
+    .write_data       (command_data),
+    .write_level      (),
+    .write_side_rst_n (),
+    .read_clk         (mem_clk),
+    .read_rst_n       (command_rst_n),
+    .read_valid       (mem_command_valid),
+    .read_ready       (mem_command_ready),
+    .read_data        (mem_command_data),
+    .read_level       (),
+    .read_side_rst_n  ()
   );
 
   // Read the entries through the block RAM's output register, so that the
   // controller's data path starts at a register inside the RAM.
-  cdc_fifo #(.WIDTH(64), .DEPTH_LOG2(9), .RAM_OUTPUT_REGISTER(1'b1)) u_entry_fifo (
-    .write_clk   (core_clk),
-    .write_rst_n (core_rst_n),
-    .write_valid (entry_valid),
-    .write_ready (entry_ready),
-    .write_data  (entry_data),
-    .write_level (),
-    .read_clk    (mem_clk),
-    .read_rst_n  (mem_rst_n),
-    .read_valid  (mem_entry_valid),
-    .read_ready  (mem_entry_ready),
-    .read_data   (mem_entry_data),
-    .read_level  (mem_entry_level)
+  cdc_fifo #(
+    .WIDTH               (64),
+    .DEPTH_LOG2          (9),
+    .RAM_OUTPUT_REGISTER (1'b1),
+    .WRITE_SIDE_CLOCKED  (1'b1),
+    .READ_SIDE_CLOCKED   (1'b1)
+  ) u_entry_fifo (
+    .write_clk        (core_clk),
+    .write_rst_n      (core_rst_n),
+    .write_valid      (entry_valid),
+    .write_ready      (entry_ready),
+    .write_data       (entry_data),
+    .write_level      (),
+    .write_side_rst_n (),
+    .read_clk         (mem_clk),
+    .read_rst_n       (command_rst_n),
+    .read_valid       (mem_entry_valid),
+    .read_ready       (mem_entry_ready),
+    .read_data        (mem_entry_data),
+    .read_level       (mem_entry_level),
+    .read_side_rst_n  ()
   );
 
   // The write side decides ready a cycle ahead, so the controller reserves
   // one entry less than the FIFO holds.
-  cdc_fifo #(.WIDTH(33), .DEPTH_LOG2(10), .REGISTERED_READY(1'b1)) u_response_fifo (
-    .write_clk   (mem_clk),
-    .write_rst_n (mem_rst_n),
-    .write_valid (mem_response_valid),
-    .write_ready (mem_response_ready),
-    .write_data  (mem_response_data),
-    .write_level (mem_response_level),
-    .read_clk    (core_clk),
-    .read_rst_n  (core_rst_n),
-    .read_valid  (response_valid),
-    .read_ready  (response_ready),
-    .read_data   (response_data),
-    .read_level  ()
+  cdc_fifo #(
+    .WIDTH              (33),
+    .DEPTH_LOG2         (10),
+    .REGISTERED_READY   (1'b1),
+    .WRITE_SIDE_CLOCKED (1'b1),
+    .READ_SIDE_CLOCKED  (1'b1)
+  ) u_response_fifo (
+    .write_clk        (mem_clk),
+    .write_rst_n      (command_rst_n),
+    .write_valid      (mem_response_valid),
+    .write_ready      (mem_response_ready),
+    .write_data       (mem_response_data),
+    .write_level      (mem_response_level),
+    .write_side_rst_n (),
+    .read_clk         (core_clk),
+    .read_rst_n       (core_rst_n),
+    .read_valid       (response_valid),
+    .read_ready       (response_ready),
+    .read_data        (response_data),
+    .read_level       (),
+    .read_side_rst_n  ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -312,6 +340,7 @@ module memory_subsystem #(
     .power_rst_n    (sequencer_rst_n),
     .rst_n          (mem_rst_n),
     .link_rst_n     (link_rst_n),
+    .command_rst_n  (command_rst_n),
     .capture_clk    (mem_capture_clk),
     .ready          (controller_ready_mem),
     .command_valid  (mem_command_valid),
@@ -343,14 +372,20 @@ module memory_subsystem #(
   logic [31:0] busy_cycles;
   logic [31:0] total_cycles;
 
-  cdc_pulse u_clear_pulse (
-    .source_clk        (core_clk),
-    .source_rst_n      (core_rst_n),
-    .source_pulse      (clear_request),
-    .destination_clk   (mem_clk),
-    .destination_rst_n (mem_rst_n),
-    .destination_pulse (clear_counters)
+  // The counters keep their own reset, so the clear takes the core reset
+  // on the mem clock, and the pair takes the mem reset on the core clock.
+  /* verilator lint_off PINCONNECTEMPTY */
+  cdc_pulse #(.DESTINATION_CLOCKED(1'b1)) u_clear_pulse (
+    .source_clk             (core_clk),
+    .source_rst_n           (core_rst_n),
+    .source_pulse           (clear_request),
+    .source_side_rst_n      (),
+    .destination_clk        (mem_clk),
+    .destination_rst_n      (mem_rst_n),
+    .destination_pulse      (clear_counters),
+    .destination_side_rst_n ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   logic        bus_busy_q;
 
@@ -379,17 +414,19 @@ module memory_subsystem #(
   logic [31:0] snapshot_total;
 
   /* verilator lint_off PINCONNECTEMPTY */
-  cdc_handshake #(.WIDTH(64)) u_counter_pair (
-    .source_clk        (mem_clk),
-    .source_rst_n      (mem_rst_n),
-    .source_valid      (1'b1),
-    .source_ready      (),
-    .source_data       ({busy_cycles, total_cycles}),
-    .destination_clk   (core_clk),
-    .destination_rst_n (core_rst_n),
-    .destination_valid (pair_valid),
-    .destination_ready (1'b1),
-    .destination_data  (pair)
+  cdc_handshake #(.WIDTH(64), .DESTINATION_CLOCKED(1'b1)) u_counter_pair (
+    .source_clk             (mem_clk),
+    .source_rst_n           (mem_rst_n),
+    .source_valid           (1'b1),
+    .source_ready           (),
+    .source_data            ({busy_cycles, total_cycles}),
+    .source_side_rst_n      (),
+    .destination_clk        (core_clk),
+    .destination_rst_n      (core_rst_n),
+    .destination_valid      (pair_valid),
+    .destination_ready      (1'b1),
+    .destination_data       (pair),
+    .destination_side_rst_n ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 

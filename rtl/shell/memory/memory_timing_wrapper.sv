@@ -58,6 +58,7 @@ module memory_timing_wrapper (
   logic        apb_pready;
   logic        apb_pslverr;
   logic        memory_fault;
+  logic        memory_online;
 
   // board setting of the read capture
   memory_subsystem #(
@@ -123,6 +124,7 @@ module memory_timing_wrapper (
     .apb_pready           (apb_pready),
     .apb_pslverr          (apb_pslverr),
     .memory_fault         (memory_fault),
+    .memory_online        (memory_online),
     .sdram_clk            (sdram_clk),
     .sdram_cke            (sdram_cke),
     .sdram_cs_n           (sdram_cs_n),
@@ -137,7 +139,7 @@ module memory_timing_wrapper (
 
   // register the outputs, then fold them
   logic [31:0] read_data_q [4];
-  logic [18:0] flags_q;
+  logic [19:0] flags_q;
   logic [31:0] apb_prdata_q;
   logic [31:0] folded;
 
@@ -147,7 +149,7 @@ module memory_timing_wrapper (
                      write_ready[0], write_ready[1], write_ready[2], write_ready[3],
                      read_valid[0], read_valid[1], read_valid[2], read_valid[3],
                      read_error[0], read_error[1], read_error[2], read_error[3],
-                     apb_pready, apb_pslverr, memory_fault};
+                     apb_pready, apb_pslverr, memory_fault, memory_online};
     apb_prdata_q <= apb_prdata;
     folded       <= read_data_q[0] ^ read_data_q[1] ^ read_data_q[2] ^ read_data_q[3] ^
                     apb_prdata_q ^ 32'(flags_q);

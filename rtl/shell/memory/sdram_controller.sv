@@ -24,6 +24,7 @@ module sdram_controller #(
   input  logic        power_rst_n,
   input  logic        rst_n,
   input  logic        link_rst_n,
+  output logic        command_rst_n,
   input  logic        capture_clk,
   output logic        ready,
 
@@ -77,9 +78,9 @@ module sdram_controller #(
   // pins) is reset only at power-up, because the SDRAM keeps its open rows
   // and refresh debt through a mem reset. The command path is reset by the
   // mem and core resets, sampled on the clock so that it enters and leaves
-  // reset on an edge and no sequencer register sees it change mid-cycle.
+  // reset on an edge and no sequencer register sees it change mid-cycle. The
+  // mem sides of the FIFOs take the same reset.
   logic mem_released;
-  logic command_rst_n;
 
   cell_sync #(.WIDTH(2)) u_reset_sample (
     .clk   (clk),
@@ -204,8 +205,8 @@ module sdram_controller #(
   logic        next_load;
   logic        command_open;
 
-  // Pop nothing before the command path is out of reset, which it leaves
-  // two cycles after the read side of the FIFO.
+  // Pop nothing in the first cycle out of reset. The read side of the FIFO
+  // leaves reset two cycles after the command path.
   assign command_ready = command_valid && !staged_valid && command_open;
   assign next_load     = staged_valid && (!next_valid || next_taken);
 

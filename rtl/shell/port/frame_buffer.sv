@@ -14,6 +14,7 @@ module frame_buffer
 
   input  logic        core_clk,
   input  logic        core_rst_n,
+  output logic        rx_in_reset,
   output logic        flushed,
   output logic        frame_ready,
   output logic [11:0] frame_bytes,
@@ -41,9 +42,23 @@ module frame_buffer
     .sync_rst_n  (rx_local_rst_n)
   );
 
-  reset_sync u_core_reset (
+  // The frame dispatch runs through a receive reset, so the core side takes
+  // that reset on its own clock and only the core reset clears it at once,
+  // as a clocked side of cdc_fifo does. It is in reset before the write
+  // pointer that the receive reset clears can reach its registers.
+  //
+  // The receive reset is sampled inverted, so that the first cycles after a
+  // core reset read "not in reset", and the link monitor takes it too.
+  cell_sync u_rx_reset_seen (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (!rx_rst_n),
+    .q     (rx_in_reset)
+  );
+
+  reset_sync #(.STAGES(3)) u_core_reset (
     .clk         (core_clk),
-    .async_rst_n (both_rst_n),
+    .async_rst_n (core_rst_n & !rx_in_reset),
     .sync_rst_n  (core_local_rst_n)
   );
 

@@ -114,6 +114,7 @@ module gige_port
   // Frame buffer
 
   logic        flushed;
+  logic        rx_in_reset;
   logic        frame_ready;
   logic [11:0] frame_bytes;
   logic        read_enable;
@@ -132,6 +133,7 @@ module gige_port
     .overflow    (overflow_rx),
     .core_clk    (core_clk),
     .core_rst_n  (core_rst_n),
+    .rx_in_reset (rx_in_reset),
     .flushed     (flushed),
     .frame_ready (frame_ready),
     .frame_bytes (frame_bytes),
@@ -187,35 +189,43 @@ module gige_port
   );
 
   link_monitor #(.TIMEOUT(LINK_TIMEOUT)) u_link_monitor (
-    .core_clk   (core_clk),
-    .core_rst_n (core_rst_n),
-    .rx_toggle  (rx_count[4]),
-    .rx_rst_n   (rx_rst_n),
-    .busy       (busy),
-    .abort_done (abort_done),
-    .stopping   (stopping),
-    .port_down  (port_down),
-    .link_up    (link_up)
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .rx_toggle   (rx_count[4]),
+    .rx_in_reset (rx_in_reset),
+    .busy        (busy),
+    .abort_done  (abort_done),
+    .stopping    (stopping),
+    .port_down   (port_down),
+    .link_up     (link_up)
   );
 
-  // bring receive and transmit events over for the counters
-  cdc_pulse u_crc_error (
-    .source_clk        (rx_clk),
-    .source_rst_n      (rx_rst_n),
-    .source_pulse      (frame_end && !frame_good),
-    .destination_clk   (core_clk),
-    .destination_rst_n (core_rst_n),
-    .destination_pulse (crc_error)
+  // Bring receive and transmit events over for the counters. The counters
+  // run through receive and transmit resets, so each destination side takes
+  // the source reset on the core clock.
+  /* verilator lint_off PINCONNECTEMPTY */
+  cdc_pulse #(.DESTINATION_CLOCKED(1'b1)) u_crc_error (
+    .source_clk             (rx_clk),
+    .source_rst_n           (rx_rst_n),
+    .source_pulse           (frame_end && !frame_good),
+    .source_side_rst_n      (),
+    .destination_clk        (core_clk),
+    .destination_rst_n      (core_rst_n),
+    .destination_pulse      (crc_error),
+    .destination_side_rst_n ()
   );
 
-  cdc_pulse u_overflow (
-    .source_clk        (rx_clk),
-    .source_rst_n      (rx_rst_n),
-    .source_pulse      (overflow_rx),
-    .destination_clk   (core_clk),
-    .destination_rst_n (core_rst_n),
-    .destination_pulse (overflow)
+  cdc_pulse #(.DESTINATION_CLOCKED(1'b1)) u_overflow (
+    .source_clk             (rx_clk),
+    .source_rst_n           (rx_rst_n),
+    .source_pulse           (overflow_rx),
+    .source_side_rst_n      (),
+    .destination_clk        (core_clk),
+    .destination_rst_n      (core_rst_n),
+    .destination_pulse      (overflow),
+    .destination_side_rst_n ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // Credit transmit
 
@@ -275,23 +285,31 @@ module gige_port
     .frame_queued      (credit_queued)
   );
 
+  // Neither the credit framer nor the transmit MAC shares the other side's
+  // reset, so both sides take it on their own clocks.
+  /* verilator lint_off PINCONNECTEMPTY */
   cdc_fifo #(
-    .WIDTH      (40),
-    .DEPTH_LOG2 (FIFO_DEPTH_LOG2)
+    .WIDTH              (40),
+    .DEPTH_LOG2         (FIFO_DEPTH_LOG2),
+    .WRITE_SIDE_CLOCKED (1'b1),
+    .READ_SIDE_CLOCKED  (1'b1)
   ) u_credit_fifo (
-    .write_clk   (core_clk),
-    .write_rst_n (core_rst_n),
-    .write_valid (credit_fifo_write_valid),
-    .write_ready (credit_fifo_write_ready),
-    .write_data  (credit_fifo_write_data),
-    .write_level (credit_fifo_write_level),
-    .read_clk    (tx_clk),
-    .read_rst_n  (tx_rst_n),
-    .read_valid  (credit_fifo_read_valid),
-    .read_ready  (credit_fifo_read_ready),
-    .read_data   (credit_fifo_read_data),
-    .read_level  (credit_fifo_read_level)
+    .write_clk        (core_clk),
+    .write_rst_n      (core_rst_n),
+    .write_valid      (credit_fifo_write_valid),
+    .write_ready      (credit_fifo_write_ready),
+    .write_data       (credit_fifo_write_data),
+    .write_level      (credit_fifo_write_level),
+    .write_side_rst_n (),
+    .read_clk         (tx_clk),
+    .read_rst_n       (tx_rst_n),
+    .read_valid       (credit_fifo_read_valid),
+    .read_ready       (credit_fifo_read_ready),
+    .read_data        (credit_fifo_read_data),
+    .read_level       (credit_fifo_read_level),
+    .read_side_rst_n  ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   mac_transmit #(.FIFO_DEPTH_LOG2(FIFO_DEPTH_LOG2)) u_mac_transmit (
     .tx_clk     (tx_clk),
@@ -315,14 +333,18 @@ module gige_port
     .phy_txd    (phy_txd)
   );
 
-  cdc_pulse u_credit_sent (
-    .source_clk        (tx_clk),
-    .source_rst_n      (tx_rst_n),
-    .source_pulse      (credit_sent),
-    .destination_clk   (core_clk),
-    .destination_rst_n (core_rst_n),
-    .destination_pulse (credit_frame)
+  /* verilator lint_off PINCONNECTEMPTY */
+  cdc_pulse #(.DESTINATION_CLOCKED(1'b1)) u_credit_sent (
+    .source_clk             (tx_clk),
+    .source_rst_n           (tx_rst_n),
+    .source_pulse           (credit_sent),
+    .source_side_rst_n      (),
+    .destination_clk        (core_clk),
+    .destination_rst_n      (core_rst_n),
+    .destination_pulse      (credit_frame),
+    .destination_side_rst_n ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // Management
 

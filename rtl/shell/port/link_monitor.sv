@@ -6,7 +6,7 @@ module link_monitor #(
   input  logic core_clk,
   input  logic core_rst_n,
   input  logic rx_toggle,
-  input  logic rx_rst_n,
+  input  logic rx_in_reset,
   input  logic busy,
   input  logic abort_done,
   output logic stopping,
@@ -23,7 +23,6 @@ module link_monitor #(
   state_t      state;
   logic        toggle;
   logic        toggle_last;
-  logic        rx_in_reset;
   logic [9:0]  quiet;
   logic        alive;
 
@@ -32,15 +31,6 @@ module link_monitor #(
     .rst_n (core_rst_n),
     .d     (rx_toggle),
     .q     (toggle)
-  );
-
-  // Sample the reset inverted so that the first cycles after a core reset
-  // read "not in reset" rather than taking the port down.
-  cell_sync u_rx_reset (
-    .clk   (core_clk),
-    .rst_n (core_rst_n),
-    .d     (!rx_rst_n),
-    .q     (rx_in_reset)
   );
 
   assign alive     = quiet < 10'(TIMEOUT);

@@ -22,6 +22,7 @@ module cdc_top (
   localparam bit REGISTERED_READIES [4] = '{1'b0, 1'b0, 1'b1, 1'b0};
   localparam int DEPTH_LOG2S [4] = '{4, 4, 4, 9};
 
+  /* verilator lint_off PINCONNECTEMPTY */
   for (genvar i = 0; i < 4; i++) begin : g_fifo
     logic [DEPTH_LOG2S[i]:0] write_count;
     logic [DEPTH_LOG2S[i]:0] read_count;
@@ -38,16 +39,19 @@ module cdc_top (
       .write_ready(write_ready[i]),
       .write_data (write_data[i]),
       .write_level(write_count),
+      .write_side_rst_n(),
       .read_clk   (read_clk),
       .read_rst_n (read_rst_n[i]),
       .read_valid (read_valid[i]),
       .read_ready (read_ready[i]),
       .read_data  (read_data[i]),
-      .read_level (read_count)
+      .read_level (read_count),
+      .read_side_rst_n()
     );
 
     assign write_level[i] = 10'(write_count);
     assign read_level[i]  = 10'(read_count);
   end
+  /* verilator lint_on PINCONNECTEMPTY */
 
 endmodule

@@ -41,6 +41,10 @@ module cdc_fifo_checker #(
   pointer_t fetch_gray_last = '0;
   bit write_side_was_reset = 1;
   bit read_side_was_reset = 1;
+  bit doomed = 0;
+  bit write_reset_pending = 0;
+  int doomed_edges = 0;
+  int pending_edges = 0;
 
   function automatic pointer_t gray(pointer_t value);
     return value ^ (value >> 1);
@@ -53,10 +57,22 @@ module cdc_fifo_checker #(
     errors++;
   endtask
 
-  // Entries written before a reset of either side must never come out after it
-  always @(negedge write_rst_n or negedge read_rst_n) begin
+  // A side may take the other side's reset up to three of its own edges
+  // late. Entries still come out until the read side is reset, and none
+  // after it. Entries written between a reset of the read side and the
+  // reset of the write side that follows it are lost with the write pointer.
+  always @(negedge read_side_rst_n) begin
     entries.delete();
     flushes++;
+    doomed = write_side_rst_n;
+    doomed_edges = 0;
+    write_reset_pending = 0;
+  end
+
+  always @(negedge write_side_rst_n) begin
+    doomed = 0;
+    write_reset_pending = read_side_rst_n;
+    pending_edges = 0;
   end
 
   // write side, sampled before the edge
@@ -73,7 +89,11 @@ module cdc_fifo_checker #(
       if (pointer_t'(write_pointer - fetch_pointer_synced) > pointer_t'(DEPTH))
         fail($sformatf("write side holds %0d entries, more than %0d",
                        pointer_t'(write_pointer - fetch_pointer_synced), DEPTH));
-      if (write_valid && write_ready) begin
+      if (doomed) begin
+        doomed_edges++;
+        if (doomed_edges == 4) fail("write side still out of reset 4 edges after the read side's reset");
+      end
+      if (write_valid && write_ready && !doomed) begin
         entries.push_back(write_data);
         pushed++;
       end
@@ -99,6 +119,10 @@ module cdc_fifo_checker #(
       if (write_side_rst_n && pointer_t'(write_pointer - write_pointer_synced) > pointer_t'(DEPTH))
         fail($sformatf("read side sees write pointer %0d, the writer is at %0d",
                        write_pointer_synced, write_pointer));
+      if (write_reset_pending) begin
+        pending_edges++;
+        if (pending_edges == 4) fail("read side still out of reset 4 edges after the write side's reset");
+      end
       if (read_valid && read_ready) begin
         popped++;
         if (entries.size() == 0) begin
