@@ -28,7 +28,8 @@ unit:
 
 top-smoke:
 	$(MAKE) -f flow/top.mk top-smoke top-random-ram top-high_water top-high_water-negative \
-		top-bridge_recovery top-bridge_recovery-negative top-clocks top-clocks-negative
+		top-bridge_recovery top-bridge_recovery-negative top-clocks top-clocks-negative \
+		top-stale_replay top-stale_replay-negative
 
 top-compare:
 	$(MAKE) -f flow/top.mk top-compare

@@ -5,7 +5,8 @@ SHELL := /bin/bash
 include flow/sources.mk
 
 TOP_BUILD := build/top
-TOP_SCENARIOS := smoke resets port_down credit stale rate full_rate high_water bridge_recovery clocks
+TOP_SCENARIOS := smoke resets port_down credit stale rate full_rate high_water bridge_recovery clocks \
+	stale_replay
 TOP_LONG_SCENARIOS := trace bridge
 TOP_COVERED := smoke resets port_down credit stale trace bridge high_water bridge_recovery clocks
 
@@ -172,6 +173,28 @@ pause_long_responses|CHECK ERROR: pause_long_responses:
 pause_short_waiting|CHECK ERROR: pause_short_waiting:
 pause_short_responses|CHECK ERROR: pause_short_responses:
 pause_counts|CHECK ERROR: pause_counts:
+offline_read_held|CHECK ERROR: offline_read_held:
+offline_read_answered|CHECK ERROR: offline_read_answered:
+offline_read_words|CHECK ERROR: offline_read_words:
+offline_read_released|CHECK ERROR: offline_read_released:
+offline_read_online|CHECK ERROR: offline_read_online:
+offline_read_counts|CHECK ERROR: offline_read_counts:
+offline_read_after|CHECK ERROR: offline_read_after:
+offline_write_held|CHECK ERROR: offline_write_held:
+offline_write_answered|CHECK ERROR: offline_write_answered:
+offline_write_released|CHECK ERROR: offline_write_released:
+offline_write_online|CHECK ERROR: offline_write_online:
+offline_write_dropped|CHECK ERROR: offline_write_dropped:
+offline_write_counts|CHECK ERROR: offline_write_counts:
+offline_after|CHECK ERROR: offline_after:
+poll_answered|CHECK ERROR: poll_answered:
+poll_before|CHECK ERROR: poll_before:
+poll_held|CHECK ERROR: poll_held:
+poll_after|CHECK ERROR: poll_after:
+poll_released|CHECK ERROR: poll_released:
+poll_online|CHECK ERROR: poll_online:
+poll_counts|CHECK ERROR: poll_counts:
+poll_memory|CHECK ERROR: poll_memory:
 usb_streaming|CHECK ERROR: usb_streaming:
 usb_scratch|CHECK ERROR: usb_scratch:
 usb_memory|CHECK ERROR: usb_memory:
@@ -199,6 +222,24 @@ top-bridge_recovery-negative: $(TOP_BUILD)/generic/tb_top
 	  +scenario=bridge_recovery +recovery_fault={fault} +check_limit=0,-F,BRIDGE_RECOVERY_FAULTS, \
 	  FAIL: {missed} bridge recovery checks not seen to fail, \
 	  PASS: every bridge recovery check failed on its wrong expected value)
+
+# Each check of the stale replay scenario given a wrong expected value, which must fail the run
+# with that check's own error. A run stops at its first error.
+define STALE_REPLAY_FAULTS
+replay_handle|CHECK ERROR: replay_handle:
+replay_traffic|CHECK ERROR: replay_traffic:
+replay_emulator|CHECK ERROR: replay_emulator:
+replay_rate|CHECK ERROR: replay_rate:
+replay_verdicts|CHECK ERROR: replay_verdicts:
+endef
+export STALE_REPLAY_FAULTS
+
+.PHONY: top-stale_replay-negative
+top-stale_replay-negative: $(TOP_BUILD)/generic/tb_top
+	$(call negative_runs,$(TOP_BUILD),stale_replay_negative_,./generic/tb_top +scenario=stale_replay \
+	  +replay_fault={fault} +check_limit=0,-F,STALE_REPLAY_FAULTS, \
+	  FAIL: {missed} stale replay checks not seen to fail, \
+	  PASS: every stale replay check failed on its wrong expected value)
 
 # Each check of the clock monitor scenario given a wrong expected value, which must fail the run
 # with that check's own error. A run stops at its first error.

@@ -21,6 +21,12 @@
   localparam real SHORT_QUIET_NS = 900.0e3;
   localparam real PAUSE_NS = 1100.0e3;
 
+  // RESET_STATUS with the PLL locked, alone and with the mem reset held
+  localparam bit [31:0] STATUS_LOCKED = 32'h100;
+  localparam bit [31:0] STATUS_MEM_HELD = 32'h102;
+  localparam bit [31:0] OFFLINE_ADDRESS = 32'h430_0000;
+  localparam real ONLINE_LIMIT_NS = 100.0e3;
+
   // A negative run names one check, which then gets a wrong expected value. Only the part of
   // the scenario that the name begins with is run.
   string recovery_fault = "";
@@ -35,7 +41,11 @@
     longint    sent;
   } recovery_counts_t;
 
+  // +recovery_part= runs one part alone, with every check as written
+  string recovery_only = "";
+
   function automatic bit recovery_part_runs(string part);
+    if (recovery_only != "") return recovery_only == part;
     if (recovery_fault == "") return 1;
     return recovery_fault.len() > part.len() && recovery_fault.substr(0, part.len() - 1) == part;
   endfunction
@@ -460,6 +470,159 @@
     recovery_expect_word("usb_after", "BRIDGE_SCRATCH written after the recovery", value, ~scratch);
   endtask
 
+  // A response that ran out of time leaves the bridge stuck behind a command, and every later
+  // response would wait out its own limit, so the run ends here.
+  task automatic recovery_answering(string check, int host_errors);
+    recovery_require(check, u_host.errors == host_errors,
+                     $sformatf("the bridge stopped answering, %0d responses ran out of time",
+                               u_host.errors - host_errors));
+    if (u_host.errors != host_errors) begin
+      $display("%t bridge recovery stopped at %s", $realtime, check);
+      finish_checks("bridge_recovery");
+    end
+  endtask
+
+  // No register shows the controller back after a mem reset, so the testbench watches it.
+  task automatic recovery_wait_online(string check);
+    real start = $realtime;
+    while (!dut.u_memory.memory_online && $realtime - start < ONLINE_LIMIT_NS) #(200);
+    recovery_require(check, dut.u_memory.memory_online,
+                     $sformatf("memory not online %.0f us after the mem reset was released",
+                               ONLINE_LIMIT_NS / 1000.0));
+    $display("%t memory online %.1f us after the release", $realtime, ($realtime - start) / 1000.0);
+  endtask
+
+  // A memory read and then a memory write sent while a mem reset is held, each followed by the
+  // write that releases it. Neither may wait for the memory: the read answers zeros, the write
+  // is dropped, each counts once in BRIDGE_ERRORS, and the release behind it takes effect.
+  task automatic recovery_offline();
+    recovery_counts_t counts;
+    bit [31:0] old_words[$];
+    bit [31:0] data[$];
+    bit [31:0] seen[$];
+    bit [31:0] words[$];
+    bit [31:0] value;
+    int host_errors = u_host.errors;
+    int read_ticket;
+    int status_ticket;
+
+    $display("%t memory commands while the mem reset is held", $realtime);
+    recovery_pattern(11, 0, 4, old_words);
+    u_host.memory_write(OFFLINE_ADDRESS, old_words);
+    recovery_counts(counts);
+
+    // read of 4 words behind the held reset, then the release
+    write_register(REG_RESET_CONTROL, 32'h2);
+    read_register(REG_RESET_STATUS, value);
+    recovery_expect_word("offline_read_held", "RESET_STATUS with the mem reset held", value,
+                         STATUS_MEM_HELD);
+    read_ticket = u_host.post_memory_read(OFFLINE_ADDRESS, 4);
+    write_register(REG_RESET_CONTROL, 32'h0);
+    status_ticket = u_host.post_register_read(REG_RESET_STATUS);
+    u_host.take_response(read_ticket, seen);
+    if (u_host.errors == host_errors) u_host.take_response(status_ticket, words);
+    recovery_answering("offline_read_answered", host_errors);
+    recovery_expect_words("offline_read_words", "read sent with the mem reset held", seen,
+                          '{32'h0, 32'h0, 32'h0, 32'h0});
+    recovery_expect_word("offline_read_released", "RESET_STATUS after the release", words[0],
+                         STATUS_LOCKED);
+    recovery_wait_online("offline_read_online");
+    recovery_moved("offline_read", counts, 0, 1, 0);
+    u_host.memory_read(OFFLINE_ADDRESS, 4, seen);
+    recovery_expect_words("offline_read_after", "area read once the memory is back", seen,
+                          old_words);
+
+    // write of 4 words behind the held reset, then the release
+    recovery_counts(counts);
+    write_register(REG_RESET_CONTROL, 32'h2);
+    read_register(REG_RESET_STATUS, value);
+    recovery_expect_word("offline_write_held", "RESET_STATUS with the mem reset held", value,
+                         STATUS_MEM_HELD);
+    recovery_pattern(11, 1, 4, data);
+    u_host.memory_write(OFFLINE_ADDRESS, data);
+    write_register(REG_RESET_CONTROL, 32'h0);
+    read_register(REG_RESET_STATUS, value);
+    recovery_answering("offline_write_answered", host_errors);
+    recovery_expect_word("offline_write_released", "RESET_STATUS after the release", value,
+                         STATUS_LOCKED);
+    recovery_wait_online("offline_write_online");
+    u_host.memory_read(OFFLINE_ADDRESS, 4, seen);
+    recovery_expect_words("offline_write_dropped", "area after the write sent with the mem reset held",
+                          seen, old_words);
+    recovery_moved("offline_write", counts, 0, 1, 0);
+
+    // ordinary write and read
+    recovery_pattern(11, 2, 4, data);
+    u_host.memory_write(OFFLINE_ADDRESS, data);
+    u_host.memory_read(OFFLINE_ADDRESS, 4, seen);
+    recovery_expect_words("offline_after", "area written once the memory is back", seen, data);
+  endtask
+
+  // A host consumer polls memory with short reads, and a mem reset is asserted and released
+  // between them. Polls before the reset read data and polls while it is held read zeros. A
+  // poll right after the release may read either, and each poll that reads zeros counts once
+  // in BRIDGE_ERRORS.
+  task automatic recovery_poll();
+    localparam int POLLS = 8;
+    recovery_counts_t counts;
+    bit [31:0] data[$];
+    bit [31:0] seen[$];
+    bit [31:0] words[$];
+    bit [31:0] status;
+    int host_errors = u_host.errors;
+    int tickets[$];
+    int status_ticket;
+    int failed_reads = 0;
+    int bad [3] = '{0, 0, 0};
+
+    $display("%t polls of 8 words across a mem reset", $realtime);
+    recovery_pattern(12, 0, 8 * POLLS, data);
+    u_host.memory_write(recovery_region(12), data);
+    recovery_counts(counts);
+
+    // polls before the reset, while it is held and after the release
+    for (int phase = 0; phase < 3; phase++) begin
+      if (phase == 1) write_register(REG_RESET_CONTROL, 32'h2);
+      if (phase == 2) begin
+        write_register(REG_RESET_CONTROL, 32'h0);
+        status_ticket = u_host.post_register_read(REG_RESET_STATUS);
+      end
+      for (int poll = 0; poll < POLLS; poll++)
+        tickets.push_back(u_host.post_memory_read(recovery_region(12) + 32'(poll * 32), 8));
+    end
+
+    // Take the responses in order, stopping at the first that never came.
+    foreach (tickets[i]) begin
+      int phase = i / POLLS;
+      int poll = i % POLLS;
+      bit zeros = 0;
+      if (u_host.errors != host_errors) break;
+      if (i == 2 * POLLS) u_host.take_response(status_ticket, words);
+      if (u_host.errors != host_errors) break;
+      u_host.take_response(tickets[i], seen);
+      if (u_host.errors != host_errors) break;
+      if (i == 2 * POLLS) status = words[0];
+      for (int word = 0; word < 8; word++) begin
+        bit [31:0] expected = data[poll * 8 + word];
+        if (seen[word] == 0) zeros = 1;
+        if (phase == 0 && seen[word] != expected || phase == 1 && seen[word] != 0 ||
+            phase == 2 && seen[word] != expected && seen[word] != 0)
+          bad[phase]++;
+      end
+      failed_reads += zeros;
+    end
+    recovery_answering("poll_answered", host_errors);
+    $display("%t %0d of %0d polls read zeros", $realtime, failed_reads, 3 * POLLS);
+    recovery_expect("poll_before", "words of the polls before the reset other than data", bad[0], 0);
+    recovery_expect("poll_held", "words of the polls with the reset held other than zero", bad[1], 0);
+    recovery_expect("poll_after", "words of the polls after the release neither data nor zero", bad[2], 0);
+    recovery_expect_word("poll_released", "RESET_STATUS after the release", status, STATUS_LOCKED);
+    recovery_wait_online("poll_online");
+    recovery_moved("poll", counts, 0, failed_reads, 0);
+    u_host.memory_read(recovery_region(12), 8 * POLLS, seen);
+    recovery_expect_words("poll_memory", "polled area read once the memory is back", seen, data);
+  endtask
+
   // A mem reset behind a long read may answer some of its words with read_error, which counts
   // the read once. The core reset that clears the memory fault counts in BRIDGE_CORE_RESETS
   // and leaves the bridge registers alone.
@@ -581,6 +744,8 @@
     bit [31:0] value;
     if ($value$plusargs("recovery_fault=%s", recovery_fault))
       $display("negative run: the %s check gets a wrong expected value", recovery_fault);
+    if ($value$plusargs("recovery_part=%s", recovery_only))
+      $display("the %s part runs alone", recovery_only);
 
     // A negative run needs no rings. A full run starts with a little traffic, so the block is
     // known to work before the bridge is pushed.
@@ -604,6 +769,8 @@
     if (recovery_part_runs("early")) recovery_early();
     if (recovery_part_runs("cut")) recovery_cut();
     if (recovery_part_runs("pause")) recovery_pause();
+    if (recovery_part_runs("offline")) recovery_offline();
+    if (recovery_part_runs("poll")) recovery_poll();
     if (recovery_part_runs("usb")) recovery_usb();
     if (recovery_part_runs("core")) recovery_core();
     if (recovery_part_runs("pin")) recovery_pin();

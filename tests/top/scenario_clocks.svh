@@ -1,6 +1,5 @@
 // Clock monitor scenario
 
-  localparam bit [15:0] REG_RESET_STATUS = 16'h1004;
   localparam bit [15:0] REG_CLOCK_WINDOWS = 16'h1040;
   localparam bit [15:0] REG_CLOCK_STOPPED = 16'h1044;
   localparam bit [15:0] REG_CLOCK_COUNTS = 16'h1048;

@@ -1274,6 +1274,7 @@ module tb_top;
   `include "scenario_high_water.svh"
   `include "scenario_bridge_recovery.svh"
   `include "scenario_clocks.svh"
+  `include "scenario_stale_replay.svh"
 
   string scenario_name = "smoke";
   bit scenario_armed;
@@ -1289,7 +1290,7 @@ module tb_top;
     $display("scenario %s", scenario_name);
     case (scenario_name)
       "smoke", "resets", "port_down", "credit", "stale", "rate", "full_rate", "high_water",
-      "bridge_recovery", "clocks": ;
+      "bridge_recovery", "clocks", "stale_replay": ;
 `ifdef LONG_SCENARIOS
       "trace", "bridge": ;
 `endif
@@ -1317,6 +1318,7 @@ module tb_top;
   initial begin wait (scenario_armed); if (scenario_is("high_water")) scenario_high_water(); end
   initial begin wait (scenario_armed); if (scenario_is("bridge_recovery")) scenario_bridge_recovery(); end
   initial begin wait (scenario_armed); if (scenario_is("clocks")) scenario_clocks(); end
+  initial begin wait (scenario_armed); if (scenario_is("stale_replay")) scenario_stale_replay(); end
 
   // Let the SDRAM model judge the PRECHARGE ALL of every mem reset. A pin reset is left out,
   // because it runs the controller's power-up sequence again instead of closing the banks.

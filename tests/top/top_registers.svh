@@ -39,6 +39,7 @@
   localparam bit [31:0] COMMAND_READ = 32'd2;
   localparam bit [31:0] COMMAND_READ_CLEAR = 32'd3;
   localparam bit [15:0] REG_RESET_CONTROL = 16'h1000;
+  localparam bit [15:0] REG_RESET_STATUS = 16'h1004;
   localparam bit [15:0] REG_MEMORY_STATUS = 16'h1010;
   localparam bit [15:0] REG_MEMORY_BUSY = 16'h1018;
   localparam bit [15:0] REG_MEMORY_TOTAL = 16'h101C;
