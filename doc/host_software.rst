@@ -118,7 +118,7 @@ Call                                           Use
 ``rbm_mdio_read_mmd``, ``rbm_mdio_write_mmd``  clause 45 registers through registers 13 and 14
 ``rbm_clocks_read``, ``rbm_clocks_measure``,   the clock monitor
 ``rbm_clock_name``, ``rbm_clock_nominal``
-``rbm_selftest_defaults``, ``rbm_selftest``,  the board self-test, and its stop from a signal
+``rbm_selftest_defaults``, ``rbm_selftest``,   the board self-test, and its stop from a signal
 ``rbm_selftest_stop``                          handler
 ``rbm_sweep_field_parse``,                     the receive-skew sweep
 ``rbm_rgmii_sweep``
