@@ -330,6 +330,65 @@ resets, and a path through a LUT RAM read. A fourth small design must pass.
 An edit of the synthesized design that resets one core register from the mem
 reset must fail, and so must a netlist with an unknown cell type.
 
+An element without reset is reported because the check cannot see who reads
+it. Where the value that it captures while the reset asserts is never used,
+the finding is waived in the table below, which the check reads from this
+file. A waiver is matched on the clock, on the reset synchronizers of the
+sources (every name listed must be among them) and on the names of the
+destinations, where ``*`` stands for any text. A destination matches by its
+cell name or, for a flip-flop, by any name of its output net, so the RTL
+name of a register is enough. A group is reported as ``WAIVED`` with its
+reason when waivers cover every one of its destinations. The check fails on
+a waiver that matches no group, and on a waiver that names a destination
+with a reset, because such a destination must share the reset instead.
+Three planted cases cover the waivers: the table with the port 1 frame
+buffer row removed must fail on that group, a row for a crossing that the
+design does not have must fail as stale, and a small design whose row also
+names a register with a reset must fail on that register while its
+register without reset is waived.
+
+.. list-table:: Reset crossing waivers
+   :header-rows: 1
+
+   * - Clock
+     - Sources reset by
+     - Destinations
+     - Reason
+   * - ``phy0_rxc``
+     - ``g_port[0].u_port.u_frame_buffer.u_rx_reset``
+     - ``g_port[0].u_port.u_frame_buffer.ram_write_address``,
+       ``g_port[0].u_port.u_frame_buffer.ram_write_data``,
+       ``g_port[0].u_port.u_frame_buffer.memory.*``
+     - The address and data registers load on every edge and are used only
+       with ``ram_write``, which the same reset clears, and the RAM write port
+       only ever writes a word that is not yet committed. After the reset
+       both sides start from pointer 0, so the core side reads no word that
+       was not written again since.
+   * - ``phy1_rxc``
+     - ``g_port[1].u_port.u_frame_buffer.u_rx_reset``
+     - ``g_port[1].u_port.u_frame_buffer.ram_write_address``,
+       ``g_port[1].u_port.u_frame_buffer.ram_write_data``,
+       ``g_port[1].u_port.u_frame_buffer.memory.*``
+     - As for port 0.
+   * - ``mem_clk``
+     - ``g_port[0].u_port.u_credit_fifo.g_read_clocked.u_read_reset``
+     - ``g_port[0].u_port.u_credit_fifo.read_data``
+     - The read data register is used only while ``read_valid`` is high,
+       which the same reset clears, and it loads again on the fetch that
+       sets ``read_valid``. The transmit MAC takes ``tx_rst_n`` in the same
+       instant and reads the data only with ``fifo_valid``.
+   * - ``mem_clk``
+     - ``g_port[1].u_port.u_credit_fifo.g_read_clocked.u_read_reset``
+     - ``g_port[1].u_port.u_credit_fifo.read_data``
+     - As for port 0.
+   * - ``mem_clk``
+     - ``u_resets.u_mem_reset``
+     - ``u_memory.u_counter_pair.held_data``
+     - A torn count reaches the held bus only when its load enable is also
+       captured high. With no request pending the core side has taken the
+       last pair and enters reset before the request that the reset clears
+       can reach it, and the next request loads the bus again first.
+
 Hold
 ----
 

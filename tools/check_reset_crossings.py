@@ -341,12 +341,103 @@ class Design:
             names |= synchronizers or {self.flop_label(name)}
         return compress(names)
 
+    def reset_names(self, bit):
+        """Synchronizer names behind a reset net and the plain names of the net."""
+        names = set(self.reset_label(bit).split(", "))
+        names |= {re.sub(r"\[\d+\]$", "", alias) for alias in self.netlist.aliases.get(bit, [])}
+        return names
+
+    def element_names(self, cell_name):
+        """Cell name, and for a flip-flop the plain names of its output."""
+        names = {cell_name}
+        if cell_name in self.flops:
+            output = self.netlist.bit(cell_name, "Q")
+            names |= {re.sub(r"\[\d+\]$", "", alias) for alias in self.netlist.aliases.get(output, [])}
+        return names
+
     def origin_label(self, origin):
         if origin.startswith("pin "):
             return origin
         clock = self.origin_clock(origin)
         name = self.reset_label(self.netlist.bit(origin, "Q")) if origin in self.flops else origin
         return f"{name} on {clock}"
+
+
+WAIVER_TABLE = ".. list-table:: Reset crossing waivers"
+WAIVER_FIELDS = ("Clock", "Sources reset by", "Destinations", "Reason")
+
+
+class Waiver:
+    def __init__(self, path, line, cells):
+        self.place = f"{path}:{line}"
+        clock, sources, destinations, reason = cells
+        self.clock = single_literal(clock, self.place)
+        self.sources = set(literals(sources, self.place))
+        self.patterns = [re.compile(re.escape(pattern).replace(r"\*", ".*"))
+                         for pattern in literals(destinations, self.place)]
+        self.reason = reason.replace("``", "")
+        if not self.reason:
+            raise Unreadable(f"{self.place}: waiver without a reason")
+        self.used = False
+
+    def label(self):
+        return f"{self.clock} from {', '.join(sorted(self.sources))} ({self.place})"
+
+    def covers(self, names):
+        return any(pattern.fullmatch(name) for pattern in self.patterns for name in names)
+
+
+def literals(text, place):
+    items = [item.strip() for item in text.split(",")]
+    if not items or any(not re.fullmatch(r"``[^`]+``", item) for item in items):
+        raise Unreadable(f"{place}: expected names in double back quotes, found {text!r}")
+    return [item[2:-2] for item in items]
+
+
+def single_literal(text, place):
+    items = literals(text, place)
+    if len(items) != 1:
+        raise Unreadable(f"{place}: expected one name, found {text!r}")
+    return items[0]
+
+
+def read_waivers(path):
+    """Rows of the waiver list-table, each cell joined from its lines."""
+    if not os.path.isfile(path):
+        raise Unreadable(f"missing file {path}")
+    lines = open(path).read().splitlines()
+    starts = [index for index, line in enumerate(lines) if line.strip() == WAIVER_TABLE]
+    if len(starts) != 1:
+        raise Unreadable(f"{path}: expected one '{WAIVER_TABLE}', found {len(starts)}")
+
+    # collect rows of cells until the directive's indented body ends
+    rows = []
+    index = starts[0] + 1
+    while index < len(lines):
+        line = lines[index]
+        if line and not line.startswith("   "):
+            break
+        body = line[3:]
+        if not body.strip() or body.strip() == ":header-rows: 1":
+            pass
+        elif body.startswith("* - "):
+            rows.append((index + 1, [body[4:].strip()]))
+        elif body.startswith("  - ") and rows:
+            rows[-1][1].append(body[4:].strip())
+        elif body.startswith("    ") and rows:
+            rows[-1][1][-1] = f"{rows[-1][1][-1]} {body.strip()}".strip()
+        else:
+            raise Unreadable(f"{path}:{index + 1}: waiver table line not understood: {line!r}")
+        index += 1
+
+    if not rows or tuple(rows[0][1]) != WAIVER_FIELDS:
+        raise Unreadable(f"{path}: waiver table must begin with the row {', '.join(WAIVER_FIELDS)}")
+    waivers = []
+    for line, cells in rows[1:]:
+        if len(cells) != len(WAIVER_FIELDS):
+            raise Unreadable(f"{path}:{line}: waiver row with {len(cells)} cells, not {len(WAIVER_FIELDS)}")
+        waivers.append(Waiver(path, line, cells))
+    return waivers
 
 
 def instance_of(name):
@@ -441,11 +532,15 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--top")
     parser.add_argument("--verbose", action="store_true", help="list every flip-flop pair")
+    parser.add_argument("--waivers", help="document holding the reset crossing waiver table")
     arguments = parser.parse_args()
 
     try:
         print(f"resets: reading {arguments.netlist}")
         netlist = Netlist(arguments.netlist, arguments.top)
+        waivers = read_waivers(arguments.waivers) if arguments.waivers else []
+        if arguments.waivers:
+            print(f"resets: {len(waivers)} waivers in {arguments.waivers}")
     except (Unreadable, OSError, json.JSONDecodeError, KeyError) as error:
         print(f"FAIL: cannot run: {error}")
         return 2
@@ -477,28 +572,82 @@ def main():
         key = (design.reset_label(design.flops[source]["reset"]),
                design.reset_label(destination_reset) if destination_reset is not None else "no reset",
                finding["clock"], origins)
-        group = groups.setdefault(key, {"sources": set(), "destinations": set(), "pairs": set()})
+        group = groups.setdefault(key, {"sources": set(), "source_names": set(), "cells": set(),
+                                        "pairs": set()})
         group["sources"].add(design.flop_label(source))
-        group["destinations"].add(destination_label(design, destination))
-        group["pairs"].add((design.flop_label(source), destination_label(design, destination),
-                            finding["port"]))
+        group["source_names"] |= design.reset_names(design.flops[source]["reset"])
+        group["cells"].add(destination)
+        group["pairs"].add((source, destination, finding["port"]))
 
+    # apply the waivers, which only ever cover elements without a reset
+    failing = 0
+    failing_paths = 0
+    waived = 0
+    waiver_problems = 0
     for (source_reset, destination_reset, clock, origins), group in sorted(groups.items()):
-        units = collections.Counter(unit_of(name) for name in group["destinations"])
-        print(f"FAIL: {clock}: flip-flops reset by {source_reset} feed elements reset by "
-              f"{destination_reset}, and {' and '.join(origins)} asserts only the first")
-        print(f"    sources ({len(group['sources'])}): {compress(group['sources'])}")
-        print(f"    destinations ({len(group['destinations'])}): "
-              + ", ".join(f"{unit} {count}" for unit, count in sorted(units.items())))
-        print(f"    destination names: {compress(group['destinations'])}")
-        if arguments.verbose:
-            for source_name, destination_name, port in sorted(group["pairs"]):
-                print(f"    {source_name} -> {destination_name} {port}")
-    if groups:
-        print(f"FAIL: {len(groups)} reset crossings, {len(findings)} flip-flop paths")
+        matching = [waiver for waiver in waivers
+                    if waiver.clock == clock and waiver.sources <= group["source_names"]]
+        covered = {}
+        for cell in group["cells"]:
+            for waiver in matching:
+                if waiver.covers(design.element_names(cell)):
+                    covered.setdefault(waiver, set()).add(cell)
+        for waiver in covered:
+            waiver.used = True
+        summary = (f"{clock}: flip-flops reset by {source_reset} feed elements reset by "
+                   f"{destination_reset}, and {' and '.join(origins)} asserts only the first")
+
+        if destination_reset == "no reset" and covered and set().union(*covered.values()) == group["cells"]:
+            waived += 1
+            print(f"WAIVED: {summary}")
+            for waiver in sorted(covered, key=lambda item: item.place):
+                print(f"    reason ({waiver.place}): {waiver.reason}")
+            report_group(design, group, group["cells"], arguments.verbose)
+            continue
+
+        if destination_reset != "no reset":
+            for waiver in sorted(covered, key=lambda item: item.place):
+                waiver_problems += 1
+                print(f"FAIL: waiver {waiver.label()} names elements reset by {destination_reset}, "
+                      f"which a waiver never covers")
+            remaining = group["cells"]
+        else:
+            remaining = group["cells"] - set().union(set(), *covered.values())
+        failing += 1
+        failing_paths += sum(1 for pair in group["pairs"] if pair[1] in remaining)
+        print(f"FAIL: {summary}")
+        if remaining != group["cells"]:
+            print(f"    waived in part, {len(group['cells']) - len(remaining)} destinations covered")
+        report_group(design, group, remaining, arguments.verbose)
+
+    for waiver in waivers:
+        if not waiver.used:
+            waiver_problems += 1
+            print(f"FAIL: stale waiver {waiver.label()} matches no reset crossing")
+
+    if waivers:
+        print(f"resets: {waived} reset crossings waived by {sum(waiver.used for waiver in waivers)} "
+              f"of {len(waivers)} waivers")
+    if failing:
+        print(f"FAIL: {failing} reset crossings, {failing_paths} flip-flop paths")
+    if failing or waiver_problems:
         return 1
-    print("PASS: no reset crossing")
+    print("PASS: no reset crossing" + (f" beyond the {waived} waived" if waived else ""))
     return 0
+
+
+def report_group(design, group, cells, verbose):
+    labels = {cell: destination_label(design, cell) for cell in cells}
+    units = collections.Counter(unit_of(label) for label in labels.values())
+    print(f"    sources ({len(group['sources'])}): {compress(group['sources'])}")
+    print(f"    destinations ({len(labels)}): "
+          + ", ".join(f"{unit} {count}" for unit, count in sorted(units.items())))
+    print(f"    destination names: {compress(set(labels.values()))}")
+    if verbose:
+        pairs = {(design.flop_label(source), labels[destination], port)
+                 for source, destination, port in group["pairs"] if destination in cells}
+        for source_name, destination_name, port in sorted(pairs):
+            print(f"    {source_name} -> {destination_name} {port}")
 
 
 if __name__ == "__main__":
