@@ -370,24 +370,6 @@ register without reset is waived.
        ``g_port[1].u_port.u_frame_buffer.ram_write_data``,
        ``g_port[1].u_port.u_frame_buffer.memory.*``
      - As for port 0.
-   * - ``mem_clk``
-     - ``g_port[0].u_port.u_credit_fifo.g_read_clocked.u_read_reset``
-     - ``g_port[0].u_port.u_credit_fifo.read_data``
-     - The read data register is used only while ``read_valid`` is high,
-       which the same reset clears, and it loads again on the fetch that
-       sets ``read_valid``. The transmit MAC takes ``tx_rst_n`` in the same
-       instant and reads the data only with ``fifo_valid``.
-   * - ``mem_clk``
-     - ``g_port[1].u_port.u_credit_fifo.g_read_clocked.u_read_reset``
-     - ``g_port[1].u_port.u_credit_fifo.read_data``
-     - As for port 0.
-   * - ``mem_clk``
-     - ``u_resets.u_mem_reset``
-     - ``u_memory.u_counter_pair.held_data``
-     - A torn count reaches the held bus only when its load enable is also
-       captured high. With no request pending the core side has taken the
-       last pair and enters reset before the request that the reset clears
-       can reach it, and the next request loads the bus again first.
 
 Hold
 ----
@@ -481,16 +463,25 @@ Domain   Clock        Asserted by                                      Released
 core     core_clk     reset pin, loss of PLL lock, ``RESET_CONTROL``   2 core cycles after the
                       bit 0 (a 16-cycle pulse)                         request ends
 mem      mem_clk      reset pin, loss of lock, ``RESET_CONTROL``       2 mem cycles after the
-                      bit 1 (held until written 0)                     bit is cleared
+                      bit 1 (held until written 0) 2 mem cycles        bit is cleared
+                      after it is set
 rx0,     phy0_rxc,    reset pin, loss of lock, ``RESET_CONTROL``       2 receive clock edges
 rx1      phy1_rxc     bits 2 and 3                                     after the bit is cleared,
                                                                        so only with the receive
                                                                        clock running
 tx0,     mem_clk      reset pin, loss of lock, ``RESET_CONTROL``       2 mem cycles after the
-tx1                   bits 4 and 5                                     bit is cleared
+tx1                   bits 4 and 5, 2 mem cycles after they are set    bit is cleared
 usb      usb_clk      reset pin, loss of lock, ``RESET_CONTROL``       2 bridge clock edges
-                      bit 6 (a 16-cycle pulse)                         after the pulse
+                      bit 6 (a 16-cycle pulse) 2 bridge clock edges    after the pulse
+                      after the pulse starts
 =======  ===========  ===============================================  =========================
+
+The pin and lock assert every reset at once, and so do the core and receive
+requests of ``RESET_CONTROL``. The mem, transmit and usb requests instead
+pass the two-flop chain of the domain's ``reset_sync`` (its
+``clocked_request`` input), so these resets assert just after an edge of
+their own clock (see `Resets at the crossings`_). The receive requests cannot
+do this because a receive clock stops without a link.
 
 The hold bits of ``RESET_CONTROL`` live in the core domain but are cleared
 only by the power reset (pin or lock), so a core reset does not release the
@@ -572,7 +563,8 @@ Clocked side
    clears pass their own chains and reach the side's registers on its third
    edge at the earliest, and its outputs only after that, by which time the
    side is in reset. A chain into a clocked destination of ``cdc_pulse`` or
-   ``cdc_handshake`` has a third flop for this reason. The third flop of the
+   ``cdc_handshake``, and the acknowledge chain into a clocked source of
+   ``cdc_handshake``, has a third flop for this reason. The third flop of the
    ``reset_sync`` keeps the side in reset when it leaves its own reset while
    the chain of the other reset is still filling.
 Synchronizer
@@ -591,15 +583,28 @@ four core cycles, the core and usb pulses last 16, and the reset pin and PLL
 lock reset every domain. A reset of a receive domain whose clock has stopped
 stays asserted until the clock runs again.
 
+A register without a reset (FIFO storage, the held bus of a handshake, the
+RGMII output cells) takes whatever its inputs show at its edge, so every
+reset that clears those inputs must assert just after an edge of the
+register's clock, or together with every other reset. Its own domain's reset
+does so where its request comes from ``RESET_CONTROL`` through the domain's
+``reset_sync`` (see `Resets`_), and the other domain's reset does so through a
+clocked side. This holds for the mem, transmit and usb domains. The receive
+domains' requests assert at once, so the frame buffer's write port is waived
+(see `Reset crossings`_). A clocked usb side needs the usb clock to run through a core reset,
+which it does, because ``RESET_CONTROL`` is written through the bridge.
+
 =====================================  ====  ========  ============================================
 Place                                  Side  Way       Logic that reads it
 =====================================  ====  ========  ============================================
-``u_bridge.u_command_fifo``            usb   shared    ``command_room``, on the FIFO's
-                                                       ``write_side_rst_n``
-``u_bridge.u_response_fifo``           usb   shared    the bus state machine, staged word, strobe
+``u_bridge.u_command_fifo``            usb   clocked   ``command_room`` on the FIFO's
+                                                       ``write_side_rst_n``, and the storage,
+                                                       whose write address is the write pointer
+``u_bridge.u_response_fifo``           usb   clocked   the bus state machine, staged word, strobe
                                                        copies and the FT601 I/O cells, on the
                                                        FIFO's ``read_side_rst_n``
-                                                       (``usb_bus_rst_n``)
+                                                       (``usb_bus_rst_n``), so the bus returns to
+                                                       idle and is released in one instant
 ``u_bridge.u_command_fifo``,           core  clocked   the parser, which must not take the usb
 ``u_bridge.u_response_fifo``                           reset, because its effect on a command in
                                                        progress is specified
@@ -621,6 +626,9 @@ bridge registers, ``RESET_CONTROL``    core  gated     counters and scratch of t
                                                        resets sampled by ``u_reset_sample``, so
                                                        this side too enters reset on a mem edge
 ``u_memory.u_clear_pulse``             mem   clocked   the cycle counters, on the mem reset
+``u_memory.u_counter_pair``            mem   clocked   the held bus, which has no reset, and its
+                                                       load enable, which a core reset at once
+                                                       could raise for an instant
 ``u_memory.u_counter_pair``            core  clocked   the published counts, on the core reset.
                                                        The held bus has no reset, so a mem reset
                                                        never changes it under the core side
@@ -646,5 +654,9 @@ reads the command path. The command path's reset is sampled on the mem clock
 by ``u_reset_sample``, which the power reset clears, so it enters and leaves
 reset on a mem edge. The transmit logic of each port takes ``tx_rst_n``
 retimed by one flop, and the credit FIFO's transmit side takes ``tx_rst_n``
-itself, so both assert from the same source. The source sides of
+itself, so both assert from the same source. That source asserts just after
+a transmit edge, so the output DDR cells of ``phy_tx_ctl``, which take rise
+and fall data from one ``enable`` flip-flop, never capture one value before
+the reset and the other after it (``TX_EN`` low with ``TX_ER`` high, a
+carrier extend or low-power idle code). The source sides of
 ``cdc_pulse`` and ``cdc_handshake`` have no output that logic reads.

@@ -3,8 +3,9 @@
 module cdc_handshake #(
   parameter int WIDTH = 32,
 
-  // take the source reset through a chain on the destination clock, so that
-  // only the destination reset clears the destination side at once
+  // Take the other side's reset through a chain on this side's clock, so
+  // that only this side's own reset clears it at once.
+  parameter bit SOURCE_CLOCKED      = 1'b0,
   parameter bit DESTINATION_CLOCKED = 1'b0
 ) (
   input  logic             source_clk,
@@ -23,15 +24,32 @@ module cdc_handshake #(
 );
 
   // reset both sides together
-  logic both_rst_n;
+  if (SOURCE_CLOCKED) begin : g_source_clocked
+    logic destination_in_reset;
 
-  assign both_rst_n = source_rst_n & destination_rst_n;
+    cell_sync u_destination_reset_seen (
+      .clk   (source_clk),
+      .rst_n (source_rst_n),
+      .d     (!destination_rst_n),
+      .q     (destination_in_reset)
+    );
 
-  reset_sync u_source_reset (
-    .clk         (source_clk),
-    .async_rst_n (both_rst_n),
-    .sync_rst_n  (source_side_rst_n)
-  );
+    reset_sync #(.STAGES(3)) u_source_reset (
+      .clk         (source_clk),
+      .async_rst_n (source_rst_n & !destination_in_reset),
+      .sync_rst_n  (source_side_rst_n)
+    );
+  end else begin : g_source_at_once
+    logic both_rst_n;
+
+    assign both_rst_n = source_rst_n & destination_rst_n;
+
+    reset_sync u_source_reset (
+      .clk         (source_clk),
+      .async_rst_n (both_rst_n),
+      .sync_rst_n  (source_side_rst_n)
+    );
+  end
 
   if (DESTINATION_CLOCKED) begin : g_destination_clocked
     logic source_in_reset;
@@ -49,6 +67,10 @@ module cdc_handshake #(
       .sync_rst_n  (destination_side_rst_n)
     );
   end else begin : g_destination_at_once
+    logic both_rst_n;
+
+    assign both_rst_n = source_rst_n & destination_rst_n;
+
     reset_sync u_destination_reset (
       .clk         (destination_clk),
       .async_rst_n (both_rst_n),
@@ -92,7 +114,9 @@ module cdc_handshake #(
     if (source_valid && source_ready) held_data <= source_data;
   end
 
-  cell_sync u_acknowledge_sync (
+  // A clocked source gets a third flop here for the same reason as the
+  // request chain below.
+  cell_sync #(.STAGES(SOURCE_CLOCKED ? 3 : 2)) u_acknowledge_sync (
     .clk   (source_clk),
     .rst_n (source_side_rst_n),
     .d     (acknowledge),

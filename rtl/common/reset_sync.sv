@@ -5,6 +5,12 @@ module reset_sync #(
 ) (
   input  logic clk,
   input  logic async_rst_n,
+
+  // Reset request from another clock, which asserts the reset just after a
+  // clock edge rather than at once. It passes the same chain, so it asserts
+  // and releases the reset STAGES edges after it rises and falls.
+  input  logic clocked_request = 1'b0,
+
   output logic sync_rst_n
 );
 
@@ -15,7 +21,7 @@ module reset_sync #(
   ) u_sync (
     .clk   (clk),
     .rst_n (async_rst_n),
-    .d     (1'b1),
+    .d     (!clocked_request),
     .q     (sync_rst_n)
   );
 

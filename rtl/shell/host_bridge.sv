@@ -90,10 +90,13 @@ module host_bridge #(
   // bridge keeps its own copies of the strobes.
   //
   // The usb side runs on the reset that the FIFOs apply to their usb sides,
-  // which a core reset asserts as well as a usb reset, and so do the FT601
-  // I/O cells (usb_bus_rst_n). A core reset that clears the response FIFO's
-  // read side therefore clears every register that takes its outputs in the
-  // same instant, and the bus is released.
+  // and so do the FT601 I/O cells (usb_bus_rst_n). Both usb sides are
+  // clocked: the usb reset asserts just after a usb edge, and a core reset
+  // reaches them through a chain on the usb clock, so the bus logic and the
+  // command FIFO's write port see their inputs change only on usb edges. The
+  // bus returns to BUS_IDLE and is released in the instant that the response
+  // FIFO's read side enters reset. The two chains may take a core reset one
+  // edge apart, which at most drops a word that the bus has read.
   logic bus_rst_n;
   logic command_side_rst_n;
   logic rd_n;
@@ -255,9 +258,10 @@ module host_bridge #(
   // progress is its own, so the core sides take it on the core clock.
   /* verilator lint_off PINCONNECTEMPTY */
   cdc_fifo #(
-    .WIDTH             (32),
-    .DEPTH_LOG2        (COMMAND_LOG2),
-    .READ_SIDE_CLOCKED (1'b1)
+    .WIDTH              (32),
+    .DEPTH_LOG2         (COMMAND_LOG2),
+    .WRITE_SIDE_CLOCKED (1'b1),
+    .READ_SIDE_CLOCKED  (1'b1)
   ) u_command_fifo (
     .write_clk        (usb_clk),
     .write_rst_n      (usb_rst_n),
@@ -284,7 +288,8 @@ module host_bridge #(
   cdc_fifo #(
     .WIDTH              (32),
     .DEPTH_LOG2         (RESPONSE_LOG2),
-    .WRITE_SIDE_CLOCKED (1'b1)
+    .WRITE_SIDE_CLOCKED (1'b1),
+    .READ_SIDE_CLOCKED  (1'b1)
   ) u_response_fifo (
     .write_clk        (core_clk),
     .write_rst_n      (core_rst_n),

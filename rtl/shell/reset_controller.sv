@@ -131,10 +131,17 @@ module reset_controller #(
   // the edge that starts the reset and falls two edges before the release.
   assign core_reset_request = !core_release_n;
 
+  // The mem, transmit and usb requests of RESET_CONTROL pass the chain of
+  // their domain's synchronizer, so that such a reset asserts just after an
+  // edge of its own clock. Registers there without a reset (the RGMII output
+  // cells, FIFO storage, the held handshake data) then never see it clear
+  // their inputs inside the capture window. The receive clocks stop without
+  // a link, so their requests still assert at once, as do the pin and lock.
   reset_sync u_mem_reset (
-    .clk         (mem_clk),
-    .async_rst_n (power_rst_n & ~hold[BIT_MEM]),
-    .sync_rst_n  (mem_rst_n)
+    .clk             (mem_clk),
+    .async_rst_n     (power_rst_n),
+    .clocked_request (hold[BIT_MEM]),
+    .sync_rst_n      (mem_rst_n)
   );
 
   reset_sync u_rx0_reset (
@@ -150,21 +157,24 @@ module reset_controller #(
   );
 
   reset_sync u_tx0_reset (
-    .clk         (tx0_clk),
-    .async_rst_n (power_rst_n & ~hold[BIT_TX0]),
-    .sync_rst_n  (tx0_rst_n)
+    .clk             (tx0_clk),
+    .async_rst_n     (power_rst_n),
+    .clocked_request (hold[BIT_TX0]),
+    .sync_rst_n      (tx0_rst_n)
   );
 
   reset_sync u_tx1_reset (
-    .clk         (tx1_clk),
-    .async_rst_n (power_rst_n & ~hold[BIT_TX1]),
-    .sync_rst_n  (tx1_rst_n)
+    .clk             (tx1_clk),
+    .async_rst_n     (power_rst_n),
+    .clocked_request (hold[BIT_TX1]),
+    .sync_rst_n      (tx1_rst_n)
   );
 
   reset_sync u_usb_reset (
-    .clk         (usb_clk),
-    .async_rst_n (power_rst_n & usb_release_n),
-    .sync_rst_n  (usb_rst_n)
+    .clk             (usb_clk),
+    .async_rst_n     (power_rst_n),
+    .clocked_request (!usb_release_n),
+    .sync_rst_n      (usb_rst_n)
   );
 
   // Bring the other domains' resets back for RESET_STATUS

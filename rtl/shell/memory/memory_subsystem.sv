@@ -414,7 +414,11 @@ module memory_subsystem #(
   logic [31:0] snapshot_total;
 
   /* verilator lint_off PINCONNECTEMPTY */
-  cdc_handshake #(.WIDTH(64), .DESTINATION_CLOCKED(1'b1)) u_counter_pair (
+  cdc_handshake #(
+    .WIDTH               (64),
+    .SOURCE_CLOCKED      (1'b1),
+    .DESTINATION_CLOCKED (1'b1)
+  ) u_counter_pair (
     .source_clk             (mem_clk),
     .source_rst_n           (mem_rst_n),
     .source_valid           (1'b1),
