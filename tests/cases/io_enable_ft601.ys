@@ -5,5 +5,5 @@ select -set others u_usb_data.g_bit?3?.u_input.g_bit?0?.g_clear.u_register u_usb
 select -assert-count 1 @output
 select -assert-count 2 @others
 setparam -set CEMUX "1" @others
-connect -port u_usb_data.g_bit[3].u_output.g_bit[0].g_clear.u_register CE usb_drive_next
+connect -port u_usb_data.g_bit[3].u_output.g_bit[0].g_clear.u_register CE \u_usb_data.g_bit[3].u_enable.data
 cd ..
