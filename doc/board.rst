@@ -183,13 +183,13 @@ flash serves that command without a quad-enable bit, and 38.8 MHz leaves
 25.8 ns per bit for the flash's clock to output and two traces.
 
 The size that the flash must hold is measured on the committed seed of
-release 1.3:
+release 1.4:
 
 ====================================  ==============  =========
 Image                                 Bytes           Mbit
 ====================================  ==============  =========
-Compressed bitstream (``.bit``)       1,340,060       10.72
-Flash image (``rbm_top_flash.bin``)   1,340,064       10.72
+Compressed bitstream (``.bit``)       1,339,791       10.72
+Flash image (``rbm_top_flash.bin``)   1,339,795       10.72
 Uncompressed bitstream                2,259,199       18.07
 ====================================  ==============  =========
 

@@ -46,6 +46,13 @@ the SDRAM arbiter in the middle of the die (X 36 to 72, Y 12 to 48), because
 the DQ regions drew it to the controller at the right edge, and its
 same-cycle grant to the ports on the left edge then crossed the die twice.
 
+A unit's cells are found by the prefix of their names, which synthesis takes
+from a net that a cell drives or reads, so a cell can carry the name of
+another unit. nextpnr packs a LUT and the one flip-flop that it feeds into one
+slice, and a pair whose two names point to two regions can never be legalized
+(the placer then never ends). The script leaves both cells of such a pair
+free and prints how many it freed (``runs/2026-12-24-region-pairs``).
+
 Everything else, the block included, is placed freely by the static placer.
 
 You keep the ports there because of the receive clocks. Left free, the placer
@@ -74,7 +81,7 @@ Placement
 ---------
 
 The table gives the box that holds the middle 90% of each unit's logic cells
-on the committed seed 1 of release 1.3, as
+on the committed seed 1 of release 1.4, as
 ``tools/floorplan_report.py`` reads it from the routed netlist. Logic cells are attributed by their names,
 which synthesis takes from a net of the unit, so a few cells at unit
 boundaries are counted with a neighbour.
@@ -89,7 +96,7 @@ the emulators, the bridge and the trace capture share the upper half with
 the RAM row at Y 22. The bridge now lies along the top edge under its pins,
 and the trace capture near the middle, between the ports and the SDRAM
 arbiter, because most of its event sources are the ports and the block.
-``runs/2026-12-23-release-1.3/placement.png`` shows the placement.
+``runs/2026-12-24-release-1.4/placement.png`` shows the placement.
 
 Regenerating
 ------------
