@@ -46,16 +46,17 @@ runs of the top-level scenarios run four at a time.
 | lint | `make lint` | Verilator `-Wall` on every cell, the block with both cell sets, and the whole top |
 | reference model | `make ref-test` | the accounting and credit model's own tests, each also run on a wrong input; SDRAM, PHY and block RAM model self-tests |
 | unit tests | `make unit` | engine, bank, fabric and cells against the specification, the dual-clock RAM cell on two unrelated clocks and the dual-clock FIFO with and without its RAM output register (each with both cell sets), the twelve protocol-model counterexamples replayed, and the memory subsystem's crossings with each side reset alone, every mem reset driven through the shell's reset synchronizer, and one mem reset held for 150 us (`memory-test`) |
-| top smoke | `make top-smoke` | the top level through its pins: both ports, short frames, stalls, CRC errors, drifting clocks, every cycle checked against the reference model; then the same with every generic RAM starting from random contents (`top-random-ram`); then high-water marks read, read and cleared and cleared as a whole over the USB bridge while both ports run at line rate, checked against the reference model (`top-high_water`), and each of its ten checks given a wrong expected value, which must fail (`top-high_water-negative`); then the bridge's time-out, discard after a usb reset or a pin reset with words streaming, a host that stops reading during a long read, undefined opcodes and the bridge registers (`top-bridge_recovery`), each of its 35 checks also given a wrong expected value (`top-bridge_recovery-negative`); then the clock monitor read over the bridge against the testbench's clocks, with a receive clock stopped and restarted, a domain held in reset and the bridge clock 3% slow (`top-clocks`), each of its 26 checks given a wrong expected value (`top-clocks-negative`) |
+| top smoke | `make top-smoke` | the top level through its pins: both ports, short frames, stalls, CRC errors, drifting clocks, every cycle checked against the reference model; then the same with every generic RAM starting from random contents (`top-random-ram`); then high-water marks read, read and cleared and cleared as a whole over the USB bridge while both ports run at line rate, checked against the reference model (`top-high_water`), and each of its ten checks given a wrong expected value, which must fail (`top-high_water-negative`); then the bridge's time-out, discard after a usb reset or a pin reset with words streaming, a host that stops reading during a long read, undefined opcodes, the bridge registers, a memory read and a memory write sent while a mem reset is held, and ring polls across a mem reset (`top-bridge_recovery`), each of its 57 checks also given a wrong expected value (`top-bridge_recovery-negative`); then a consumer emulator's stale replays, each a handle that it returned before (`top-stale_replay`), each of its 5 checks given a wrong expected value (`top-stale_replay-negative`); then the clock monitor read over the bridge against the testbench's clocks, with a receive clock stopped and restarted, a domain held in reset and the bridge clock 3% slow (`top-clocks`), each of its 26 checks given a wrong expected value (`top-clocks-negative`) |
 | comparison | `make top-compare` | the block's ports cycle by cycle with generic and with FPGA cells |
 | block soak | `make soak` | `rbm` alone on all 4,096 connections, 200,000 segments with bad returns, window writes, port-downs and core resets, every cycle against the reference model |
 | synthesis | `make synth` | `synth_ecp5 -nowidelut` of the whole top fits the device with no multiplier |
 | packing | `make pack` | nextpnr packing with the pin plan |
 | pins | `make pins` | every pin on a legal site in its planned bank, with its I/O standard and clock constraint; the board connection list and its CSV copy against their generator, which must also fail on edited copies |
 | planted faults | `make mutants` | each fault of `tests/mutants.tsv` is caught by a check |
+| reset crossings | `make reset-crossings` | every flip-flop cleared by a reset that can assert from another clock, feeding through logic a flip-flop of its own clock that the same reset does not clear, on the synthesized netlist (`tools/check_reset_crossings.py`), with the waivers of `doc/clocks.rst`; nine planted cases that it must catch (small designs, edits of the design's netlist, a removed and a stale waiver, an unknown cell) |
 | RAM pin order | `make ram-order` | the 36-bit RAM tiles against Yosys's own mapping of the same memories, and seven planted faults that it must catch |
 | hold cases | `make hold-cases` | the hold check on a case that must miss hold, and the hold repair on a case whose RAM input misses hold until it is repaired |
-| hand-off | `make handoff` | generic Yosys synthesis of `rbm` with the wrappers as black boxes: no latch, memory or FPGA cell outside the wrappers and no flip-flop without reset unless `doc/handoff.rst` gives its reason, each failing on a planted fault; the generated tables against their generator; the block SDC with exactly one delay per port, failing on a removed and a duplicated line |
+| hand-off | `make handoff` | generic Yosys synthesis of `rbm` with the wrappers as black boxes: no latch, memory or FPGA cell outside the wrappers and no flip-flop without reset unless `doc/handoff.rst` gives its reason, each failing on a planted fault; the generated tables against their generator; the block SDC with one `-max` and one `-min` delay per port from the budget, failing on eight planted faults (a removed `-max` or `-min`, a duplicated line, a single-value line, a `-min` above its `-max`, figures off the budget and a false path on the reset) |
 | power-up state | `make top-random-reset` | the smoke scenario with every flip-flop starting from a random value (Verilator `--x-initial unique --x-initial-edge`) on four seeds, failing on any error message, and an engine check failure planted at time zero and one after the reset, each of which must fail it |
 | co-simulation | `make cosim` | `rbm-sim` serving the bridge and both ports; at full size, 4,096 connections on all four consumers brought up by `rbmctl`, both ports driven by `rbm-send`, rings 2 and 3 taken by `rbm-consume`, then the accounting, counters, high-water bounds, a trace upload and a payload sample read over the bridge, every check of which must pass before each is given a wrong expected value, which must fail (`cosim-negative`, the run of `cosim-smoke` with its negative checks); then `rbmctl selftest` against a clean simulated board and once against each board fault, each fault named by the check that owns it, and `rbmctl rgmii-sweep` naming the centre of a PHY's skew window under `rbm-send` traffic, with every expectation also given wrong (`cosim-selftest-negative`) |
 | host software | `make sw` | `librbm`, `rbmctl`, `rbm-consume` and `rbm-send` built with `-Wall -Wextra -Werror`; the library's unit tests against a scripted transport, the self-test's against a scripted board with every board fault, and the programs' tests against a stand-in socket, each check also run with its expected value flipped; the register list against the RTL decode through the bridge, and a planted wrong address |
@@ -67,8 +68,8 @@ if any of them fails; `-k` lets every stage finish and report.
 |---|---|---|
 | place and route | `make pnr` | four seeds side by side with the regions of `constraints/floorplan.py` (seed 1 committed), routed by router1, arcs that miss hold lengthened (`flow/repair_hold.sh`), then the hold check, the crossing check and the routed I/O check (`tools/check_io.py`) on every seed |
 | bitstream | `make bitstream` | `ecppack` of the committed seed: the bitstream, the JTAG file (SVF) and the SPI flash image |
-| checks of the checks | `make crossings` | the crossing check on planted faults, the two hold cases of `make hold-cases`, and the routed I/O check on a tightened limit, on planted faults packed by nextpnr and on mismatched inputs (`io-check-negative`) |
-| checks of the tests | `make checks` | every unit-test check run once with its expected value flipped, which must fail, and 29 planted faults in the memory subsystem, each caught by its `memory-test` check (about 12 minutes) |
+| checks of the checks | `make crossings` | the crossing check on planted faults (a LUT RAM storage bound of 1 ns among them) and on the SDF of another seed, the two hold cases of `make hold-cases`, and the routed I/O check on a tightened limit, on planted faults packed by nextpnr and on mismatched inputs (`io-check-negative`) |
+| checks of the tests | `make checks` | every unit-test check run once with its expected value flipped, which must fail, and 30 planted faults in the memory subsystem, each caught by its `memory-test` check (about 12 minutes) |
 | unit shares | `make units` | per-unit utilization from a synthesis that keeps the hierarchy |
 | out of context | `make ooc` | every unit alone, a third faster than its clock |
 | rates | `make rates` | both ports at line rate on 64 connections and on all 4,096 (`top-rate`, `top-full_rate`) |
@@ -102,26 +103,32 @@ A stage reruns only when the content of its inputs changes. The build folder
 
 ## Status
 
-This is release 1.3, made from commit eaab747, which adds to release 1.2
-(d887e3a) the FT601 bus in the pins' I/O cells, the SDRAM write data beside
-its pins, the routed I/O check on every seed, the clock monitor, the board
-self-test and receive-skew sweep with the board faults of `rbm-sim`, the
-board documents with the JTAG file and SPI flash image, and a random
-power-up run that fails on any error message. `make -k -j8 release` ran
-from a clean clone of a2a35d6 with an empty build folder and an empty HOME
-from 08:48 UTC on 2026-12-23, and every figure below comes from that run
-unless a row names another (`runs/2026-12-23-release-1.3`). Every seed
-routes and meets every clock, hold after the flow's repair, every crossing
-check and the routed I/O check. In that run two stages failed: the whole
-block misses its out-of-context target as before (known issue 3), and one
-planted fault of the routed I/O check found no registers to rename. eaab747
-mends that fault's selection and changes nothing else. A second run from a
-clean clone of eaab747, from 09:17 UTC and 27.9 minutes long, passed every
-stage but the whole block's out-of-context target, with the four routed
-seeds and the bitstream byte-identical to the first run's. Hold rests on an
-assumed skew allowance (known issue 1),
-and nothing was run on a board (known issue 11). Later commits change only
-documents. The run records in `runs/` give commands and report excerpts.
+This is release 1.4, made from commit 7517263, which adds to release 1.3
+(eaab747) the mends of the reset crossings: every dual-clock cell can take
+the other side's reset on its own clock, the mem, transmit and usb resets
+that `RESET_CONTROL` requests assert on an edge of their own clock, and the
+FT601 bus logic shares the bridge FIFOs' usb-side reset, so a core reset
+can no longer leave the bus driven. The bridge no longer waits for the
+arbiter while the mem side is in reset, the consumer emulators replay
+handles that they returned, the block SDC has hold figures at every port,
+and the crossing check bounds the LUT RAM storage reads. A new CI check
+finds reset crossings in the synthesized netlist.
+
+`make -k -j8 release` ran from a clean clone of d1058cf with an empty build
+folder and an empty HOME from 04:13 UTC on 2026-12-24, beside the CI run,
+and took 41 minutes. Every stage passed but two: the whole block misses its
+out-of-context target as before (known issue 3), and one planted fault of
+the routed I/O check connected a net that synthesis no longer keeps. 7517263
+mends that fault only. A second run from a clean clone of 7517263, from
+04:49 UTC and 38 minutes long, partly beside the first run and the CI run,
+passed every stage but the whole block's out-of-context target, with the
+four routed seeds byte-identical to the first run's
+(`runs/2026-12-24-release-1.4`). Every figure below comes from it unless a
+row names another. Every seed routes and meets every
+clock, hold after the flow's repair, every crossing check and the routed
+I/O check. Hold rests on an assumed skew allowance (known issue 1), and
+nothing was run on a board (known issue 11). Later commits change only
+documents and run records.
 
 | Requirement | State | Evidence |
 |---|---|---|
@@ -131,38 +138,41 @@ documents. The run records in `runs/` give commands and report excerpts.
 | Both ports at line rate, host reads at 60 MB/s | met in simulation | `make rates`: 1,487,961 and 1,488,243 segments/s at 64 bytes and 81,267 and 81,282 at 1,518 bytes on 64 connections; 1,487,948 and 1,488,244 at 64 bytes on all 4,096 connections with the window sum at 28,672 and all 32,768 buffers granted; host reads 57.9 and 58.7 MB/s; SDRAM busy 57.1% to 63.1%; `cosim-release`: bridge host reads 59.51 MB/s in simulated time |
 | Port down ends the port's messages within 1 ms while the other port runs | met in simulation | `top-port_down`, run in the coverage stage |
 | Each domain reset alone, with an access in the first cycle after it; a mem reset keeps the SDRAM in its limits | met in simulation | `top-resets`, run in the coverage stage; `memory-test` in CI, which also holds one mem reset per seed for 150 us |
-| Trace capture, host bridge and MDIO at the top level | met in simulation | `top-trace` and `top-bridge`, run in the coverage stage; `top-bridge_recovery` in CI, 35 checks each seen to fail |
+| Trace capture, host bridge and MDIO at the top level | met in simulation | `top-trace` and `top-bridge`, run in the coverage stage; `top-bridge_recovery` in CI, 57 checks each seen to fail, among them a memory read and write while a mem reset is held |
 | The block does not depend on RAM contents or flip-flop values at power-up | met in simulation | `top-random-ram` in CI; `top-random-reset` in CI: every flip-flop from a random value on four seeds with no error message at any time (seeds 1 to 8 run outside CI), an engine check failure planted at time zero and one planted after the reset each failing it; `make handoff`: no flip-flop of the block without reset |
 | Protocol model-checked | met at the sizes in `doc/models.rst` | `make model`: seven runs, 112,208 to 957,784 states; `pipeline-engine` 906,924 states in 160 s |
 | Every pin on a legal site, bank and I/O standard; board connection list current | met | `make pins` (142 pins, and the board list and CSV against their generator), `make pack` |
-| Synthesis fits the device | met | 32,942 LUT4, 24,321 flip-flops, 143 DP16KD of 208, no multiplier |
-| Line coverage of the RTL at least 90% | met | `make coverage`: 1,840 of 1,919 lines, 95.9%, over ten scenarios, every one passing |
+| Synthesis fits the device | met | 32,985 LUT4, 24,380 flip-flops, 143 DP16KD of 208, no multiplier |
+| Line coverage of the RTL at least 90% | met | `make coverage`: 1,856 of 1,939 lines, 95.7%, over ten scenarios, every one passing |
 | Netlist smoke run, its checks each seen to fail | met | `make netlist-smoke`: 108 ring entries, 107 payloads matched and 1 abort, and bridge traffic through the synthesized I/O cells; 18 of 18 planted testbench faults and a falling-edge FT601 input register caught |
 | No unknown control output after reset (four-state) | met | `make four-state`: 9,999 samples, none unknown |
 | Planted faults caught | met | `make mutants` in CI: 8 of 8 |
-| Every check of the unit tests and memory-test seen to fail | met | `make checks`: every unit-test check fails with its expected value flipped; 29 of 29 planted memory-subsystem faults caught |
-| Every clock met on the committed seed and one other, all four reported | met | `make pnr` and `make timing`: all four seeds met every clock; core 55.91, 53.30, 60.01 and 57.53 MHz, mem 161.47, 146.13, 143.68 and 148.88 MHz, receive 177.90 to 205.42 MHz, usb 106.33, 105.98, 105.98 and 107.39 MHz (known issue 4) |
-| Hold | met under the assumed allowance | `tools/check_hold.py` with the assumed 0.4 ns allowance between tiles: three seeds missed at one to three RAM inputs after routing (worst -0.172 ns), the flow's repair lengthened those arcs, and every seed then meets hold at all 74,841 endpoints (worst slack 0.028 ns); `make hold-cases` in CI (known issue 1) |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met | the crossing check of every seed: 108 checks within their bounds, 47 listed instances found, the clock monitor's six among them; `make crossings` sees it fail on planted faults |
-| I/O registers in the pins' I/O logic, SDRAM write data within 2.5 ns | met on every seed | the routed I/O check (`tools/check_io.py`) on every seed: 121 pins with their registers, and the FT601 delay cells, in the I/O logic with the settings of the packed cell, and worst `Tfab` 1.576 to 1.739 ns for the data and 1.544 to 1.580 ns for the enables; planted faults of `io-cases` and `io-limits` caught (`runs/2026-12-23-dq-placement`, known issue 16) |
-| Bitstream, JTAG file and SPI flash image | met | `make bitstream`: 1,340,060 bytes compressed, a 1,340,064-byte flash image that a 16 Mbit flash holds, and the SVF |
-| Floorplan | given | `constraints/floorplan.py` (port, DQ, bridge RAM and arbiter regions), `doc/floorplan.rst` with the placement of the committed seed 1, `runs/2026-12-23-release-1.3/placement.png` |
-| Clock monitor | met in simulation | `top-clocks` in CI: every count against the testbench's clocks, a receive clock stopped and restarted, a domain held in reset and the bridge clock 3% slow, 26 checks each seen to fail; `make ooc`: 221.14 MHz or more on the core clock alone |
+| Every check of the unit tests and memory-test seen to fail | met | `make checks`: every unit-test check fails with its expected value flipped; 30 of 30 planted memory-subsystem faults caught |
+| Every clock met on the committed seed and one other, all four reported | met | `make pnr` and `make timing`: all four seeds met every clock; core 51.05, 51.71, 54.14 and 52.24 MHz, mem 145.73, 149.30, 146.89 and 156.54 MHz, receive 166.75 to 208.46 MHz, usb 105.98, 104.09, 103.48 and 105.98 MHz (known issue 4) |
+| Hold | met under the assumed allowance | `tools/check_hold.py` with the assumed 0.4 ns allowance between tiles: one seed missed at two RAM inputs after routing (worst -0.172 ns), the flow's repair lengthened those arcs, and every seed then meets hold at all 74,883 endpoints (worst slack 0.028 ns); `make hold-cases` in CI (known issue 1) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met | the crossing check of every seed: 126 checks within their bounds, the FIFO storage reads through LUT RAM among them, 45 listed instances found, the clock monitor's six among them; `make crossings` sees it fail on planted faults |
+| No reset clears, mid-cycle, a flip-flop that another reset's logic reads | met on the synthesized netlist, with two groups waived | `make reset-crossings` in CI: no reset crossing beyond the frame buffers' write ports, whose waiver in `doc/clocks.rst` gives the reason; 32 groups on release 1.3 (`runs/2026-12-24-reset-crossings`); planted cases caught (known issue 18) |
+| I/O registers in the pins' I/O logic, SDRAM write data within 2.5 ns | met on every seed | the routed I/O check (`tools/check_io.py`) on every seed: 121 pins with their registers, and the FT601 delay cells, in the I/O logic with the settings of the packed cell, and worst `Tfab` 1.576 to 1.584 ns for the data and 1.549 to 1.745 ns for the enables; planted faults of `io-cases` and `io-limits` caught (`runs/2026-12-23-dq-placement`, known issue 16) |
+| Bitstream, JTAG file and SPI flash image | met | `make bitstream`: 1,339,791 bytes compressed, a 1,339,795-byte flash image that a 16 Mbit flash holds, and the SVF |
+| Floorplan | given | `constraints/floorplan.py` (port, DQ, bridge RAM and arbiter regions), `doc/floorplan.rst` with the placement of the committed seed 1, `runs/2026-12-24-release-1.4/placement.png` |
+| Clock monitor | met in simulation | `top-clocks` in CI: every count against the testbench's clocks, a receive clock stopped and restarted, a domain held in reset and the bridge clock 3% slow, 26 checks each seen to fail; `make ooc`: 217.16 MHz or more on the core clock alone |
 | Board self-test and receive-skew sweep | met against `rbm-sim`; not run on a board | `cosim-selftest-negative` in CI: 14 runs, clean and once per board fault, each named by its own check, 196 checks and every wrong expectation caught; `rgmii-sweep` names the window's centre under `rbm-send` traffic; `cosim-selftest-long` in the release: the pattern test over 4 MB; `rbm-selftest-test` and `apps-rbmctl` in CI (known issue 14) |
 | Board documents | given | `doc/board.rst` with the connection list and CSV generated by `tools/board_pins.py`, `doc/bringup.rst`; neither was used on a board (known issue 11) |
-| Bridge recovery: time-out, discard, undefined opcode, bridge registers | met in simulation | `top-bridge_recovery` in CI; `sw-registers` reads every listed and unlisted address through the bridge and fails on a planted wrong address; `make units`: host bridge and register bus 3,230 LUT4, 617 CCU2C, 2,051 flip-flops (4,464 LUT4 equivalents against the estimate of 2,500, known issue 15) |
+| Bridge recovery: time-out, discard, undefined opcode, bridge registers | met in simulation | `top-bridge_recovery` in CI; `sw-registers` reads every listed and unlisted address through the bridge and fails on a planted wrong address; `make units`: host bridge and register bus 3,304 LUT4, 617 CCU2C, 2,062 flip-flops (4,538 LUT4 equivalents against the estimate of 2,500, known issue 15) |
 | Host software: library, `rbmctl`, `rbm-consume`, `rbm-send`, `rbm-sim` | met against `rbm-sim`; hardware transports untested | `make sw` in CI: the library's tests against a scripted transport (162 checks), the self-test's against a scripted board (714), and `apps-consume` (144), `apps-send` (187) and `apps-rbmctl` (91) against a stand-in socket, each check failing when flipped; `doc/host_software.rst` (known issues 11, 12 and 17) |
 | Co-simulation at full size | met in simulation | `make cosim` in CI: the smoke co-simulation with its 67 checks and the self-test runs; `cosim-recovery` in the release, 83 checks, and 35 of 35 planted faults caught by their own checks; `cosim-release`: 59.51 MB/s host reads in simulated time |
-| Block hand-off | given | `doc/handoff.rst`, `constraints/rbm_block.sdc`, `make handoff` in CI and in the release |
-| Each unit a third faster than its clock out of context | partly | `make ooc`: engine 85.80 MHz against 80, bank 82.60, fabric 74.01, port 190.33 and 185.56 MHz receive, 219.49 and 210.17 transmit, bridge 85.32 and 83.86 (core) and 155.11 and 158.33 (usb), clock monitor 222.72 and 221.14, SDRAM subsystem 169.32 MHz or more over four seeds meet; the whole block (49.48 and 50.97 MHz) misses (known issue 3) |
-| Per-connection high-water counters, engines grown by less than a tenth, engine at 80 MHz alone | met | `make units`: engines +7.4% LUT4, +8.1% CCU2C, +6.5% flip-flops, 0% DP16KD against release 1.0; engine alone 85.80 MHz; checked by `unit-engine`, `soak`, `top-high_water` and `make model` (known issue 2) |
+| Block hand-off | given | `doc/handoff.rst`, `constraints/rbm_block.sdc`, `make handoff` in CI and in the release; every port of the SDC has a `-max` and a `-min` delay, the latter assumed (known issue 20) |
+| Each unit a third faster than its clock out of context | partly | `make ooc`: engine 85.80 MHz against 80, bank 82.60, fabric 74.01, port 190.77 and 190.51 MHz receive, 228.99 and 209.16 transmit, bridge 81.95 and 84.24 (core) and 158.33 and 157.93 (usb), clock monitor 221.34 and 217.16, SDRAM subsystem 170.10 MHz or more over four seeds meet; the whole block (49.48 and 50.97 MHz) misses (known issue 3) |
+| Per-connection high-water counters, engines grown by less than a tenth, engine at 80 MHz alone | met | `make units`: engines +8.3% LUT4, +8.1% CCU2C, +6.5% flip-flops, 0% DP16KD against release 1.0; engine alone 85.80 MHz; checked by `unit-engine`, `soak`, `top-high_water` and `make model` (known issue 2) |
 
-The CI set passed from a clean clone of 2c15484 with an empty HOME in 17.6
-minutes (1,055 s), three stages at a time, alone on the machine, and from
-clones of bfacfa5 (16.8 minutes) and aa75a77 (18.0 minutes) beside two
-place-and-route runs. Commits after 2c15484 change only the README and the
-release record. The self-test co-simulation, the clock monitor test and the
-board list check joined CI in this release.
+The CI set passed from a clean clone of a48b4d0 with an empty HOME in 24.3
+minutes (1,456 s), three stages at a time, the first 7 minutes beside the
+end of the second release run, and from a clean clone of d1058cf in 31.6
+minutes beside the first release run. Commits after a48b4d0 change only the
+README and the release record. The reset-crossing check, the bridge's
+mem-reset cases and the stale-replay scenario joined CI in this release and
+took it from about 18 to about 24 minutes; the CI time was not measured
+alone on the machine.
 
 ## Known issues
 
@@ -284,9 +294,10 @@ board list check joined CI in this release.
     comes only from the pin, which clears the bridge counters, and from
     `RESET_CONTROL`, whose write the parser finishes before the reset
     starts, so the count of a command cut by a usb reset and the zero fill
-    of an issued write chunk are never exercised at the top level. A bridge
-    `MEMORY_READ` never meets a mem reset, so `BRIDGE_ERRORS` has not been
-    seen to count a read with `read_error`.
+    of an issued write chunk are never exercised at the top level. The ring
+    polls of `top-bridge_recovery` meet a mem reset at whatever point the
+    traffic gives, so a read chunk that the arbiter took before the reset
+    and that the reset answers with `read_error` is not steered.
 14. **The self-test has blind spots.** The bridge and SDRAM data-line
     tests write and read one word at a time, so a floating line that holds
     its charge can pass. The sweep counts only frames with a bad FCS, so
@@ -303,13 +314,14 @@ board list check joined CI in this release.
     gigabit-only, and a 4% slow reference also stretches the refresh
     interval past the SDRAM's limit, which that co-simulation run accepts.
 15. **The host bridge and register bus is over its estimate.** The
-    per-unit synthesis gives it 4,435 LUT4 equivalents against the
+    per-unit synthesis gives it 4,538 LUT4 equivalents against the
     estimate of 2,500 (3,889 at release 1.0). The unit holds the register
     decode and read multiplexers of the whole shell as well as the bridge.
-    It grew by 546 since release 1.0, about 360 of them in the bridge's
-    time-out, discard and registers (the bridge synthesized alone before
-    and after them). The design was neither padded nor cut to match the
-    estimate.
+    It grew by 546 from release 1.0 to 1.2, about 360 of them in the
+    bridge's time-out, discard and registers (the bridge synthesized alone
+    before and after them), and by 74 more in release 1.4 with the
+    mem-offline answer and the clocked resets. The design was neither
+    padded nor cut to match the estimate.
 16. **The routed I/O check has limits of its own.** `Tfab` leaves out the
     clock insertion delay and skew, because the SDF gives the global clock
     networks no delay. The check pairs an SDF with its routed netlist by
@@ -321,3 +333,27 @@ board list check joined CI in this release.
     message syncs, which is how a connection whose whole window was lost
     gets its credit back, but without a loss such a sync only asks for the
     limit again.
+18. **The clocked sides of the dual-clock cells rest on untimed reset
+    paths.** A clocked side of `cdc_fifo`, `cdc_pulse` or `cdc_handshake`
+    enters reset up to three of its own clock edges after the other side's
+    reset starts, so that reset must last at least three of those cycles
+    (every domain reset lasts at least four core cycles, `doc/clocks.rst`), and
+    the side can still hand on one entry or pulse from before the reset in
+    those cycles. That a torn pointer never reaches its outputs rests on the
+    reset clearing the side's registers within one cycle after the edge that
+    starts it, and nextpnr does not time asynchronous reset paths. The
+    clocked pulse and handshake options have no unit test of their own, and
+    the emulator's skip of a stale replay due before it has stored a handle
+    cannot be reached with the reset settings.
+19. **`rbmctl status` misreads the link register.** It decodes
+    `PORTp_LINK` as a value (0 up, 1 down, 2 abort done), but the register
+    holds the three as bits 0 to 2, so a port that is up prints `down` and a
+    port with no bit set prints `up`. The documents give the bits; the
+    program is unchanged.
+20. **The block SDC's hold figures are assumed.** Every port takes its
+    neighbour as a flip-flop on the same clock trees with 0.1 ns clock to
+    output and 0.1 ns hold and no wire (`doc/handoff.rst`), because no
+    library is chosen. With the SDC's 0.1 ns hold uncertainty a port wired
+    straight to or from a flip-flop is 0.1 ns short until the chip team's
+    hold repair adds delay, and the check does not compare the uncertainty
+    with the budget.
