@@ -509,9 +509,9 @@ start again from zero. ``rbm-consume`` then waits for ``STATUS`` bit 0 and sets
 up and enables its rings again, because the core reset disables them.
 Traffic of the connections of rings 2 and 3 stalls until that is done.
 
-``rbm-consume`` does not ride through a mem reset. While the mem side is
-offline the bridge answers the payload and entry reads of a poll batch with
-zeros and drops its return writes, and ``BRIDGE_ERRORS`` moves, so the batch
+``rbm-consume`` does not ride through a mem reset. While ``RESET_CONTROL``
+holds the mem reset the bridge answers the payload and entry reads of a poll
+batch with zeros and drops its return writes, and ``BRIDGE_ERRORS`` moves, so the batch
 fails with ``RBM_ERROR_ACCESS``. ``rbm-consume`` then reports ``poll batch
 failed: access error`` with the library's text, takes nothing from the
 batch, prints its report with ``result = fail`` and exits with status 1,
@@ -1013,7 +1013,8 @@ ends with a read of ``BRIDGE_ERRORS``. If the two differ, ``rbm_run`` fails with
 text names the reads that answered 0xBADACCE5. Because both reads are part of
 the batch, the rule holds through ``rbm-consume`` too, where other batches run
 between yours. A batch of memory writes alone gets no bracket, so it cannot
-see writes that the bridge dropped while the mem side was offline. Add a
+see writes that the bridge dropped while ``RESET_CONTROL`` held the mem
+reset. Add a
 register read to such a batch when you need to know, as the self-test's
 pattern batches do.
 

@@ -17,8 +17,8 @@ Handshakes and resets
 Every interface inside one clock domain is a valid/ready handshake, and a
 transfer happens on a rising edge where both are high. A source holds
 ``valid`` and its payload until the transfer, with one exception: the host
-bridge withdraws a memory command that the arbiter has not taken when the mem
-side goes offline, as described under `Host bridge`_. Streams marked *no
+bridge withdraws a memory command that the arbiter has not taken when
+``RESET_CONTROL`` requests a mem reset, as described under `Host bridge`_. Streams marked *no
 back-pressure* (segment responses, arbiter read data) have no ``ready`` and
 the sink takes one item on every cycle.
 
@@ -263,10 +263,11 @@ cycles (1 ms):
   progress drops that command and counts it in ``BRIDGE_DROPPED``. A
   ``MEMORY_WRITE`` chunk already issued to the arbiter is finished with zeros,
   and read words still owed are thrown away. In this prototype the usb reset
-  comes only from the reset pin and from ``RESET_CONTROL``, whose write the
-  parser finishes before the reset starts, so no command is in progress then.
-  Words that follow that write in the host's stream are flushed with the
-  FIFOs and not counted.
+  comes only from the reset pin and from ``RESET_CONTROL``. The parser
+  finishes that register write before it acts on the request, so no command
+  is in progress then. From the cycle after the write it takes and throws
+  away every word, although the reset itself asserts a few cycles later, so
+  no word that follows the write in the host's stream runs or is counted.
 * An undefined opcode drops its own word, counts it in ``BRIDGE_DROPPED`` and
   is not followed by a discard.
 
@@ -275,11 +276,14 @@ ready for a new command, whatever it sent before, because a command it could
 not finish takes 1 ms to time out and the quiet time then starts again. After
 a usb or core reset a gap of more than 1 ms is enough.
 
-The bridge never waits on the arbiter while the mem side is offline, that is
-while ``memory_online`` is low: from a mem reset until the controller serves
-commands again, and during the SDRAM power-up sequence. Each chunk is judged
-when it is due to be issued, and a chunk that the bridge has presented but
-the arbiter has not taken is withdrawn when the flag falls.
+The bridge never waits on the arbiter while ``RESET_CONTROL`` bit 1 is set,
+that is from the cycle after the write that sets it to the cycle after the
+write that clears it. Each chunk is judged when it is due to be issued, and
+a chunk that the bridge has presented but the arbiter has not taken is
+withdrawn when the bit is set. The bridge judges by the bit and not by the
+controller, whose reset asserts a few cycles after the write and which
+serves commands again some cycles after the release, so a command sent
+right behind either write is treated as the bit says.
 
 * A ``MEMORY_READ`` chunk that the arbiter has not taken is not issued. Once
   the words owed to earlier chunks have come back, each of its words is
@@ -289,8 +293,8 @@ the arbiter has not taken is withdrawn when the flag falls.
   words are taken from the command FIFO once all of them have arrived, as for
   an issued chunk, and thrown away.
 * Either command counts once in ``BRIDGE_ERRORS``, however many of its chunks
-  fail. A later chunk of the same command is issued normally if the mem side
-  is online again by then.
+  fail. A later chunk of the same command is issued normally if the bit has
+  been cleared by then.
 * Chunks that the arbiter took before the mem reset end as the mem reset
   rules of the arbiter port say. Their read words come back with
   ``read_error`` and zero data, and their write words are discarded and
@@ -299,6 +303,13 @@ the arbiter has not taken is withdrawn when the flag falls.
 The commands behind such a chunk therefore run, so a ``REGISTER_WRITE`` of
 ``RESET_CONTROL`` that ends a mem reset takes effect however many memory
 commands wait ahead of it.
+
+At every other time a chunk waits for the arbiter. After the write that
+clears bit 1 the arbiter takes commands again once the controller is ready,
+within a few microseconds, and the chunk is then served normally. The SDRAM
+power-up sequence (200 us) also ends before the arbiter takes a command, but
+the parser's 1 ms of quiet after power-up ends later still, so no chunk
+waits for it.
 
 The bridge registers (0x1020 to 0x1030) are reset only at power-up, by the
 reset pin or loss of PLL lock, so they keep counting across core and usb
@@ -312,9 +323,9 @@ follows:
 * ``BRIDGE_ERRORS`` counts each register access that ends with ``pslverr``
   (a read then answers 0xBADACCE5, a write is ignored), each
   ``MEMORY_READ`` in which at least one word came back with ``read_error`` or
-  was answered with zero while the mem side was offline (those words read as
-  zero), and each ``MEMORY_WRITE`` with a chunk dropped while the mem side was
-  offline. A memory command counts once.
+  was answered with zero while ``RESET_CONTROL`` held the mem reset (those
+  words read as zero), and each ``MEMORY_WRITE`` with a chunk dropped then. A
+  memory command counts once.
 * ``BRIDGE_DROPPED`` counts undefined opcodes, commands dropped by the
   time-out and commands cut by a usb reset.
 * ``BRIDGE_CORE_RESETS`` counts core resets started by ``RESET_CONTROL`` bit 0.
@@ -610,10 +621,10 @@ Where requests meet
        same rule. Inside the block the completion writer and the reclaim unit
        alternate.
    * - A bridge memory chunk and a mem reset
-     - A chunk that the arbiter took before ``memory_online`` fell ends under
-       the arbiter's mem reset rules. A chunk that it had not taken is
-       answered with zeros or dropped by the bridge, as `Host bridge`_ says.
-       The commands behind it are never held up.
+     - A chunk that the arbiter took before the mem reset ends under the
+       arbiter's mem reset rules. A chunk due while ``RESET_CONTROL`` bit 1
+       is set is answered with zeros or dropped by the bridge, as
+       `Host bridge`_ says, and the commands behind it are never held up.
    * - A doorbell and its ring writes
      - The doorbell comes only after the last entry word is accepted, so the
        reclaim read that it triggers is ordered behind the entries.

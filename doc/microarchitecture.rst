@@ -813,7 +813,8 @@ The protocol has no framing, so the parser guards itself in two ways:
   word. Words that wait in the FT601 while the bridge writes a long read
   response, or while the command FIFO is full, therefore never time out.
 * **Discard.** After a time-out, and when the parser leaves a reset (power-up,
-  a core reset or a usb reset), it takes and drops every word until
+  a core reset or a usb reset, whose request it acts on from the write of
+  ``RESET_CONTROL`` that makes it), it takes and drops every word until
   ``QUIET_CYCLES`` (50,000 core cycles, 1 ms) have passed in a row with the
   command FIFO empty and the FT601 holding no word. Then it takes the next
   word as a new command. Dropped words give no response and are not counted.
@@ -841,10 +842,9 @@ Address  Name                    Acc  Meaning
 0x1024   BRIDGE_ERRORS           RO   register accesses that got ``pslverr``,
                                       ``MEMORY_READ`` commands with at least
                                       one word answered with ``read_error`` or
-                                      with zero while the mem side was
-                                      offline, and ``MEMORY_WRITE`` commands
-                                      with a chunk dropped while it was
-                                      offline
+                                      with zero while ``RESET_CONTROL`` held
+                                      the mem reset, and ``MEMORY_WRITE``
+                                      commands with a chunk dropped then
 0x1028   BRIDGE_DROPPED          RO   undefined opcodes, commands dropped by the
                                       time-out, and commands cut by a usb reset
 0x102C   BRIDGE_CORE_RESETS      RO   core resets requested through

@@ -460,11 +460,15 @@ mem          Resets the command path of the SDRAM controller. The SDRAM stays
              written whose acknowledge was still queued among them), and
              ``MEMORY_STATUS`` bit 0 is set until a core reset. Return words lost this way are not
              reclaimed, so software must follow a mem reset with a core reset.
-             The host bridge does not wait for the arbiter while the mem side
-             is offline. It answers a ``MEMORY_READ`` chunk that the arbiter
-             has not taken with zeros and drops such a ``MEMORY_WRITE`` chunk,
-             and counts the command in ``BRIDGE_ERRORS``, so the commands
-             behind it, among them the write that ends the reset, still run.
+             The host bridge does not wait for the arbiter while
+             ``RESET_CONTROL`` bit 1 is set, from the write that sets it to
+             the write that clears it. It answers a ``MEMORY_READ`` chunk due
+             then with zeros and drops such a ``MEMORY_WRITE`` chunk, and
+             counts the command in ``BRIDGE_ERRORS``, so the commands behind
+             it, among them the write that ends the reset, still run. A chunk
+             due after that write, or during the SDRAM power-up sequence,
+             waits until the arbiter takes it, which is once the controller is
+             ready again.
 rx p         Acts as port down for port ``p``. Frames waiting in the frame
              buffer are flushed uncounted. The frame that the port is handling
              is padded and completed with status 3 if it was granted, and
@@ -483,7 +487,10 @@ usb          Flushes the bridge FIFOs. The command in progress on the core side
              is dropped, counted in ``BRIDGE_DROPPED``, and read words still
              owed to it are discarded. A ``MEMORY_WRITE`` chunk (64 words)
              already issued to the arbiter is finished with zeros, so a write
-             cut by the reset leaves zeros behind it. After the release the
+             cut by the reset leaves zeros behind it. A reset requested
+             through ``RESET_CONTROL`` asserts a few cycles after its write,
+             but the parser throws words away from the write on, so no word
+             sent behind that write runs or is counted. After the release the
              parser discards words until the FT601 has been empty for 1 ms.
              The host must pause for that long and resend the command.
 ===========  ====================================================================

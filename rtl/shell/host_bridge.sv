@@ -25,6 +25,8 @@ module host_bridge #(
   input  logic        core_rst_n,
   input  logic        system_rst_n,
   input  logic        core_reset_request,
+  input  logic        mem_reset_request,
+  input  logic        usb_reset_request,
 
   output logic        apb_psel,
   output logic        apb_penable,
@@ -51,7 +53,6 @@ module host_bridge #(
   input  logic        memory_read_valid,
   input  logic [31:0] memory_read_data,
   input  logic        memory_read_error,
-  input  logic        memory_online,
 
   output logic        trace_read_valid,
   input  logic        trace_read_ready,
@@ -312,6 +313,11 @@ module host_bridge #(
   // It is sampled inverted, so that the first cycles after a core reset read
   // "not in reset", and through a synchronizer rather than a reset, so that
   // the parser sees it change only on a core edge.
+  //
+  // A usb reset requested through RESET_CONTROL asserts a few core cycles
+  // after its write, so the drop starts with the request instead. The words
+  // behind that write are then taken and thrown away, as the reset would
+  // flush them.
   logic link_in_reset;
   logic cut;
   logic dropping;
@@ -325,7 +331,7 @@ module host_bridge #(
 
   // Hold the drop until the parser is back in IDLE, because a usb pulse is
   // shorter than the zero fill of a 64-word chunk or an arbiter wait.
-  assign dropping = link_in_reset || cut;
+  assign dropping = link_in_reset || usb_reset_request || cut;
 
   // Bring the FT601 flag as the bus samples it to the core clock. The chain
   // clears to a waiting word, so no quiet time runs until it has the pin.
@@ -435,19 +441,24 @@ module host_bridge #(
   assign parsing      = !dropping && (!discarding || quiet_done);
   assign word_taken   = command_valid && command_ready;
 
-  // Never wait on the arbiter while the mem side is offline, because the
-  // command that releases a mem reset may be queued behind this one. A read
-  // chunk is answered with zeros in order, after the words that earlier
+  // Never wait on the arbiter while RESET_CONTROL holds the mem reset,
+  // because the command that releases it may be queued behind this one. A
+  // read chunk is answered with zeros in order, after the words that earlier
   // chunks still owe, and a write chunk's words are taken and dropped once
   // they have all arrived. A chunk presented then is withdrawn first.
+  //
+  // Judge by the request, not by the controller's online flag, which falls
+  // a few cycles after the write that sets the bit and rises several cycles
+  // after the write that clears it. Once the bit is clear, every chunk waits
+  // for the arbiter.
   logic fill_start;
   logic fill_word;
   logic skip_start;
   logic memory_failed;
 
-  assign fill_start = state == READ_ISSUE && !presented && !dropping && !memory_online;
+  assign fill_start = state == READ_ISSUE && !presented && !dropping && mem_reset_request;
   assign fill_word  = state == READ_FILL && outstanding == '0 && !memory_read_valid && !dropping;
-  assign skip_start = state == WRITE_ISSUE && !presented && !dropping && !timed_out && !memory_online &&
+  assign skip_start = state == WRITE_ISSUE && !presented && !dropping && !timed_out && mem_reset_request &&
                       command_level >= (COMMAND_LOG2 + 1)'(chunk);
 
   assign memory_failed = memory_read_valid && memory_read_error || fill_start || skip_start;
@@ -592,7 +603,7 @@ module host_bridge #(
               words_left   <= words_left - 16'(chunk);
               word_address <= word_address + 25'(chunk);
               if (words_left == 16'(chunk) || dropping) state <= READ_DRAIN;
-            end else if (!memory_online) begin
+            end else if (mem_reset_request) begin
               presented <= 1'b0;
             end
           end else if (dropping) begin
@@ -640,7 +651,7 @@ module host_bridge #(
               presented  <= 1'b0;
               chunk_left <= chunk;
               state      <= WRITE_STREAM;
-            end else if (!memory_online) begin
+            end else if (mem_reset_request) begin
               presented <= 1'b0;
             end
           end else if (dropping || timed_out) begin

@@ -112,6 +112,8 @@ module rbm_top
   logic usb_rst_n;
   logic system_rst_n;
   logic core_reset_request;
+  logic mem_reset_request;
+  logic usb_reset_request;
 
   reset_controller u_resets (
     .core_clk           (core_clk),
@@ -139,7 +141,9 @@ module rbm_top
     .rx1_rst_n          (rx_rst_n[1]),
     .usb_rst_n          (usb_rst_n),
     .system_rst_n       (system_rst_n),
-    .core_reset_request (core_reset_request)
+    .core_reset_request (core_reset_request),
+    .mem_reset_request  (mem_reset_request),
+    .usb_reset_request  (usb_reset_request)
   );
 
   // Clock monitor
@@ -533,7 +537,6 @@ module rbm_top
   logic        usb_oe_n_next;
   logic        usb_siwu_n_next;
   logic        usb_bus_rst_n;
-  logic        memory_online;
   logic        trace_read_valid;
   logic        trace_read_ready;
   logic        trace_data_valid;
@@ -558,6 +561,8 @@ module rbm_top
     .core_rst_n         (core_rst_n),
     .system_rst_n       (system_rst_n),
     .core_reset_request (core_reset_request),
+    .mem_reset_request  (mem_reset_request),
+    .usb_reset_request  (usb_reset_request),
     .apb_psel           (apb_psel),
     .apb_penable        (apb_penable),
     .apb_pwrite         (apb_pwrite),
@@ -581,7 +586,6 @@ module rbm_top
     .memory_read_valid  (host_read_valid),
     .memory_read_data   (host_read_data),
     .memory_read_error  (host_read_error),
-    .memory_online      (memory_online),
     .trace_read_valid   (trace_read_valid),
     .trace_read_ready   (trace_read_ready),
     .trace_data_valid   (trace_data_valid),
@@ -640,6 +644,7 @@ module rbm_top
 
   // Arbiter and SDRAM controller
   logic memory_fault;
+  logic memory_online;
   logic power_rst_n;
 
   // reset the SDRAM sequencer only at power-up, never by a mem reset
@@ -815,7 +820,7 @@ module rbm_top
   // Outputs that the top does not use
   logic unused_outputs;
 
-  assign unused_outputs = ^{rr_consumer[2], reject_handle[31:30],
+  assign unused_outputs = ^{rr_consumer[2], reject_handle[31:30], memory_online,
                             payload_read_valid[0], payload_read_data[0], payload_read_error[0],
                             payload_read_valid[1], payload_read_data[1], payload_read_error[1],
                             g_port[0].port_events, g_port[0].port_interrupt,

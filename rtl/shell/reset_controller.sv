@@ -31,7 +31,9 @@ module reset_controller #(
   output logic        usb_rst_n,
 
   output logic        system_rst_n,
-  output logic        core_reset_request
+  output logic        core_reset_request,
+  output logic        mem_reset_request,
+  output logic        usb_reset_request
 );
 
   // RESET_CONTROL and RESET_STATUS bits
@@ -130,6 +132,11 @@ module reset_controller #(
   // Tell the power-reset domain when a core reset is requested. It rises on
   // the edge that starts the reset and falls two edges before the release.
   assign core_reset_request = !core_release_n;
+
+  // Tell the bridge of the mem and usb requests, which it must act on from
+  // the write that makes them, a few edges before their resets assert.
+  assign mem_reset_request = hold[BIT_MEM];
+  assign usb_reset_request = !usb_release_n;
 
   // The mem, transmit and usb requests of RESET_CONTROL pass the chain of
   // their domain's synchronizer, so that such a reset asserts just after an
