@@ -26,6 +26,10 @@
   localparam bit [31:0] STATUS_MEM_HELD = 32'h102;
   localparam bit [31:0] OFFLINE_ADDRESS = 32'h430_0000;
   localparam real ONLINE_LIMIT_NS = 100.0e3;
+  localparam real HELD_NS = 5.0e3;
+
+  // Quiet time after a usb reset request, with 200 us over the parser's own
+  localparam real FLUSH_QUIET_NS = 1200.0e3;
 
   // A negative run names one check, which then gets a wrong expected value. Only the part of
   // the scenario that the name begins with is run.
@@ -367,34 +371,9 @@
     recovery_moved("pause", counts, 0, 0, -1);
   endtask
 
-  // Words of a cut write: full data chunks, then at most the rest of one chunk as zeros, then
-  // the old contents. Returns the number of words outside that rule.
-  function automatic int recovery_cut_rule(bit [31:0] seen[$], bit [31:0] data[$],
-                                           bit [31:0] old_words[$], output int written);
-    int state = 0;
-    int zero_end = 0;
-    int bad = 0;
-    written = 0;
-    foreach (old_words[i]) begin
-      bit [31:0] word = i < seen.size() ? seen[i] : 32'hDEAD_DEAD;
-      if (state == 0 && word == data[i]) begin
-        written++;
-        continue;
-      end
-      if (state == 0) begin
-        state = 1;
-        zero_end = (i / 64 + 1) * 64;
-      end
-      if (state == 1 && word == 32'h0 && i < zero_end) continue;
-      state = 2;
-      if (word != old_words[i]) bad++;
-    end
-    return bad;
-  endfunction
-
   // A usb reset from RESET_CONTROL comes right before a long memory write whose data keeps
-  // streaming. Nothing sent before 1 ms of quiet may run, and the write is dropped and
-  // counted if the parser had started it.
+  // streaming. The words behind the reset write are flushed, so the write never starts, and
+  // nothing sent before 1 ms of quiet may run.
   task automatic recovery_usb();
     recovery_counts_t counts;
     bit [31:0] old_words[$];
@@ -408,8 +387,6 @@
     recovery_counts_t now;
     int extra;
     int started;
-    int bad;
-    int written;
 
     $display("%t usb reset from RESET_CONTROL with words streaming", $realtime);
     recovery_pattern(6, 0, 256, old_words);
@@ -447,27 +424,90 @@
     read_register(REG_BRIDGE_SCRATCH, value);
     recovery_expect_word("usb_scratch", "BRIDGE_SCRATCH after the discarded words", value, scratch);
     u_host.memory_read(recovery_region(6), 256, seen);
-    bad = recovery_cut_rule(seen, data, old_words, written);
-    $display("%t %0d words of the cut write reached the SDRAM", $realtime, written);
-    recovery_expect("usb_memory", "words of the area outside the cut-write rule", bad, 0);
+    recovery_expect_words("usb_memory", "area behind the flushed write", seen, old_words);
 
-    // The memory write counts as started if BRIDGE_COMMANDS took it, and must then be dropped.
+    // The memory write counts as started if BRIDGE_COMMANDS took it.
     extra = recovery_extra;
     recovery_counts(now);
     started = int'(now.commands - counts.commands) - int'(now.sent - counts.sent) - extra;
     $display("%t the memory write behind the reset write was %s", $realtime,
-             started == 1 ? "started when the reset came" : "not started when the reset came");
-    recovery_require("usb_started", started == 0 || started == 1,
+             started == 0 ? "flushed" : $sformatf("counted %0d times", started));
+    recovery_require("usb_started", started == 0,
                      $sformatf("BRIDGE_COMMANDS moved by %0d more than the commands sent", started));
     recovery_expect_words("usb_counts", "steps of DROPPED, ERRORS and CORE_RESETS",
                           '{now.dropped - counts.dropped, now.errors - counts.errors,
-                            now.core_resets - counts.core_resets}, '{32'(started), 32'h0, 32'h0});
+                            now.core_resets - counts.core_resets}, '{32'h0, 32'h0, 32'h0});
     recovery_expect("usb_unowed", "response words that no command asked for", u_host.unowed_words - unowed, 0);
 
     // commands work again
     write_register(REG_BRIDGE_SCRATCH, ~scratch);
     read_register(REG_BRIDGE_SCRATCH, value);
     recovery_expect_word("usb_after", "BRIDGE_SCRATCH written after the recovery", value, ~scratch);
+  endtask
+
+  // Words behind a REGISTER_WRITE of RESET_CONTROL with the usb bit are flushed. None of them
+  // runs or counts, and no response comes for a read among them. BRIDGE_COMMANDS moves by the
+  // reset write, the scratch read after the quiet time and the four counter reads, 6 in all.
+  task automatic recovery_flush_register();
+    recovery_counts_t counts;
+    bit [31:0] value;
+    bit [31:0] scratch = 32'h3C5A_F00D;
+    longint unowed;
+
+    $display("%t register commands behind a usb reset request", $realtime);
+    write_register(REG_BRIDGE_SCRATCH, scratch);
+    read_register(REG_BRIDGE_SCRATCH, value);
+    recovery_expect_word("flush_register_before", "BRIDGE_SCRATCH before the usb reset", value, scratch);
+    recovery_counts(counts);
+    unowed = u_host.unowed_words;
+
+    // reset write, scratch write, scratch read and scratch write in one stream
+    u_host.send_raw('{WORD_RESET_WRITE, 32'h40, WORD_SCRATCH_WRITE, ~scratch, WORD_SCRATCH_READ,
+                      WORD_SCRATCH_WRITE, scratch ^ 32'h5555});
+    recovery_extra++;
+    u_host.quiet_gap(FLUSH_QUIET_NS);
+
+    read_register(REG_BRIDGE_SCRATCH, value);
+    recovery_expect_word("flush_register_scratch", "BRIDGE_SCRATCH after the flushed writes", value,
+                         scratch);
+    recovery_expect("flush_register_unowed", "response words that no command asked for",
+                    u_host.unowed_words - unowed, 0);
+    recovery_moved("flush_register", counts, 0, 0, 0);
+  endtask
+
+  // A memory write of one or two words right behind the reset write. The area keeps its old
+  // contents and BRIDGE_COMMANDS moves by the reset write and the reads only.
+  task automatic recovery_flush_memory(string part, int count);
+    recovery_counts_t counts;
+    bit [31:0] old_words[$];
+    bit [31:0] data[$];
+    bit [31:0] seen[$];
+    bit [31:0] stream[$];
+
+    $display("%t memory write of %0d words behind a usb reset request", $realtime, count);
+    recovery_pattern(14, count, 4, old_words);
+    u_host.memory_write(recovery_region(14), old_words);
+    u_host.memory_read(recovery_region(14), 4, seen);
+    recovery_expect_words({part, "_before"}, "area before the usb reset", seen, old_words);
+    recovery_counts(counts);
+
+    // reset write and memory write in one stream
+    recovery_pattern(14, 8 + count, count, data);
+    stream = '{WORD_RESET_WRITE, 32'h40, {8'h04, 8'h00, 16'(count)}, recovery_region(14)};
+    foreach (data[i]) stream.push_back(data[i]);
+    u_host.send_raw(stream);
+    recovery_extra++;
+    u_host.quiet_gap(FLUSH_QUIET_NS);
+
+    u_host.memory_read(recovery_region(14), 4, seen);
+    recovery_expect_words({part, "_memory"}, "area behind the flushed write", seen, old_words);
+    recovery_moved(part, counts, 0, 0, 0);
+  endtask
+
+  task automatic recovery_flush();
+    recovery_flush_register();
+    recovery_flush_memory("flush_one", 1);
+    recovery_flush_memory("flush_two", 2);
   endtask
 
   // A response that ran out of time leaves the bridge stuck behind a command, and every later
@@ -560,8 +600,8 @@
 
   // A host consumer polls memory with short reads, and a mem reset is asserted and released
   // between them. Polls before the reset read data and polls while it is held read zeros. A
-  // poll right after the release may read either, and each poll that reads zeros counts once
-  // in BRIDGE_ERRORS.
+  // poll right after the release waits for the memory and reads data, so only the polls made
+  // while the reset was held count, each once in BRIDGE_ERRORS.
   task automatic recovery_poll();
     localparam int POLLS = 8;
     recovery_counts_t counts;
@@ -606,7 +646,7 @@
         bit [31:0] expected = data[poll * 8 + word];
         if (seen[word] == 0) zeros = 1;
         if (phase == 0 && seen[word] != expected || phase == 1 && seen[word] != 0 ||
-            phase == 2 && seen[word] != expected && seen[word] != 0)
+            phase == 2 && seen[word] != expected)
           bad[phase]++;
       end
       failed_reads += zeros;
@@ -615,12 +655,67 @@
     $display("%t %0d of %0d polls read zeros", $realtime, failed_reads, 3 * POLLS);
     recovery_expect("poll_before", "words of the polls before the reset other than data", bad[0], 0);
     recovery_expect("poll_held", "words of the polls with the reset held other than zero", bad[1], 0);
-    recovery_expect("poll_after", "words of the polls after the release neither data nor zero", bad[2], 0);
+    recovery_expect("poll_after", "words of the polls after the release other than data", bad[2], 0);
     recovery_expect_word("poll_released", "RESET_STATUS after the release", status, STATUS_LOCKED);
     recovery_wait_online("poll_online");
-    recovery_moved("poll", counts, 0, failed_reads, 0);
+    recovery_moved("poll", counts, 0, POLLS, 0);
     u_host.memory_read(recovery_region(12), 8 * POLLS, seen);
     recovery_expect_words("poll_memory", "polled area read once the memory is back", seen, data);
+  endtask
+
+  // The write that ends a mem reset, with memory commands right behind it in one stream. Only
+  // a chunk due while RESET_CONTROL bit 1 reads 1 is answered without the arbiter, so these
+  // wait for the controller and run normally. The area is OFFLINE_ADDRESS.
+  task automatic recovery_release_case(string part, bit with_write);
+    recovery_counts_t counts;
+    bit [31:0] old_words[$];
+    bit [31:0] data[$];
+    bit [31:0] expected[$];
+    bit [31:0] seen[$];
+    bit [31:0] words[$];
+    bit [31:0] value;
+    int host_errors = u_host.errors;
+    int read_ticket;
+    int errors_ticket;
+    real released;
+
+    // known contents
+    recovery_pattern(13, with_write ? 0 : 2, 4, old_words);
+    u_host.memory_write(OFFLINE_ADDRESS, old_words);
+    u_host.memory_read(OFFLINE_ADDRESS, 4, seen);
+    recovery_expect_words({part, "_before"}, "area before the mem reset", seen, old_words);
+
+    // hold the mem reset, then send nothing for a while
+    write_register(REG_RESET_CONTROL, 32'h2);
+    read_register(REG_RESET_STATUS, value);
+    recovery_expect_word({part, "_held"}, "RESET_STATUS with the mem reset held", value,
+                         STATUS_MEM_HELD);
+    recovery_counts(counts);
+    #(HELD_NS);
+
+    // release, memory commands and BRIDGE_ERRORS in one stream
+    if (with_write) recovery_pattern(13, 1, 4, data);
+    released = $realtime;
+    write_register(REG_RESET_CONTROL, 32'h0);
+    if (with_write) u_host.memory_write(OFFLINE_ADDRESS, data);
+    read_ticket = u_host.post_memory_read(OFFLINE_ADDRESS, 4);
+    errors_ticket = u_host.post_register_read(REG_BRIDGE_ERRORS);
+    u_host.take_response(read_ticket, seen);
+    if (u_host.errors == host_errors) u_host.take_response(errors_ticket, words);
+    $display("%t read behind the release answered after %.1f us", $realtime,
+             ($realtime - released) / 1000.0);
+    recovery_answering({part, "_answered"}, host_errors);
+    expected = with_write ? data : old_words;
+    recovery_expect_words({part, "_words"}, with_write ? "read behind the release and the write" :
+                          "read behind the release", seen, expected);
+    recovery_expect({part, "_errors"}, "BRIDGE_ERRORS step in the stream", int'(words[0] - counts.errors), 0);
+    recovery_moved(part, counts, 0, 0, 0);
+  endtask
+
+  task automatic recovery_release();
+    $display("%t memory commands right behind the release of a mem reset", $realtime);
+    recovery_release_case("release_write", 1);
+    recovery_release_case("release_read", 0);
   endtask
 
   // A mem reset behind a long read may answer some of its words with read_error, which counts
@@ -771,7 +866,9 @@
     if (recovery_part_runs("pause")) recovery_pause();
     if (recovery_part_runs("offline")) recovery_offline();
     if (recovery_part_runs("poll")) recovery_poll();
+    if (recovery_part_runs("release")) recovery_release();
     if (recovery_part_runs("usb")) recovery_usb();
+    if (recovery_part_runs("flush")) recovery_flush();
     if (recovery_part_runs("core")) recovery_core();
     if (recovery_part_runs("pin")) recovery_pin();
     $display("%t %0d recovery checks passed in %.0f us", $realtime, recovery_checks,
