@@ -175,6 +175,22 @@ static void need(int argc, int count, const char *command)
 
 /* Commands */
 
+/* Name each set bit of PORTp_LINK, in bit order */
+static void print_link(unsigned port, uint32_t link)
+{
+    static const char *const names[] = {"up", "down", "abort done"};
+    bool any = false;
+
+    printf("port%u_link = ", port);
+    for (unsigned bit = 0; bit < 3; bit++) {
+        if (!(link & (1u << bit)))
+            continue;
+        printf("%s%s", any ? ", " : "", names[bit]);
+        any = true;
+    }
+    printf("%s\n", any ? "" : "none");
+}
+
 static void show_status(struct rbm *bridge)
 {
     struct rbm_status status;
@@ -191,8 +207,7 @@ static void show_status(struct rbm *bridge)
     printf("resets_asserted = 0x%02x\n", status.reset_status & 0x7Fu);
     printf("memory_fault = %d\n", status.memory_fault);
     for (unsigned p = 0; p < 2; p++)
-        printf("port%u_link = %s\n", p,
-               status.port_link[p] == 0 ? "up" : status.port_link[p] == 1 ? "down" : "abort done");
+        print_link(p, status.port_link[p]);
     printf("core_resets = %u\n", status.core_resets);
     printf("free_total = %u\n", free_total);
     printf("inflight_total = %u\n", inflight_total);

@@ -464,6 +464,64 @@ static void test_clocks(void)
     bench_close(failures != failures_before);
 }
 
+/* Status */
+
+static const char *const link_bit_names[] = { "up", "down", "abort done" };
+
+/* Name every set bit of PORTp_LINK in bit order, or none */
+static void link_state(uint32_t value, char *text, size_t size)
+{
+    size_t used = 0;
+
+    text[0] = '\0';
+    for (unsigned bit = 0; bit < 3; bit++)
+        if (value >> bit & 1)
+            used += (size_t)snprintf(text + used, size - used, "%s%s", used ? ", " : "",
+                                     link_bit_names[bit]);
+    if (used == 0)
+        snprintf(text, size, "none");
+}
+
+static bool link_line(unsigned port, uint32_t value)
+{
+    char key[16];
+    char expected[LINE_SIZE];
+    const char *printed;
+
+    snprintf(key, sizeof key, "port%u_link", port);
+    link_state(value, expected, sizeof expected);
+    printed = output_value(key);
+    if (printed != NULL && !strcmp(printed, expected))
+        return true;
+    printf("  %s = %s with PORT%u_LINK 0x%" PRIx32 ", expected %s\n", key,
+           printed ? printed : "(no line)", port, value, expected);
+    return false;
+}
+
+/* Each port gets every value once, the other port a different one, so a swapped register
+   shows too. 0 is the link monitor draining a port, 6 a port down that waits for its clock. */
+static void test_status_links(void)
+{
+    static const uint32_t links[][2] = { {1, 2}, {2, 1}, {4, 0}, {0, 4}, {6, 5}, {5, 6} };
+    char *command[] = { "status", NULL };
+
+    for (size_t i = 0; i < sizeof links / sizeof links[0]; i++) {
+        int failures_before = failures;
+
+        printf("apps_rbmctl: rbmctl status with PORT0_LINK %" PRIu32 " and PORT1_LINK %" PRIu32 "\n",
+               links[i][0], links[i][1]);
+        if (!bench_open())
+            return;
+        bench.script->registers[RBM_REG_PORT0_LINK / 4] = links[i][0];
+        bench.script->registers[RBM_REG_PORT1_LINK / 4] = links[i][1];
+        CHECK(bench_run(command));
+        CHECK(bench.bridge.exit_status == 0);
+        CHECK(link_line(0, links[i][0]));
+        CHECK(link_line(1, links[i][1]));
+        bench_close(failures != failures_before);
+    }
+}
+
 /* Sweep */
 
 /* The table of steps, each error-free exactly inside the window, then the window lines */
@@ -567,7 +625,8 @@ int main(int argc, char **argv)
         {"selftest_release_lost", test_selftest_release_lost},
         {"selftest_sigint", test_selftest_sigint}, {"selftest_sigterm", test_selftest_sigterm},
         {"selftest_refused", test_selftest_refused}, {"bad_options", test_bad_options},
-        {"clocks", test_clocks}, {"sweep_window", test_sweep_window},
+        {"clocks", test_clocks}, {"status_links", test_status_links},
+        {"sweep_window", test_sweep_window},
         {"sweep_decimal", test_sweep_decimal}, {"sweep_none", test_sweep_none}};
 
     return apps_main(argc, argv, __FILE__, cases, sizeof cases / sizeof cases[0]);
