@@ -144,14 +144,20 @@ connections takes eight batches.
 ``rbm_reset_core`` and ``rbm_reset_usb`` send the reset pulse as the last
 command of its batch, resynchronize (which includes the quiet time) and, for
 the core reset, wait for ``STATUS`` bit 0. ``rbm_reset_domain`` reads
-``RESET_CONTROL`` and writes it back with one bit changed.
+``RESET_CONTROL`` and writes it back with one bit changed, and returns once
+the write is done. The mem and transmit resets assert a few cycles after the
+write and the receive resets at once. ``RESET_STATUS`` shows each domain while
+it is in reset.
 
 ``rbm_control_serve`` lets ``rbm-consume`` pass batches from other programs. It
 reads one ``WORDS`` message from a client, checks that the words form whole
 commands, runs them on the bridge as a batch of their own and answers with
 exactly their responses, or with ``REFUSED`` and the reason. After a batch
 that writes ``RESET_CONTROL`` with the usb reset bit it resynchronizes before
-it answers, and a failed resync answers ``REFUSED`` although the reset ran. A client opened
+it answers, and a failed resync answers ``REFUSED`` although the reset ran.
+The bridge throws away every word behind that write, so it must be the last
+command of the batch. A batch with commands after it waits for responses that
+never come and is refused when it times out. A client opened
 with ``rbm_open_control`` sends each batch this way. It cannot resynchronize
 the bridge, which stays with ``rbm-consume``.
 
@@ -207,6 +213,14 @@ Command                                        Example
 ``rgmii-sweep PORT PHY FIELD``                 ``rbmctl rgmii-sweep 0 1 2.8:4:0 --dwell-us 500``
 ``[--dwell-us N] [--min-frames N]``
 =============================================  ===================================================
+
+``status`` prints each port's link as the names of the set bits of
+``PORTp_LINK`` (``up``, ``down``, ``abort done``), separated by commas, or
+``none`` while a port drains its last frame after losing the link. Use
+``reset core`` and ``reset usb`` rather than ``reg write RESET_CONTROL`` for
+bits 0 and 6. The bridge throws away the words behind such a write, among
+them the ``BRIDGE_ERRORS`` read that ``reg write`` adds, so that command
+times out and returns 1 although the reset ran.
 
 With ``port=spread`` connection ``c`` goes to port ``c mod 2``, and with
 ``consumer=spread`` to ring ``c mod 4``. ``conn write`` lists each refused
@@ -519,6 +533,9 @@ without returning the handles that it holds. It cannot tell which returns
 reached the ring, and a mem reset must be followed by a core reset in any
 case, after which you start it again. The bridge itself stays usable, so the
 write that ends the mem reset runs even when it is queued behind the batch.
+A mem reset asserted and released between two poll batches is not seen this
+way, because the chunks after the release wait for the memory and read data.
+``MEMORY_STATUS`` bit 0 shows it until the core reset.
 
 After any resynchronization by the library, whether in its own batch or in a
 control batch, ``rbm-consume`` reads ``RR2_PRODUCER`` back, writes its returns
