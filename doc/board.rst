@@ -183,17 +183,17 @@ flash serves that command without a quad-enable bit, and 38.8 MHz leaves
 25.8 ns per bit for the flash's clock to output and two traces.
 
 The size that the flash must hold is measured on the committed seed of
-release 1.4:
+release 1.5:
 
 ====================================  ==============  =========
 Image                                 Bytes           Mbit
 ====================================  ==============  =========
-Compressed bitstream (``.bit``)       1,339,791       10.72
-Flash image (``rbm_top_flash.bin``)   1,339,795       10.72
+Compressed bitstream (``.bit``)       1,336,448       10.69
+Flash image (``rbm_top_flash.bin``)   1,336,452       10.69
 Uncompressed bitstream                2,259,199       18.07
 ====================================  ==============  =========
 
-A 16 Mbit flash (2,097,152 bytes) holds the compressed image with 757,088
+A 16 Mbit flash (2,097,152 bytes) holds the compressed image with 760,700
 bytes (36%) to spare, and it is the smallest standard size that does.
 ``make bitstream`` fails when the flash image outgrows it (``FLASH_BYTES``
 in ``flow/device.mk``). The uncompressed bitstream, or a second image for

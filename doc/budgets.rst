@@ -487,20 +487,20 @@ so ``Tfab`` leaves out the skew between the register and the I/O cells
 prints the worst three bits of the data and of the enable, and one
 ``io: figures:`` line per seed, which ``make timing`` quotes.
 
-On the four routed seeds of release 1.4 every RGMII, SDRAM and FT601 I/O
+On the four routed seeds of release 1.5 every RGMII, SDRAM and FT601 I/O
 register and every FT601 delay cell is in its pin's I/O logic with the
 settings of the packed cell, and every DQ bit meets ``Tfab`` with at least
-0.75 ns to spare (``runs/2026-12-24-release-1.4``). On commit cfa9b20, before
+0.75 ns to spare (``runs/2026-12-24-release-1.5``). On commit cfa9b20, before
 the FT601 bus moved into the I/O cells and the write registers beside their
 pins, every FT601 pin failed and the worst bit took 6.543 to 6.801 ns.
 
 ====  ==================  ==================  ==================
 Seed  Worst data Tfab     Worst enable Tfab   FT601 pins passing
 ====  ==================  ==================  ==================
-1     1.576 ns (DQ25)     1.583 ns (DQ23)     42 of 42
-2     1.584 ns (DQ25)     1.580 ns (DQ13)     42 of 42
-3     1.576 ns (DQ26)     1.549 ns (DQ22)     42 of 42
-4     1.576 ns (DQ25)     1.745 ns (DQ17)     42 of 42
+1     1.576 ns (DQ21)     1.611 ns (DQ14)     42 of 42
+2     1.576 ns (DQ22)     1.583 ns (DQ7)      42 of 42
+3     1.576 ns (DQ22)     1.583 ns (DQ19)     42 of 42
+4     1.576 ns (DQ21)     1.583 ns (DQ23)     42 of 42
 ====  ==================  ==================  ==================
 
 ``make crossings`` checks the check (``io-check-negative``). The write data

@@ -81,7 +81,7 @@ Placement
 ---------
 
 The table gives the box that holds the middle 90% of each unit's logic cells
-on the committed seed 1 of release 1.4, as
+on the committed seed 1 of release 1.5, as
 ``tools/floorplan_report.py`` reads it from the routed netlist. Logic cells are attributed by their names,
 which synthesis takes from a net of the unit, so a few cells at unit
 boundaries are counted with a neighbour.
@@ -96,7 +96,7 @@ the emulators, the bridge and the trace capture share the upper half with
 the RAM row at Y 22. The bridge now lies along the top edge under its pins,
 and the trace capture near the middle, between the ports and the SDRAM
 arbiter, because most of its event sources are the ports and the block.
-``runs/2026-12-24-release-1.4/placement.png`` shows the placement.
+``runs/2026-12-24-release-1.5/placement.png`` shows the placement.
 
 Regenerating
 ------------

@@ -306,7 +306,8 @@ commands wait ahead of it.
 
 At every other time a chunk waits for the arbiter. After the write that
 clears bit 1 the arbiter takes commands again once the controller is ready,
-within a few microseconds, and the chunk is then served normally. The SDRAM
+and the chunk is then served normally. In ``top-bridge_recovery`` a read sent
+right behind that write is answered 1.0 us after the write. The SDRAM
 power-up sequence (200 us) also ends before the arbiter takes a command, but
 the parser's 1 ms of quiet after power-up ends later still, so no chunk
 waits for it.

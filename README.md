@@ -46,7 +46,7 @@ runs of the top-level scenarios run four at a time.
 | lint | `make lint` | Verilator `-Wall` on every cell, the block with both cell sets, and the whole top |
 | reference model | `make ref-test` | the accounting and credit model's own tests, each also run on a wrong input; SDRAM, PHY and block RAM model self-tests |
 | unit tests | `make unit` | engine, bank, fabric and cells against the specification, the dual-clock RAM cell on two unrelated clocks and the dual-clock FIFO with and without its RAM output register (each with both cell sets), the twelve protocol-model counterexamples replayed, and the memory subsystem's crossings with each side reset alone, every mem reset driven through the shell's reset synchronizer, and one mem reset held for 150 us (`memory-test`) |
-| top smoke | `make top-smoke` | the top level through its pins: both ports, short frames, stalls, CRC errors, drifting clocks, every cycle checked against the reference model; then the same with every generic RAM starting from random contents (`top-random-ram`); then high-water marks read, read and cleared and cleared as a whole over the USB bridge while both ports run at line rate, checked against the reference model (`top-high_water`), and each of its ten checks given a wrong expected value, which must fail (`top-high_water-negative`); then the bridge's time-out, discard after a usb reset or a pin reset with words streaming, a host that stops reading during a long read, undefined opcodes, the bridge registers, a memory read and a memory write sent while a mem reset is held, and ring polls across a mem reset (`top-bridge_recovery`), each of its 57 checks also given a wrong expected value (`top-bridge_recovery-negative`); then a consumer emulator's stale replays, each a handle that it returned before (`top-stale_replay`), each of its 5 checks given a wrong expected value (`top-stale_replay-negative`); then the clock monitor read over the bridge against the testbench's clocks, with a receive clock stopped and restarted, a domain held in reset and the bridge clock 3% slow (`top-clocks`), each of its 26 checks given a wrong expected value (`top-clocks-negative`) |
+| top smoke | `make top-smoke` | the top level through its pins: both ports, short frames, stalls, CRC errors, drifting clocks, every cycle checked against the reference model; then the same with every generic RAM starting from random contents (`top-random-ram`); then high-water marks read, read and cleared and cleared as a whole over the USB bridge while both ports run at line rate, checked against the reference model (`top-high_water`), and each of its ten checks given a wrong expected value, which must fail (`top-high_water-negative`); then the bridge's time-out, discard after a usb reset or a pin reset with words streaming, a host that stops reading during a long read, undefined opcodes, the bridge registers, a memory read and a memory write sent while a mem reset is held, ring polls across a mem reset, memory commands right behind the release of a mem reset, and register and memory commands right behind a usb reset request (`top-bridge_recovery`), each of its 79 named checks also given a wrong expected value (`top-bridge_recovery-negative`); then a consumer emulator's stale replays, each a handle that it returned before (`top-stale_replay`), each of its 5 checks given a wrong expected value (`top-stale_replay-negative`); then the clock monitor read over the bridge against the testbench's clocks, with a receive clock stopped and restarted, a domain held in reset and the bridge clock 3% slow (`top-clocks`), each of its 26 checks given a wrong expected value (`top-clocks-negative`) |
 | comparison | `make top-compare` | the block's ports cycle by cycle with generic and with FPGA cells |
 | block soak | `make soak` | `rbm` alone on all 4,096 connections, 200,000 segments with bad returns, window writes, port-downs and core resets, every cycle against the reference model |
 | synthesis | `make synth` | `synth_ecp5 -nowidelut` of the whole top fits the device with no multiplier |
@@ -103,30 +103,22 @@ A stage reruns only when the content of its inputs changes. The build folder
 
 ## Status
 
-This is release 1.4, made from commit 7517263, which adds to release 1.3
-(eaab747) the mends of the reset crossings: every dual-clock cell can take
-the other side's reset on its own clock, the mem, transmit and usb resets
-that `RESET_CONTROL` requests assert on an edge of their own clock, and the
-FT601 bus logic shares the bridge FIFOs' usb-side reset, so a core reset
-can no longer leave the bus driven. The bridge no longer waits for the
-arbiter while the mem side is in reset, the consumer emulators replay
-handles that they returned, the block SDC has hold figures at every port,
-and the crossing check bounds the LUT RAM storage reads. A new CI check
-finds reset crossings in the synthesized netlist.
+This is release 1.5, made from commit f09f119. It adds to release 1.4
+(7517263) three mends. The bridge answers a memory chunk without the
+arbiter exactly while `RESET_CONTROL` bit 1 is set and waits for the
+arbiter otherwise, so a memory command right behind the write that ends a
+mem reset is served. The parser drops every word from the write of
+`RESET_CONTROL` bit 6 on, so no command behind a usb reset request runs or
+is counted. `rbmctl status` names each set bit of `PORTp_LINK`.
 
-`make -k -j8 release` ran from a clean clone of d1058cf with an empty build
-folder and an empty HOME from 04:13 UTC on 2026-12-24, beside the CI run,
-and took 41 minutes. Every stage passed but two: the whole block misses its
-out-of-context target as before (known issue 3), and one planted fault of
-the routed I/O check connected a net that synthesis no longer keeps. 7517263
-mends that fault only. A second run from a clean clone of 7517263, from
-04:49 UTC and 38 minutes long, partly beside the first run and the CI run,
-passed every stage but the whole block's out-of-context target, with the
-four routed seeds byte-identical to the first run's
-(`runs/2026-12-24-release-1.4`). Every figure below comes from it unless a
-row names another. Every seed routes and meets every
-clock, hold after the flow's repair, every crossing check and the routed
-I/O check. Hold rests on an assumed skew allowance (known issue 1), and
+`make -k -j8 release` ran from a clean clone of f09f119 with an empty build
+folder and an empty HOME from 10:43 UTC on 2026-12-24, beside the CI run,
+and took 40 minutes. Every stage passed but the whole block's out-of-context
+target (known issue 3), as before (`runs/2026-12-24-release-1.5`). Every
+figure below comes from it unless a row names another. Every seed routes
+and meets every clock, hold after the flow's repair, every crossing check
+and the routed I/O check. Every seed needs the hold repair now, so it stays
+in the flow. Hold rests on an assumed skew allowance (known issue 1), and
 nothing was run on a board (known issue 11). Later commits change only
 documents and run records.
 
@@ -135,44 +127,42 @@ documents and run records.
 | Full size: 4,096 connections, 32,768 buffers, 8 banks, 4 engines, both ports | met | the RTL and every test run at full size |
 | No FPGA primitive in the block; generic and FPGA cells behave the same cycle for cycle | met | `make top-compare`, `make unit` (cells) |
 | Accounting: no ID granted twice, bad returns rejected and counted, free plus in flight equal to the pool, every credit back after traffic | met in simulation | `make soak-release`: 20,000,003 segments over four seeds with high-water reads, read-and-clears, clears and walk steps steered beside grants and returns, 16,268,263 grants, 71 RETRY, 949,068 bad returns rejected and counted by reason (171,899 malformed, 741,209 not granted, 35,960 stale), no check failed; `make soak` in CI; the top-level scenarios; the co-simulations over the bridge |
-| Both ports at line rate, host reads at 60 MB/s | met in simulation | `make rates`: 1,487,961 and 1,488,243 segments/s at 64 bytes and 81,267 and 81,282 at 1,518 bytes on 64 connections; 1,487,948 and 1,488,244 at 64 bytes on all 4,096 connections with the window sum at 28,672 and all 32,768 buffers granted; host reads 57.9 and 58.7 MB/s; SDRAM busy 57.1% to 63.1%; `cosim-release`: bridge host reads 59.51 MB/s in simulated time |
+| Both ports at line rate, host reads at 60 MB/s | met in simulation | `make rates`: 1,487,961 and 1,488,243 segments/s at 64 bytes and 81,267 and 81,282 at 1,518 bytes on 64 connections; 1,487,948 and 1,488,244 at 64 bytes on all 4,096 connections with the window sum at 28,672 and all 32,768 buffers granted; host reads 57.9 and 58.7 MB/s; SDRAM busy 57.1% to 63.1%; `cosim-release`: bridge host reads 59.52 MB/s in simulated time |
 | Port down ends the port's messages within 1 ms while the other port runs | met in simulation | `top-port_down`, run in the coverage stage |
 | Each domain reset alone, with an access in the first cycle after it; a mem reset keeps the SDRAM in its limits | met in simulation | `top-resets`, run in the coverage stage; `memory-test` in CI, which also holds one mem reset per seed for 150 us |
-| Trace capture, host bridge and MDIO at the top level | met in simulation | `top-trace` and `top-bridge`, run in the coverage stage; `top-bridge_recovery` in CI, 57 checks each seen to fail, among them a memory read and write while a mem reset is held |
+| Trace capture, host bridge and MDIO at the top level | met in simulation | `top-trace` and `top-bridge`, run in the coverage stage; `top-bridge_recovery` in CI, 83 checks passing and each of its 79 named checks seen to fail, among them a memory read and write while a mem reset is held, commands right behind its release and words behind a usb reset request |
 | The block does not depend on RAM contents or flip-flop values at power-up | met in simulation | `top-random-ram` in CI; `top-random-reset` in CI: every flip-flop from a random value on four seeds with no error message at any time (seeds 1 to 8 run outside CI), an engine check failure planted at time zero and one planted after the reset each failing it; `make handoff`: no flip-flop of the block without reset |
 | Protocol model-checked | met at the sizes in `doc/models.rst` | `make model`: seven runs, 112,208 to 957,784 states; `pipeline-engine` 906,924 states in 160 s |
 | Every pin on a legal site, bank and I/O standard; board connection list current | met | `make pins` (142 pins, and the board list and CSV against their generator), `make pack` |
-| Synthesis fits the device | met | 32,985 LUT4, 24,380 flip-flops, 143 DP16KD of 208, no multiplier |
+| Synthesis fits the device | met | 32,957 LUT4, 24,380 flip-flops, 143 DP16KD of 208, no multiplier |
 | Line coverage of the RTL at least 90% | met | `make coverage`: 1,856 of 1,939 lines, 95.7%, over ten scenarios, every one passing |
 | Netlist smoke run, its checks each seen to fail | met | `make netlist-smoke`: 108 ring entries, 107 payloads matched and 1 abort, and bridge traffic through the synthesized I/O cells; 18 of 18 planted testbench faults and a falling-edge FT601 input register caught |
 | No unknown control output after reset (four-state) | met | `make four-state`: 9,999 samples, none unknown |
 | Planted faults caught | met | `make mutants` in CI: 8 of 8 |
 | Every check of the unit tests and memory-test seen to fail | met | `make checks`: every unit-test check fails with its expected value flipped; 30 of 30 planted memory-subsystem faults caught |
-| Every clock met on the committed seed and one other, all four reported | met | `make pnr` and `make timing`: all four seeds met every clock; core 51.05, 51.71, 54.14 and 52.24 MHz, mem 145.73, 149.30, 146.89 and 156.54 MHz, receive 166.75 to 208.46 MHz, usb 105.98, 104.09, 103.48 and 105.98 MHz (known issue 4) |
-| Hold | met under the assumed allowance | `tools/check_hold.py` with the assumed 0.4 ns allowance between tiles: one seed missed at two RAM inputs after routing (worst -0.172 ns), the flow's repair lengthened those arcs, and every seed then meets hold at all 74,883 endpoints (worst slack 0.028 ns); `make hold-cases` in CI (known issue 1) |
+| Every clock met on the committed seed and one other, all four reported | met | `make pnr` and `make timing`: all four seeds met every clock; core 58.35, 57.60, 56.00 and 57.76 MHz, mem 160.08, 157.63, 169.06 and 161.55 MHz, receive 179.02 to 199.16 MHz, usb 106.53, 106.02, 103.07 and 104.32 MHz (known issue 4) |
+| Hold | met under the assumed allowance | `tools/check_hold.py` with the assumed 0.4 ns allowance between tiles: every seed missed at one to three RAM inputs after routing (worst -0.172 ns), the flow's repair lengthened those arcs, and every seed then meets hold at all 74,883 endpoints (worst slack 0.002 ns); `make hold-cases` in CI (known issue 1) |
 | Every clock crossing listed, synchronized and bounded in the routed delays | met | the crossing check of every seed: 126 checks within their bounds, the FIFO storage reads through LUT RAM among them, 45 listed instances found, the clock monitor's six among them; `make crossings` sees it fail on planted faults |
 | No reset clears, mid-cycle, a flip-flop that another reset's logic reads | met on the synthesized netlist, with two groups waived | `make reset-crossings` in CI: no reset crossing beyond the frame buffers' write ports, whose waiver in `doc/clocks.rst` gives the reason; 32 groups on release 1.3 (`runs/2026-12-24-reset-crossings`); planted cases caught (known issue 18) |
-| I/O registers in the pins' I/O logic, SDRAM write data within 2.5 ns | met on every seed | the routed I/O check (`tools/check_io.py`) on every seed: 121 pins with their registers, and the FT601 delay cells, in the I/O logic with the settings of the packed cell, and worst `Tfab` 1.576 to 1.584 ns for the data and 1.549 to 1.745 ns for the enables; planted faults of `io-cases` and `io-limits` caught (`runs/2026-12-23-dq-placement`, known issue 16) |
-| Bitstream, JTAG file and SPI flash image | met | `make bitstream`: 1,339,791 bytes compressed, a 1,339,795-byte flash image that a 16 Mbit flash holds, and the SVF |
-| Floorplan | given | `constraints/floorplan.py` (port, DQ, bridge RAM and arbiter regions), `doc/floorplan.rst` with the placement of the committed seed 1, `runs/2026-12-24-release-1.4/placement.png` |
+| I/O registers in the pins' I/O logic, SDRAM write data within 2.5 ns | met on every seed | the routed I/O check (`tools/check_io.py`) on every seed: 121 pins with their registers, and the FT601 delay cells, in the I/O logic with the settings of the packed cell, and worst `Tfab` 1.576 ns for the data and 1.583 to 1.611 ns for the enables; planted faults of `io-cases` and `io-limits` caught (`runs/2026-12-23-dq-placement`, known issue 16) |
+| Bitstream, JTAG file and SPI flash image | met | `make bitstream`: 1,336,448 bytes compressed, a 1,336,452-byte flash image that a 16 Mbit flash holds, and the SVF |
+| Floorplan | given | `constraints/floorplan.py` (port, DQ, bridge RAM and arbiter regions), `doc/floorplan.rst` with the placement of the committed seed 1, `runs/2026-12-24-release-1.5/placement.png` |
 | Clock monitor | met in simulation | `top-clocks` in CI: every count against the testbench's clocks, a receive clock stopped and restarted, a domain held in reset and the bridge clock 3% slow, 26 checks each seen to fail; `make ooc`: 217.16 MHz or more on the core clock alone |
 | Board self-test and receive-skew sweep | met against `rbm-sim`; not run on a board | `cosim-selftest-negative` in CI: 14 runs, clean and once per board fault, each named by its own check, 196 checks and every wrong expectation caught; `rgmii-sweep` names the window's centre under `rbm-send` traffic; `cosim-selftest-long` in the release: the pattern test over 4 MB; `rbm-selftest-test` and `apps-rbmctl` in CI (known issue 14) |
 | Board documents | given | `doc/board.rst` with the connection list and CSV generated by `tools/board_pins.py`, `doc/bringup.rst`; neither was used on a board (known issue 11) |
-| Bridge recovery: time-out, discard, undefined opcode, bridge registers | met in simulation | `top-bridge_recovery` in CI; `sw-registers` reads every listed and unlisted address through the bridge and fails on a planted wrong address; `make units`: host bridge and register bus 3,304 LUT4, 617 CCU2C, 2,062 flip-flops (4,538 LUT4 equivalents against the estimate of 2,500, known issue 15) |
-| Host software: library, `rbmctl`, `rbm-consume`, `rbm-send`, `rbm-sim` | met against `rbm-sim`; hardware transports untested | `make sw` in CI: the library's tests against a scripted transport (162 checks), the self-test's against a scripted board (714), and `apps-consume` (144), `apps-send` (187) and `apps-rbmctl` (91) against a stand-in socket, each check failing when flipped; `doc/host_software.rst` (known issues 11, 12 and 17) |
-| Co-simulation at full size | met in simulation | `make cosim` in CI: the smoke co-simulation with its 67 checks and the self-test runs; `cosim-recovery` in the release, 83 checks, and 35 of 35 planted faults caught by their own checks; `cosim-release`: 59.51 MB/s host reads in simulated time |
+| Bridge recovery: time-out, discard, undefined opcode, bridge registers | met in simulation | `top-bridge_recovery` in CI; `sw-registers` reads every listed and unlisted address through the bridge and fails on a planted wrong address; `make units`: host bridge and register bus 3,277 LUT4, 617 CCU2C, 2,062 flip-flops (4,511 LUT4 equivalents against the estimate of 2,500, known issue 15) |
+| Host software: library, `rbmctl`, `rbm-consume`, `rbm-send`, `rbm-sim` | met against `rbm-sim`; hardware transports untested | `make sw` in CI: the library's tests against a scripted transport (162 checks), the self-test's against a scripted board (714), and `apps-consume` (144), `apps-send` (187) and `apps-rbmctl` (97, among them each link bit of `rbmctl status`) against a stand-in socket, each check failing when flipped; `doc/host_software.rst` (known issues 11, 12, 17 and 19) |
+| Co-simulation at full size | met in simulation | `make cosim` in CI: the smoke co-simulation with its 67 checks and the self-test runs; `cosim-recovery` in the release, 83 checks, and 35 of 35 planted faults caught by their own checks; `cosim-release`: 59.52 MB/s host reads in simulated time |
 | Block hand-off | given | `doc/handoff.rst`, `constraints/rbm_block.sdc`, `make handoff` in CI and in the release; every port of the SDC has a `-max` and a `-min` delay, the latter assumed (known issue 20) |
-| Each unit a third faster than its clock out of context | partly | `make ooc`: engine 85.80 MHz against 80, bank 82.60, fabric 74.01, port 190.77 and 190.51 MHz receive, 228.99 and 209.16 transmit, bridge 81.95 and 84.24 (core) and 158.33 and 157.93 (usb), clock monitor 221.34 and 217.16, SDRAM subsystem 170.10 MHz or more over four seeds meet; the whole block (49.48 and 50.97 MHz) misses (known issue 3) |
-| Per-connection high-water counters, engines grown by less than a tenth, engine at 80 MHz alone | met | `make units`: engines +8.3% LUT4, +8.1% CCU2C, +6.5% flip-flops, 0% DP16KD against release 1.0; engine alone 85.80 MHz; checked by `unit-engine`, `soak`, `top-high_water` and `make model` (known issue 2) |
+| Each unit a third faster than its clock out of context | partly | `make ooc`: engine 85.80 MHz against 80, bank 82.60, fabric 74.01, port 190.77 and 190.51 MHz receive, 228.99 and 209.16 transmit, bridge 76.20 and 76.03 (core) and 158.33 on both seeds (usb), clock monitor 221.34 and 217.16, SDRAM subsystem 170.10 MHz or more over four seeds meet; the whole block (49.48 and 50.97 MHz) misses (known issue 3) |
+| Per-connection high-water counters, engines grown by less than a tenth, engine at 80 MHz alone | met | `make units`: engines +8.1% LUT4, +8.1% CCU2C, +6.5% flip-flops, 0% DP16KD against release 1.0; engine alone 85.80 MHz; checked by `unit-engine`, `soak`, `top-high_water` and `make model` (known issue 2) |
 
-The CI set passed from a clean clone of a48b4d0 with an empty HOME in 24.3
-minutes (1,456 s), three stages at a time, the first 7 minutes beside the
-end of the second release run, and from a clean clone of d1058cf in 31.6
-minutes beside the first release run. Commits after a48b4d0 change only the
-README and the release record. The reset-crossing check, the bridge's
-mem-reset cases and the stale-replay scenario joined CI in this release and
-took it from about 18 to about 24 minutes; the CI time was not measured
-alone on the machine.
+The CI set passed from a clean clone of f09f119 with an empty HOME in 39.6
+minutes (2,378 s), three stages at a time, all of it beside the release
+run. It took 24.3 minutes on a48b4d0 (release 1.4), its first 7 minutes
+beside a release run. The reset-crossing check, the bridge's mem-reset
+cases and the stale-replay scenario joined CI in release 1.4 and took it
+from about 18 to about 24 minutes, over the aim of about 20.
 
 ## Known issues
 
@@ -202,14 +192,16 @@ alone on the machine.
    rebuild. The pipeline model still leaves out the walk's order and core
    resets (`doc/models.rst`).
 3. **The whole block misses its out-of-context target.** It reaches 49.48
-   and 50.97 MHz against 67 on the release 1.1 commit (54.09 and 49.18 MHz
+   and 50.97 MHz against 67, on the release 1.1 commit and again at release
+   1.5 (54.09 and 49.18 MHz
    at release 1.0, best 60.68 MHz on an earlier commit). Three
    rounds, each aimed at the worst path of the one before, moved the worst
    path between the bank's record compare and the engines' response
    registers but did not close it (`runs/2026-12-21-block-ooc`). The engine
    alone now meets its 80 MHz (`runs/2026-12-22-engine-ooc`), at a cost of
-   about 1,270 LUT4 over the four engines, which puts them 1,375 LUT4
-   equivalents over their estimate.
+   about 1,270 LUT4 over the four engines. With the high-water counters
+   added since, the four engines take 16,622 LUT4 equivalents against their
+   estimate of 14,000 in release 1.5.
 4. **The FT601 bus timing rests on assumed figures and an unknown clock
    insertion delay.** Every FT601 register and input delay cell is in its
    pin's I/O cell, which the routed I/O check confirms on every seed, so
@@ -292,12 +284,15 @@ alone on the machine.
     64 KB write batch with a read, and the other programs write little.
 13. **Some bridge cases cannot be reached through the pins.** A usb reset
     comes only from the pin, which clears the bridge counters, and from
-    `RESET_CONTROL`, whose write the parser finishes before the reset
-    starts, so the count of a command cut by a usb reset and the zero fill
-    of an issued write chunk are never exercised at the top level. The ring
-    polls of `top-bridge_recovery` meet a mem reset at whatever point the
-    traffic gives, so a read chunk that the arbiter took before the reset
-    and that the reset answers with `read_error` is not steered.
+    `RESET_CONTROL`, whose request the parser acts on from the cycle after
+    its write, so the count of a command cut by a usb reset and the zero
+    fill of an issued write chunk are never exercised at the top level. A
+    mem reset also comes only from `RESET_CONTROL`, whose write the parser
+    makes after the memory commands before it have ended, so no bridge read
+    is answered with `read_error`, and that path of the bridge is not
+    exercised at the top level either. Likewise no chunk can wait for the
+    SDRAM power-up sequence (200 us), which ends long before the parser's
+    first 1 ms of quiet.
 14. **The self-test has blind spots.** The bridge and SDRAM data-line
     tests write and read one word at a time, so a floating line that holds
     its charge can pass. The sweep counts only frames with a bad FCS, so
@@ -314,13 +309,14 @@ alone on the machine.
     gigabit-only, and a 4% slow reference also stretches the refresh
     interval past the SDRAM's limit, which that co-simulation run accepts.
 15. **The host bridge and register bus is over its estimate.** The
-    per-unit synthesis gives it 4,538 LUT4 equivalents against the
+    per-unit synthesis gives it 4,511 LUT4 equivalents against the
     estimate of 2,500 (3,889 at release 1.0). The unit holds the register
     decode and read multiplexers of the whole shell as well as the bridge.
     It grew by 546 from release 1.0 to 1.2, about 360 of them in the
     bridge's time-out, discard and registers (the bridge synthesized alone
-    before and after them), and by 74 more in release 1.4 with the
-    mem-offline answer and the clocked resets. The design was neither
+    before and after them), by 74 more in release 1.4 with the
+    mem-offline answer and the clocked resets, and fell by 27 in release
+    1.5. The design was neither
     padded nor cut to match the estimate.
 16. **The routed I/O check has limits of its own.** `Tfab` leaves out the
     clock insertion delay and skew, because the SDF gives the global clock
@@ -345,11 +341,18 @@ alone on the machine.
     clocked pulse and handshake options have no unit test of their own, and
     the emulator's skip of a stale replay due before it has stored a handle
     cannot be reached with the reset settings.
-19. **`rbmctl status` misreads the link register.** It decodes
-    `PORTp_LINK` as a value (0 up, 1 down, 2 abort done), but the register
-    holds the three as bits 0 to 2, so a port that is up prints `down` and a
-    port with no bit set prints `up`. The documents give the bits; the
-    program is unchanged.
+19. **The host software handles the words behind a reset write poorly.**
+    `rbmctl reg write RESET_CONTROL` with bit 0 or 6 adds a `BRIDGE_ERRORS`
+    read that the bridge throws away with every word behind the reset
+    write, so the command times out and returns 1 although the reset ran
+    (`reset core` and `reset usb` are correct). `rbm_control_serve` takes a
+    control batch with commands after a usb reset write and refuses it only
+    when it times out. `rbm-consume` does not see a mem reset asserted and
+    released between two of its poll batches. These were found by reading
+    the code and are documented in `doc/host_software.rst`; none was run,
+    and the programs are unchanged. The scripted board of the library tests
+    applies a `RESET_CONTROL` write at once, so those tests cannot see reset
+    timing.
 20. **The block SDC's hold figures are assumed.** Every port takes its
     neighbour as a flip-flop on the same clock trees with 0.1 ns clock to
     output and 0.1 ns hold and no wire (`doc/handoff.rst`), because no
