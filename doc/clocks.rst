@@ -483,11 +483,8 @@ pass the two-flop chain of the domain's ``reset_sync`` (its
 their own clock (see `Resets at the crossings`_). The receive requests cannot
 do this because a receive clock stops without a link.
 
-The bridge acts on the mem and usb requests from the cycle after their write,
-not from the resets, which assert a few cycles later and, for the mem reset,
-end some cycles before the controller serves commands again. It answers
-memory chunks without the arbiter exactly while bit 1 is set, and it throws
-away every command word after a write that sets bit 6 (see
+The host bridge acts on the mem and usb requests from the cycle after their
+write, not on the resets, which assert a few cycles later (see
 `interface.rst <interface.rst#host-bridge>`__).
 
 The hold bits of ``RESET_CONTROL`` live in the core domain but are cleared
