@@ -341,18 +341,19 @@ from about 18 to about 24 minutes, over the aim of about 20.
     clocked pulse and handshake options have no unit test of their own, and
     the emulator's skip of a stale replay due before it has stored a handle
     cannot be reached with the reset settings.
-19. **The host software handles the words behind a reset write poorly.**
-    `rbmctl reg write RESET_CONTROL` with bit 0 or 6 adds a `BRIDGE_ERRORS`
-    read that the bridge throws away with every word behind the reset
-    write, so the command times out and returns 1 although the reset ran
-    (`reset core` and `reset usb` are correct). `rbm_control_serve` takes a
-    control batch with commands after a usb reset write and refuses it only
-    when it times out. `rbm-consume` does not see a mem reset asserted and
-    released between two of its poll batches. These were found by reading
-    the code and are documented in `doc/host_software.rst`; none was run,
-    and the programs are unchanged. The scripted board of the library tests
-    applies a `RESET_CONTROL` write at once, so those tests cannot see reset
-    timing.
+19. **The host programs leave some reset cases to you.** `rbmctl reg
+    write RESET_CONTROL` with bit 0 or 6 adds a `BRIDGE_ERRORS` read that
+    the bridge throws away with every word behind the reset write, so the
+    command times out and returns 1 although the reset ran (`reset core`
+    and `reset usb` are correct). `rbm_control_serve` takes a control batch
+    with commands after a usb reset write and refuses it only when it times
+    out. `rbm-consume` does not see a mem reset asserted and released
+    between two of its poll batches. `rbmctl reset assert` and `release`
+    print the new state once the write is done, not once `RESET_STATUS`
+    shows it. These were found by reading the code and are documented in
+    `doc/host_software.rst`. None was run, and the programs are unchanged.
+    The scripted board of the library tests applies a `RESET_CONTROL` write
+    at once, so those tests cannot see reset timing.
 20. **The block SDC's hold figures are assumed.** Every port takes its
     neighbour as a flip-flop on the same clock trees with 0.1 ns clock to
     output and 0.1 ns hold and no wire (`doc/handoff.rst`), because no
