@@ -157,12 +157,13 @@ documents and run records.
 | Each unit a third faster than its clock out of context | partly | `make ooc`: engine 85.80 MHz against 80, bank 82.60, fabric 74.01, port 190.77 and 190.51 MHz receive, 228.99 and 209.16 transmit, bridge 76.20 and 76.03 (core) and 158.33 on both seeds (usb), clock monitor 221.34 and 217.16, SDRAM subsystem 170.10 MHz or more over four seeds meet; the whole block (49.48 and 50.97 MHz) misses (known issue 3) |
 | Per-connection high-water counters, engines grown by less than a tenth, engine at 80 MHz alone | met | `make units`: engines +8.1% LUT4, +8.1% CCU2C, +6.5% flip-flops, 0% DP16KD against release 1.0; engine alone 85.80 MHz; checked by `unit-engine`, `soak`, `top-high_water` and `make model` (known issue 2) |
 
-The CI set passed from a clean clone of f09f119 with an empty HOME in 39.6
-minutes (2,378 s), three stages at a time, all of it beside the release
-run. It took 24.3 minutes on a48b4d0 (release 1.4), its first 7 minutes
-beside a release run. The reset-crossing check, the bridge's mem-reset
-cases and the stale-replay scenario joined CI in release 1.4 and took it
-from about 18 to about 24 minutes, over the aim of about 20.
+The CI set passed alone on the machine from a clean clone of 4362f13, which
+differs from f09f119 only in documents and run records, with an empty HOME
+in 22.1 minutes (1,326 s), three stages at a time. It also passed from a
+clean clone of f09f119 in 39.6 minutes beside the release run. The
+reset-crossing check, the bridge's mem-reset cases and the stale-replay
+scenario, which joined CI in release 1.4, keep it above the aim of about 20
+minutes.
 
 ## Known issues
 
